@@ -1,0 +1,230 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the specification's
+requirements and the plan alone. Concrete cases were worked through it step by
+step: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the hazards of the
+design itself. The budgets were recomputed, and only faults that could be
+shown with a failing case are listed. Findings R1 to R16 come from the review
+of the first plan and S1 to S4 from a second review of the fixed plan. A later
+change to the architecture is reviewed in the same way before it is made.
+
+Bench runs are named by their ``test=`` setting. The status is that of the
+covering tests and runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 21 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R1
+     - Upstream symbols were paired with descriptors in order. One lost or
+       duplicated upstream event, or a descriptor flushed by a sample-side
+       reset, cancels every later symbol with the estimate of another. The
+       residual is then 3 dB worse than no cancellation, and sounding symbols
+       train ``H`` on the wrong ``X``.
+     - high
+     - Upstream events and ``us_tag`` carry the symbol tag. At ``us_first``
+       older descriptors are dropped, and a symbol without a matching
+       descriptor passes uncancelled and flagged.
+     - ``test=timestamps``, ``test=smp_reset``
+     - planned
+   * - R2
+     - Sounding symbol S starts at sample 0, S+1 at 4,352 and the window at
+       4,608. If the event of S+1 is lost, the offset from S is 4,352, the
+       phase wraps to 0, and the LMS update trains all 3,840 coefficients
+       against ``X`` of S while ``Y`` holds the echo of S+1.
+     - high
+     - The offset is accepted only inside the extent of ``a``
+       (``-cp_a <= tau < 4096``), and ``b`` only with the tag after ``a``.
+       Otherwise a pass descriptor is sent, which never starts an update.
+     - ``test=timestamps``, ``test=lms``
+     - planned
+   * - R3
+     - A window that starts 1,024 samples into the body of ``a`` puts a
+       factor ``j^k`` on subcarrier ``k``, which no kernel independent of
+       ``k`` can express. The estimate has the wrong sign at ``k`` = 2, and
+       the best kernel on average is zero.
+     - high
+     - Each echo product is rotated by the phase ramp of the offset before the
+       convolution, so the kernel holds only the leakage of the window. The
+       descriptor carries ``tau`` and ``cp_b``.
+     - ``test=cancel`` (``tau`` 0, inside a prefix, 1024, near 4095),
+       time-domain reference (Cancellation depth)
+     - planned
+   * - R4
+     - The pass-through registers are ungated, while the lanes and the
+       ``tx``, ``us`` and ``res`` registers sit behind clock gates that add
+       66 to 101 ps at SS against 28 to 40 ps for a buffer. The pass-through
+       registers then arrive 38 to 61 ps before the mean, outside the 30 ps
+       window.
+     - high
+     - The balanced trunk reaches only the region taps. Below them gated and
+       ungated branches are balanced together.
+     - port-skew script, sign-off clocks and slack checks
+     - planned
+   * - R5
+     - At 12 lanes, one coefficient read feeding ``E_a`` and ``E_b`` on
+       adjacent cycles forces both windows to take writes together. Only
+       cycles 16 to 31 remain for 24 products, so a group takes 40 cycles and
+       the symbol 12,800.
+     - medium
+     - The ``a`` products are computed as one block and then the ``b``
+       products. Entries outside the band are cleared, not computed.
+     - ``test=workload`` at ``LANES`` 12, 13 and 14
+     - planned
+   * - R6
+     - With a 192-sample downstream prefix the window start falls inside a
+       prefix once in 67 windows. Waiting for a ``b`` that three slots cannot
+       hold, while the previous symbol keeps two, passes that symbol
+       uncancelled.
+     - medium
+     - A window with ``tau <= 0`` uses ``a`` alone and skips the ``b`` half.
+     - ``test=timestamps`` (window inside a prefix), ``test=cancel``
+       (inside a prefix)
+     - planned
+   * - R7
+     - The lane index for taps 16 to 31 read 16 subcarriers away from the
+       estimate formula, and the LMS step read on real values was 2,048 times
+       smaller than read on codes.
+     - medium
+     - Each formula is written on integer codes with explicit shifts and
+       ``j = t mod 16``. The model takes the same formulas, and the bench
+       compares the RTL with it bit for bit.
+     - ``test=cancel``, ``test=lms``, ``test=edges``
+     - planned
+   * - R8
+     - A 5 ns ``core_rst_n`` pulse clears the read pointer of the descriptor
+       queue while the sample side sees the reset late or not at all. The core
+       pops five stale descriptors, then sees the write pointer behind its own
+       and reads eleven more.
+     - medium
+     - A flush handshake with a synchronized acknowledge empties both sides.
+       The reader sees the queue empty until the flush is complete.
+     - ``test=core_reset``, ``test=smp_reset``
+     - planned
+   * - R9
+     - The enable of the LMS clock gate resets to 0, so its registers get no
+       edge during reset and keep their power-up values. A stale write valid
+       can then overwrite a coefficient after the clear.
+     - medium
+     - Each clock gate is forced open while its domain is in reset.
+     - four-state reset check, ``test=core_reset``
+     - planned
+   * - R10
+     - ``core_rst_n`` falls 0.2 ns after an edge. The registered ``tx_ready``
+       takes the reset only at the next edge, where a kernel write completes
+       while the configuration logic is being reset.
+     - medium
+     - No transfer is accepted while the logic behind the port is in reset.
+       The readies were first gated by the asynchronous reset. S3 replaces
+       this with the synchronized reset.
+     - ``test=core_reset`` (assertion at several phases, access in the first
+       cycle after release), ``test=edges``
+     - planned
+   * - R11
+     - Reducing ``Er Kr - Ei Ki`` in one stage takes about 13 partial-product
+       rows and 5 carry-save levels, estimated at 722 ps in LVT against
+       719 ps. Most of the tree would need SLVT, 29 to 43% of the cells
+       against the 35% cap.
+     - medium
+     - Stage 2 reduces each real product to carry-save form, and stage 3
+       merges them with the final add.
+     - placement run (runs/) with the Vt mix, sign-off clocks and slack
+       checks
+     - planned
+   * - R12
+     - The floor of 168 um came from the kernel table alone, but two tiers of
+       84 um with a gap need more. With 21,645 um2 of macros and 11,000 to
+       16,000 um2 of cells, the 64% rectangle is lower than the tiers for most
+       of that range.
+     - medium
+     - The core floor is 170.16 um. At RTL freeze the outline is the larger of
+       the 64% rectangle and the floor, and a shortfall is reported with its
+       figures.
+     - placement run (runs/) at RTL freeze
+     - planned
+   * - R13
+     - The pass-through bus was planned on M4 over the macros. The macros
+       block M1 to M4 over their whole area and the kernel table spans the
+       gap between the tiers, so no M4 path crosses the macro field.
+     - medium
+     - The bus crosses on M6, and about 450 M6 tracks over the kernel column
+       are kept free of power straps.
+     - global-route congestion
+     - planned
+   * - R14
+     - With a clock gate on every unit, the pass-through gate would hold its
+       enable at 1, and the timer passes no edge through such a gate. Its 514
+       registers and both 407 ps port paths would first be timed at sign-off.
+     - medium
+     - Clock gates are placed only where a real enable exists. The
+       pass-through and the port registers that load every cycle are
+       ungated.
+     - sign-off clocks and slack checks
+     - planned
+   * - R15
+     - The chip grid on M8 and M9 adds its own drop, so block and chip
+       together can exceed 3%.
+     - low
+     - Not changed. The 3% limit is the block's own target and the project
+       has a single level. The chip grid's drop above M7 is the integrator's
+       budget, and the assumed feed points are stated in Integration notes,
+       section Power grid.
+     - sign-off IR-drop check at the assumed feed points
+     - planned
+   * - R16
+     - Raising ``LANES`` toward 14 could add logic only to reach a size.
+     - low
+     - Not changed. ``LANES`` is the specification's size parameter with a
+       range of 6 to 14, and each added lane adds throughput.
+     - placement run (runs/) with the first synthesis cell count and the
+       chosen ``LANES``
+     - planned
+   * - S1
+     - In real time order the upstream event of a window with ``tau > 0``
+       arrives before the downstream event of ``b``, because ``b`` starts
+       inside the window. The rule "``b`` present or pass" passes almost
+       every such window.
+     - high
+     - The sample side waits for the next downstream event for up to 8,192
+       ``smp_clk`` cycles and sends a pass descriptor if none arrives
+       (Interface, section Descriptors).
+     - ``test=timestamps`` (wait for ``b`` and its time-out)
+     - planned
+   * - S2
+     - The phase ramp took subcarrier 0 as zero frequency, but in the centred
+       band zero frequency is subcarrier 1920. At ``tau`` = 16 the ramp is off
+       by 2 pi x 1920 x 16 / 4096, an odd multiple of pi, so the estimate is
+       inverted.
+     - high
+     - The ramp is ``phi = (n - n0) tau``, with ``n0`` in register
+       ``ZERO_BIN``, reset to 1920.
+     - ``test=cancel`` (``n0``), time-domain reference (Cancellation depth)
+     - planned
+   * - S3
+     - The asynchronous reset gated ``tx_ready`` and ``us_ready`` directly and
+       reached registers and clock-gate overrides unsynchronized, so a
+       neighbour could see a ready fall inside its setup window.
+     - medium
+     - The pin is caught asynchronously, and its assertion and release are
+       synchronized. The readies fall from the synchronized reset. This
+       replaces the fix of R10, and R10's property stands.
+     - ``test=core_reset``, ``test=smp_reset``, four-state reset check
+     - planned
+   * - S4
+     - An upstream source that falls silent after its descriptor was taken up
+       keeps history slots held. The next header waits with ``tx_ready`` low,
+       and the transmit stream and every configuration write behind it wait
+       without limit.
+     - high
+     - A capture time-out of 32,768 cycles drops the descriptors that the core
+       has taken up and releases the slots.
+     - ``test=collisions`` (capture stall and time-out), ``test=stalls``
+     - planned

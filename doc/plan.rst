@@ -1,0 +1,564 @@
+Design plan
+===========
+
+Celle-EC removes the echo of the node's own downstream transmission from one
+192 MHz upstream sub-band of a DOCSIS 4.0 full-duplex node. The node transmits
+and receives in the same band, so part of each downstream symbol leaks into
+the upstream receiver. A chip carries six instances of the block, three
+sub-bands on each of two RF ports.
+
+The sub-band holds 3,840 subcarriers on a 50 kHz grid, and downstream
+subcarrier ``k`` has the same frequency as upstream subcarrier ``k``. For each
+upstream symbol the block estimates the echo at each subcarrier from the
+downstream symbols that overlap the upstream FFT window, subtracts the
+estimate, and on sounding symbols adapts its model of the echo. It is hardened
+flat on ASAP7 as the level ``celle_ec`` with a 1.35 GHz core clock. The
+placed design is expected to hold about 85,000 instances (estimate) and 14
+SRAM macros.
+
+Function
+--------
+
+The block works in six steps.
+
+- The transmit capture writes the downstream subcarrier values ``X`` of the
+  last three symbols into the transmit history.
+- The echo product unit multiplies each subcarrier's echo response ``H`` by
+  its transmit value and rotates the product by the phase ramp that the window
+  offset puts across frequency.
+- The projection lanes convolve the rotated products across frequency with a
+  32-tap kernel, 16 neighbouring subcarriers from each of the two downstream
+  symbols that overlap the upstream window. The kernel holds only the leakage
+  of the partial window and is chosen from 64 phases by the offset.
+- The grid alignment unit finds the offset ``tau`` of the upstream window
+  against downstream symbol ``a`` from the symbol-start timestamps, which are
+  taken on the sample clock.
+- The cancel unit subtracts the estimate from each upstream subcarrier,
+  rounds and saturates.
+- On a sounding symbol, which the node transmits aligned to the upstream grid,
+  the LMS update corrects each coefficient ``H[k]`` with a power-of-two step
+  chosen per group of 64 subcarriers.
+
+Configuration writes arrive in-band on the transmit stream and set the
+registers and the kernel table.
+
+Number formats
+~~~~~~~~~~~~~~
+
+Values are two's complement codes, and rounding is to nearest with ties away
+from zero. The exact formulas, including the twiddle table and the
+zero-frequency subcarrier ``n0`` of the phase ramp, are given in Interface,
+section Estimate.
+
+=====================  ===========  =======  ==============================
+quantity               width        scale    note
+=====================  ===========  =======  ==============================
+transmit value X       12-bit I/Q   2^11     transmit stream
+echo response H        16-bit I/Q   2^15     coefficient memory
+echo product E         16-bit I/Q   2^15     rounded by 11 bits, saturated
+twiddle T              16-bit I/Q   2^14     ``exp(j 2 pi phi / 4096)``
+rotated product E'     16-bit I/Q   2^15     rounded by 14 bits, saturated
+kernel tap K           12-bit I/Q   2^10     1.0 is exact
+lane term E' K         29 bits      2^25     one complex product
+accumulator            34 bits      2^25     32 terms
+upstream value Y       16-bit I/Q   2^15     upstream stream
+residual r             16-bit I/Q   2^15     rounded by 10 bits, saturated
+=====================  ===========  =======  ==============================
+
+A sum of 32 terms of 29 bits needs five more bits, so the 34-bit accumulator
+cannot overflow and the estimate is exact up to the final rounding.
+
+Units
+-----
+
+Each module is in a file of the same name under ``rtl/``. The kit's cells and
+macros are named only inside the wrappers.
+
+=====================  ===============================  =====  ==============================================
+unit                   module                           clock  function
+=====================  ===============================  =====  ==============================================
+transmit capture       ``ec_tx_capture``                core   parses beats, packs five subcarriers per
+                                                               history word, keeps the slot state
+configuration          ``ec_config``                    core   decodes configuration beats into registers
+                                                               and kernel-table writes
+transmit history       ``ec_history``                   core   nine 256x128 macros, written by capture,
+                                                               read for products and for the LMS update
+coefficients           ``ec_coef``                      core   four 256x128 macros, cleared after a core
+                                                               reset
+kernel table           ``ec_kernel``                    core   one 2048x39 macro, read once per projection
+                                                               cycle
+echo product           ``ec_product``                   core   complex product, twiddle and rotation, one
+                                                               rotated product per cycle
+window                 ``ec_window``                    core   product windows of symbols a and b, and the
+                                                               shift chain through the lanes
+projection lanes       ``ec_lane``, ``ec_lane_array``   core   one complex MAC per lane and cycle, estimate
+                                                               unload
+cancel                 ``ec_cancel``                    core   estimate buffer, subtraction, residual output
+LMS update             ``ec_lms``                       core   coefficient update on sounding symbols
+grid alignment         ``ec_align_smp``                 smp    timestamp events, offset, range and tag
+                                                               checks, kernel phase, descriptors
+sequencer              ``ec_sequencer``                 core   takes up descriptors, matches them to
+                                                               upstream symbols by tag, holds and releases
+                                                               history slots, capture time-out
+pass-through           ``ec_passthrough``               core   two register stages on the 257-bit bus
+wrappers               ``ec_sram_256x128``,                    macros, clock gates, synchronizers and the
+                       ``ec_sram_2048x39``,                    descriptor queue between the clocks
+                       ``ec_clock_gate``, ``ec_sync``,
+                       ``ec_reset_sync``,
+                       ``ec_async_fifo``
+=====================  ===============================  =====  ==============================================
+
+The lane count is the parameter ``LANES``. It is planned at 12 and may lie
+between 6 and 14. After the first synthesis it is set within that range so
+that the placed design comes nearest 85,000 instances. Each lane does real
+work, and no logic is added or removed to reach a size.
+
+Projection pipeline
+-------------------
+
+An upstream symbol is processed in groups of ``LANES`` adjacent subcarriers,
+``k0`` to ``k0 + LANES - 1``. A group takes 32 cycles. Taps ``t`` = 0 to 15
+run over symbol ``a`` and taps 16 to 31 over symbol ``b``. In each cycle the
+kernel tap ``K[p][t]`` is broadcast to every lane, and lane ``l`` multiplies it
+with the rotated product ``E'[k0 + l + j - 8]`` of the current symbol, where
+``j = t mod 16``.
+
+The ``LANES + 15`` rotated products that one group needs from one symbol are
+held in that symbol's window register. At the start of each 16-tap half the
+window is copied into a shift register that runs through the lanes in order
+and moves one place per cycle. Each lane therefore reads a fixed position, and
+only neighbouring lanes are wired together.
+
+Between groups each window advances by ``LANES`` products. Window ``a`` may be
+written from its copy at ``t = 0`` until the next ``t = 0``, and window ``b``
+from ``t = 16`` until the next ``t = 16``. The echo product unit computes the
+``LANES`` new ``a`` products as one block and then the ``LANES`` new ``b``
+products, so the two windows are never written in the same cycle. Each
+coefficient is read once for both blocks. At 14 lanes the two blocks take 28 of
+the 32 cycles. Entries outside subcarriers 0 to 3839 are cleared rather than
+computed. The first group of a symbol fills both windows with ``LANES + 15``
+products and costs a fixed number of extra cycles once per symbol. When
+``LANES`` does not divide 3,840 the last group is partial and its idle lanes
+produce nothing.
+
+A lane has four stages:
+
+1. operand registers,
+2. each of the four real products reduced to carry-save form,
+3. the merge of the two products of each component with the final add, into a
+   29-bit register,
+4. the 34-bit accumulator.
+
+The accumulator adds one term per cycle in a single-cycle loop and is loaded
+instead of added at ``t = 0``. After ``t = 31`` its value moves to a hold
+register and is unloaded to the cancel unit while the next group runs.
+
+Throughput
+~~~~~~~~~~
+
+Groups and symbols follow each other without idle cycles beyond the first
+group's fill, so a symbol's estimates take ``32 ceil(3840 / LANES)`` cycles
+plus the fill. An upstream symbol lasts 21.25 us, which is 28,688 cycles of
+``core_clk`` (about 28,700).
+
+=====  ======  ==============  ===============  ==========================
+LANES  groups  cycles (a + b)  share of symbol  last group
+=====  ======  ==============  ===============  ==========================
+6      640     20,480          71.4%            full
+12     320     10,240          35.7%            full
+14     275     8,800           30.7%            4 of 14 lanes busy
+=====  ======  ==============  ===============  ==========================
+
+A window with ``tau <= 0`` has no ``b`` half and takes half the group cycles.
+The product ``symbol_cycles x lanes`` is 122,880 for any ``LANES`` that
+divides 3,840, and 123,200 at 14 lanes. The specification's goal on that
+product is at most 126,600, which leaves room for the fill.
+
+The testbench prints ``FIGURE symbol_cycles``, measured over one window with
+``tau > 0`` while the upstream input is always valid and the residual output
+always ready, and ``FIGURE lanes``. It also prints the largest residual latency
+as ``FIGURE residual_latency`` and the pass-through latency as
+``FIGURE passthrough_latency``.
+
+Estimates and residuals
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cancel unit buffers at least two groups of estimates. The lanes start on an
+upstream symbol as soon as its descriptor has been taken up and its
+downstream symbols are in the history, and run ahead of the upstream data as
+far as the estimate buffer allows. An upstream subcarrier whose estimate is
+buffered leaves as a residual within four cycles, and one whose estimate is not
+yet made waits with ``us_ready`` low.
+
+Upstream symbols and descriptors are paired by tag and never by order. When a
+symbol has no usable descriptor, it passes uncancelled and is flagged on
+``res_flags``, so a lost, duplicated or late timestamp cannot stall the
+upstream path or shift the pairing of later symbols. The rules are given in
+Interface, sections Descriptors and Upstream and residual streams.
+
+The sequencer releases a slot when the last residual of the symbol that holds
+it has left. A header that waits for a slot stalls the transmit stream. The
+capture time-out of 32,768 cycles bounds that wait. When it expires, the
+sequencer drops every descriptor that it has taken up and releases all slots,
+so a silent upstream source cannot block the transmit stream or the
+configuration indefinitely.
+
+Memories
+--------
+
+=================  =========================  ==========================================================
+memory             macros                     organisation
+=================  =========================  ==========================================================
+transmit history   9 x ``fakeram_256x128``    three slots of three macros. Subcarrier ``k`` of slot ``s``
+                                              is in macro ``3s + k / 1280``, word ``(k mod 1280) / 5``,
+                                              field ``f = k mod 5`` at bits ``24f + 23 .. 24f``.
+                                              Bits 127 to 120 are unused.
+coefficients       4 x ``fakeram_256x128``    word ``k / 4``, field ``f = k mod 4`` at bits
+                                              ``32f + 31 .. 32f``. Words 960 to 1023 are unused.
+kernel table       1 x ``fakeram7_2048x39``   address ``32p + t``, tap in bits 23 to 0, bits 38 to 24
+                                              unused
+=================  =========================  ==========================================================
+
+The macros have a single port. The output of each macro read is registered
+directly, with no logic in front of the first register. The access takes
+218 ps in the macro model (estimate), and because that model is typical only,
+its arcs carry a 10% derate, which makes 240 ps of the 741 ps period.
+
+Requests that can meet on one macro, with their priority and outcome, are
+listed in Interface, section Collisions. After a core reset the four
+coefficient macros are cleared in parallel by 1,024 writes over 256 cycles,
+and the transmit and upstream ports accept nothing until the clear ends. The
+kernel table keeps its contents through reset.
+
+Clocks, resets and modes
+------------------------
+
+=============  ==================  ========================  ==========================================
+clock          frequency           period                    registers
+=============  ==================  ========================  ==========================================
+``core_clk``   1.35 GHz            740.7 ps                  all except the timestamp side
+``smp_clk``    204.8 MHz           4,882.8 ps                timestamp events, offset and phase
+                                                             arithmetic, descriptor forming
+=============  ==================  ========================  ==========================================
+
+The clocks are asynchronous. The offset arithmetic runs on ``smp_clk``, where
+it has a long period. Descriptors cross to ``core_clk`` through a Gray-coded
+queue of four entries. Each crossing path is bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold`` rather than by clock
+groups, so the bound stays checked.
+
+Each domain has its own active-low reset pin, ``core_rst_n`` and
+``smp_rst_n``. The pin is caught by asynchronously cleared flops, so a pulse
+of any width acts, and both assertion and release then pass through the
+domain's synchronizer. These catch flops are the only asynchronous clears in
+the design, because ASAP7's scan flops have no asynchronous reset. All other
+registers take the synchronized reset synchronously.
+
+``tx_ready``, ``us_ready`` and ``res_valid`` are forced low by the
+synchronized reset, so a neighbour sees them change only after a clock edge. A transfer taken at the
+edge at which the reset is seen is lost in the reset, and no transfer is
+accepted while the logic behind a port is in reset. Clock-gate overrides are
+driven from the synchronized reset in the same way. A clock gate is held
+open while its domain is in reset, so that the synchronous reset reaches the
+registers behind it.
+
+A reset of either domain empties the descriptor queue on both sides through a
+flush handshake. The side in reset raises a request, the other side
+synchronizes it, clears its pointer and acknowledges, and the reset side
+leaves its hold only when the acknowledgement has come back. A pulse shorter
+than a synchronizer delay therefore still empties both sides, and until the
+flush is complete the reader sees the queue empty. The edge counts and the
+state kept by each reset are given in Interface, section Reset.
+
+The pass-through stages have no reset, so a reset of this block does not stall
+the next sub-band.
+
+The block has two modes.
+
+========  ==============================================================
+mode      settings
+========  ==============================================================
+func      ``scan_en`` = 0, ``test_mode`` = 0
+shift     both clocks at 100 MHz from the tester, ``scan_en`` = 1 opens
+          every clock gate through its test input, ``test_mode`` = 1
+          drives the resets straight from the pins
+========  ==============================================================
+
+Scan
+----
+
+The design is fully scanned in 16 chains. Chains 0 to 14 hold the ``core_clk``
+registers and chain 15 the ``smp_clk`` registers, so no chain mixes clocks and
+no lockup latch is needed. No chain ends on the first stage of a
+synchronizer. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the
+``core_clk`` registers are spread evenly over chains 0 to 14.
+
+Floorplan
+---------
+
+The die is a rectangle with a 2:1 aspect, with the short edges on the west and
+east. The core is inset by 1.08 um (four rows of 0.27 um) on each side. Each
+macro stands upright, in R0 or MY, because its pins are M4 shapes on one long
+edge and a quarter turn would put its M4 pins across the cells' poly
+direction.
+
+Sizes
+~~~~~
+
+==================  ===========================  ===========  ==============
+macro               size                         count        area
+==================  ===========================  ===========  ==============
+256x128             16.72 x 84.00 um             13           18,258 um2
+2048x39             20.33 x 166.60 um            1            3,387 um2
+total                                            14           21,645 um2
+==================  ===========================  ===========  ==============
+
+The history and coefficient macros stand in two tiers of 84 um. The gap
+between the tiers must be at least 2.16 um (eight rows) and is blocked for
+cells. The core therefore needs a height of at least 2 x 84 + 2.16 =
+170.16 um, which also holds the 166.6 um kernel table with 1.78 um to spare at
+each end. With the inset, the die is at least 172.32 um high and, at 2:1,
+344.64 um wide. This floor, about 344.6 x 172.3 um, gives a core of
+342.48 x 170.16 um, or 58,276 um2, of which the macros take 37%.
+
+The cells of about 85,000 instances are expected to cover 11,000 to
+16,000 um2, and taps add a few hundred more. Utilization is counted as
+standard cells, taps and macros over the core area.
+
+==================  ===============  ========================================
+cell area           at the floor     die at 64%
+==================  ===============  ========================================
+11,000 um2          56.0%            322.6 x 161.3 um, below the floor
+15,650 um2          64.0%            344.6 x 172.3 um, the floor itself
+16,000 um2          64.6%            346.2 x 173.1 um
+==================  ===============  ========================================
+
+At RTL freeze the outline is set to the 2:1 rectangle that gives 64%
+utilization, or to the floor if that rectangle is smaller. The 64% rectangle
+is above the floor only when the cells cover more than about 15,650 um2. Below
+that the floor is used, and the utilization figure and its cause are reported
+as a miss of the 64% target. The outline then joins the specification's limits
+as a goal on the die area. Both sizes are rounded up to the row and track grid.
+
+Arrangement
+~~~~~~~~~~~
+
+The sketch shows the core at the floor for 12 lanes, with ``>`` and ``<``
+marking the pin edge of each macro column. It is not to scale.
+
+::
+
+                     north pins: us_* in, res_* out (over the lane field)
+    +--+---+--+---+---+--+---+---+--+---+-------+---+---+-----------------+--+
+    |  |H0>|  |<H1|H2>|  |<H3|H4>|  |C0>|       |<C1|K> | lanes 11 .. 6   |  |
+    |  |   |  |   |   |  |   |   |  |   |product|   |   | <- chain        |  |
+    |W |###|ch|###|###|ch|###|###|ch|###|  LMS  |###|   | window, cancel, | E|
+    |  |H5>|  |<H6|H7>|  |<H8|his|  |C2>|       |<C3|   | sequencer       |  |
+    |  |   |  |   |   |  |   |ctl|  |   |       |   |   | lanes 0 .. 5 -> |  |
+    +--+---+--+---+---+--+---+---+--+---+-------+---+---+-----------------+--+
+          south pins: clocks, resets, scan (middle)   ts_* and smp side (east)
+
+    W   transmit and configuration input, pass-through stage 1
+    E   pass-through stage 2
+    ch  read and write registers of the macro pair on either side
+    ### blocked gap between the tiers
+
+Across the core at the floor, the columns take the following x ranges.
+
+==========================================  ================
+column                                      x (um)
+==========================================  ================
+west band                                   0 to 14.0
+H0, H5                                      14.0 to 30.7
+channel                                     30.7 to 42.7
+H1, H6                                      42.7 to 59.4
+H2, H7                                      59.4 to 76.2
+channel                                     76.2 to 88.2
+H3, H8                                      88.2 to 104.9
+H4, history control                         104.9 to 121.6
+channel                                     121.6 to 133.6
+C0, C2                                      133.6 to 150.3
+product channel                             150.3 to 180.3
+C1, C3                                      180.3 to 197.0
+kernel table                                197.0 to 217.3
+lane field                                  217.3 to 325.0
+east band                                   325.0 to 342.5
+==========================================  ================
+
+The macro columns take 137.4 um of the 342.5 um core width, the three channels
+36 um and the product channel 30 um, which leaves about 108 um for the lane
+field.
+
+The history macros stand in five columns, two high, flush with the north and
+south core edges. Columns are mirrored in pairs so that their pin edges face a
+shared channel of 12 um, which holds the read and write registers of that pair.
+The history control and the capture sit under H4 and in the channel east of
+it. The four coefficient macros face the product channel, which holds the echo
+product unit and the LMS update, so both reach all four coefficient macros
+directly. The kernel table stands at the east end of the macro field with its
+pins facing the lane field, where its read register feeds the broadcast tree.
+
+The lanes lie in two rows of six. The shift chain runs east along the south
+row and back west along the north row, and the estimates are unloaded toward
+the cancel unit under the ``us_*`` and ``res_*`` pins. The sequencer sits next
+to the cancel unit, and the ``smp_clk`` side of the alignment sits at the south
+edge beside the ``ts_*`` pins.
+
+Pass-through
+~~~~~~~~~~~~
+
+The macros block M1 to M4 over their whole area, and the kernel table also
+spans the gap between the tiers. The only horizontal layer that crosses the
+kernel column is therefore M6, because M8 belongs to the chip grid. The
+pass-through bus runs west to east over the macro field on M6. About 400 nets
+must cross the kernel column on M6: the 257 bus bits, the rotated products into
+the window, the residuals back to the LMS update, the kernel writes and the
+sequencing signals (estimate). A band of about 450 M6 tracks (28.8 um at the
+64 nm pitch) over the kernel column is kept free of power straps for them.
+
+The first bus stage sits in the west band and the second near the east edge,
+so both port paths are short and the middle hop has a full cycle for about
+330 um of buffered wire. Its repeaters stand in the channels between the macro
+columns. The channel mouths carry soft blockages, and each SRAM input has room
+for about five hold buffers.
+
+Pins
+~~~~
+
+===========================  ===========  =======================================
+interface                    edge         placement
+===========================  ===========  =======================================
+``tx_*``                     west         beside the transmit input registers
+``pt_in``                    west         spread along the edge, on M6
+``pt_out``                   east         on M6, at the heights of ``pt_in``
+``us_*``, ``res_*``          north        over the lane field, above the cancel
+                                          unit
+``ts_*``                     south        east part, beside the ``smp_clk`` side
+clocks, resets, test         south        middle, below the product channel
+===========================  ===========  =======================================
+
+South and north pins stay clear of the macros, which stand flush with those
+core edges.
+
+Power grid
+----------
+
+The block's grid uses M1 and M2 rails along the rows, M5 vertical straps that
+also land on the macros' M4 supply pins, M6 horizontal straps, and M7 vertical
+straps that carry the block's supply pins. The M6 straps leave out the
+pass-through band over the kernel column. The chip grid on M8 and M9 lands on
+the M7 straps.
+
+The static drop limit is 3% of the supply on each rail, 21 mV at the typical
+0.7 V. The macros are counted at 1.5 mW for each 256x128 and 2.5 mW for the
+2048x39 (estimates), 22.0 mW or about 31 mA in total, and the logic with the
+activity of the workload run. The analysis feeds each rail at the crossings of
+the chip's M8 straps with the block's M7 straps, at the pitch stated in
+Integration notes, section Power grid.
+
+The whole 3% is spent inside the block. The specification gives 3% as the
+block's own target, and the project has a single level, so there is nothing
+to share out within it. The drop of the chip grid above M7 is the chip's
+budget.
+
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the south edge and runs on a balanced
+trunk to the centre of the core. From there branches reach taps in the lane
+field, the macro field and the port regions at the west, north and east edges.
+Port registers lie near those edges and must be clocked within 30 ps of the
+mean clock arrival, so the trunk is balanced by construction.
+
+Below the taps the tree builder balances gated and ungated branches together.
+A clock gate adds 65 to 100 ps at SS against 28 to 40 ps for a buffer, and the
+pass-through and port registers are ungated while the lanes are gated, so a
+tree balanced per branch type would miss the 30 ps window. Port skew is
+measured at SS and FF after the tree is built. The SRAM clock pins hang on the
+register tree rather than on a separate macro tree.
+
+Clock gates are placed only where a real enable exists: the lanes, windows,
+echo product, LMS update, estimate buffer, the history and coefficient access
+registers and the configuration registers. The pass-through and the port
+registers that load every cycle are not gated. ``smp_clk`` drives a few
+hundred registers near the south pins through a separate local tree.
+
+Timing and Vt plan
+------------------
+
+The period is 740.7 ps, and setup uncertainty leaves 718.7 ps. With the 5%
+on-chip variation derate a register-to-register path may take about 684 ps of
+SS delay. The paths expected to be critical are:
+
+- the lane's reduction stage, and the merge with the final add,
+- the accumulator loop,
+- the twiddle and rotation in the echo product unit,
+- each registered SRAM read,
+- the kernel tap broadcast,
+- the middle hop of the pass-through.
+
+A reduction of both real products of a component in one stage is estimated at
+about 720 ps in LVT, which is why the merge is moved into the third stage. The
+kernel tap is registered at the table and again in one copy for each group of
+three or four lanes, so no net drives all lanes. Long paths found at placement
+are fixed in the RTL before the outline is frozen.
+
+At most 35% of the standard cells may be SLVT and at least 30% must be RVT,
+with setup and hold met. The count covers all cells of the routed netlist
+except physical-only cells (taps, fill and decaps), which carry an RVT name
+but no logic. Synthesis maps to LVT and RVT only. SLVT enters only through
+timing repair on paths that need it, and after routing a recovery pass moves
+every cell with slack to spare to RVT.
+
+Port budgets
+~~~~~~~~~~~~
+
+Input and output delays are taken against the mean clock arrival at the port
+registers. The inside share is what remains of the period after the outside
+budget and the setup uncertainty.
+
+=====================  ==========  ==============  ===============  ==============
+ports                  clock       outside budget  share of period  inside share
+=====================  ==========  ==============  ===============  ==============
+``tx_*``               core_clk    296 ps          40%              422.7 ps
+``us_*``, ``res_*``    core_clk    333 ps          45%              385.7 ps
+``pt_*``               core_clk    407 ps          55%              311.7 ps
+``ts_*`` (input)       smp_clk     2,440 ps        50%              2,292.8 ps
+scan and test, func    core_clk    296 ps          40%              422.7 ps
+all ports, shift       100 MHz     4,000 ps        40%              about 5.9 ns
+=====================  ==========  ==============  ===============  ==============
+
+The minimum delay at every port is 0 ps, so each clocked port keeps a hold
+check. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 8 fF. Hold
+uncertainty is 8 ps on both clocks. Setup is checked at SS (0.63 V, 100 C)
+with 5% on-chip variation, and hold at SS and FF.
+
+Sign-off
+--------
+
+The level ``celle_ec`` is signed off by the installed ``signoff`` command in
+the modes ``func`` and ``shift`` at the SS, TT and FF corners. Its locked
+limits hold the clocks, the port budgets, the IR-drop limit, the routing
+layers, the cell ceiling and the goals on ``symbol_cycles x lanes``,
+``residual_latency`` and the pass-through latency. The die area joins them at
+RTL freeze. With a single level, the flat timing is the sign-off timing
+itself.
+
+Scripts in the project cover the targets that the command does not
+measure.
+
+==============================  ==================================================  =======
+check                           target                                              status
+==============================  ==================================================  =======
+Vt mix                          SLVT at most 35%, RVT at least 30% of the routed    planned
+                                netlist's cells
+utilization                     64% at RTL freeze, or the floor with its figure     planned
+port skew                       port registers within 30 ps of the mean arrival,    planned
+                                at SS and FF
+scan shift                      a pattern through each of the 16 chains             planned
+four-state reset                no control output unknown after either reset        planned
+==============================  ==================================================  =======
+
+Figures that rest on the typical-only SRAM models are estimates: the macro
+access times and their derated arcs, the SRAM powers and each IR-drop figure
+that includes them.
