@@ -1,0 +1,33 @@
+# gatesyn tools/synth.tcl NETLIST THREADS SDC RTL_FILES..
+lassign $argv netlist threads sdc
+set rtl_files [lrange $argv 3 end]
+
+set_thread_count $threads
+
+# libraries: slow corner, LVT and RVT only, macros last
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {L R} {
+    read_liberty [list \
+        $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz]
+}
+read_liberty [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_2048x39.lib]
+
+# DFFHQx4 has no scan twin, scan flops come in after the floorplan
+set_dont_use {*DFFHQx4_* *DFFLQx4_* *SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# registers stay as written, never joined or inverted
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top celle_ec {*}$rtl_files
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize
+report_results
+report_cell_usage
+write_netlist $netlist
