@@ -1,0 +1,38 @@
+source flow/settings.tcl
+load_stage 5_pdn
+read_sdc constraints/${design}_func.sdc
+
+# scan_en and test_mode stay free in the flow, so that shift paths get hold repair too
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+set_dont_use $dont_use_cells
+unset_dont_use $hold_buffers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# clock wires go on M5, which the stock estimate would take at 51 ohm/um
+set_wire_rc -clock -layer M5
+
+# first placement, for the chain order only
+global_placement -density $place_density -skip_initial_place
+source flow/scan_stitch.tcl
+
+global_placement -density $place_density -timing_driven -routability_driven -incremental
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports at the slow corner, with the SDC's derates
+estimate_parasitics -placement
+set report $build_dir/reports/6_place.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 > $report
+report_checks -path_delay min -corner slow -group_path_count 5 >> $report
+set wns [worst_slack -max -corner slow]
+set tns [total_negative_slack -max -corner slow]
+set hold [worst_slack -min -corner fast]
+puts "place: setup at slow, wns [format %.1f $wns] ps, tns [format %.1f $tns] ps; hold at fast [format %.1f $hold] ps"
+report_design_area
+puts "place: instances [llength [get_cells *]]"
+
+save_stage 6_place

@@ -1,0 +1,113 @@
+set design celle_ec
+set build_dir build/$design
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set_thread_count $threads
+
+# libraries
+set macro_masters {fakeram_256x128 fakeram7_2048x39}
+set vt_tags {L R SL}
+
+proc read_libraries {} {
+    global platform_dir lib_dir macro_masters vt_tags
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt $vt_tags {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach master $macro_masters {
+        read_lef $platform_dir/lef/$master.lef
+    }
+
+    define_corners slow fast
+    foreach {corner tag} {slow SS fast FF} {
+        foreach vt $vt_tags {
+            set flavor ${vt}VT
+            if {$vt eq "SL"} { set flavor SLVT }
+            foreach group {AO_%s_nldm_211120.lib.gz INVBUF_%s_nldm_220122.lib.gz OA_%s_nldm_211120.lib.gz
+                           SEQ_%s_nldm_220123.lib SIMPLE_%s_nldm_211120.lib.gz} {
+                read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group ${flavor}_$tag]
+            }
+        }
+        # the SRAMs have a typical view only
+        foreach master $macro_masters {
+            read_liberty -corner $corner $lib_dir/$master.lib
+        }
+    }
+}
+
+proc load_stage {name} {
+    global build_dir platform_dir
+    read_libraries
+    read_db $build_dir/$name.odb
+    source $platform_dir/setRC.tcl
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+    write_def $build_dir/$name.def
+}
+
+# floorplan
+set die_width 352.0
+set die_height 176.0
+set core_margin 1.08
+set site asap7sc7p5t
+
+# macro field, west to east; each column is one of
+# history pair, history single, coefficient pair and kernel, with the side that its pins face
+set west_band 12.96
+set history_channel 12.0
+set product_channel 40.0
+set history_pattern {*u_history*}
+set coef_pattern {*u_coef*}
+set kernel_master fakeram7_2048x39
+set sram_master fakeram_256x128
+set tier_gap_min 2.16
+
+# room at the SRAM pins for hold buffers, and at the channel mouths for routing
+set pin_strip_width 3.0
+set mouth_depth 5.4
+set macro_halo 1.08
+# rows between the tiers are cut whole, which keeps the gap free of cells
+set macro_halo_y 3.0
+
+# pins by side
+set pin_sides {
+    left   {tx_valid tx_ready tx_type* tx_data* pt_in*}
+    top    {us_valid us_ready us_first us_tag* us_data* res_valid res_ready res_first res_flags* res_data*}
+    right  {pt_out*}
+    bottom {smp_clk core_rst_n smp_rst_n ts_valid ts_kind ts_tag* ts_cp* ts_time* scan_en test_mode scan_in* scan_out*}
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 21.6
+set kernel_free_tracks 450
+
+# scan
+set scan_chains 16
+set smp_chain 15
+set sync_pattern {*u_sync*stage1_q*}
+
+# placement
+set place_density 0.68
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQx4*}
+set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
