@@ -224,7 +224,7 @@ covering tests and runs.
        and the transmit stream and every configuration write behind it wait
        without limit.
      - high
-     - A capture time-out of 32,768 cycles drops the descriptors that the core
+     - A capture time-out of 65,536 cycles drops the descriptors that the core
        has taken up and releases the slots.
      - ``test=collisions`` (capture stall and time-out), ``test=stalls``
      - planned

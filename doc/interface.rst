@@ -455,8 +455,8 @@ buffer allows. When it takes up a normal descriptor it looks up ``a`` and, for
 A slot stays held until the last residual of its upstream symbol has left, the
 symbol ends early, its descriptor is discarded, or a capture time-out drops it.
 
-Capture time-out: when a header has waited 32,768 ``core_clk`` cycles for a
-slot, the core drops every descriptor that it has taken up, with their
+Capture time-out: when a header has waited 65,536 ``core_clk`` cycles (about
+2.3 symbol times) for a slot, the core drops every descriptor that it has taken up, with their
 estimates, and releases every slot. The remaining subcarriers of an upstream
 symbol that was being received pass uncancelled.
 
@@ -499,15 +499,20 @@ Reset
 -----
 
 Each reset pin is caught asynchronously, so a pulse of any width acts, and its
-assertion and release are then synchronized to the own clock. A domain is in
-reset from the second rising edge of its clock after the pin falls to the
-third after it rises. ``test_mode`` = 1 connects the pins directly.
+assertion and release then pass a two-stage synchronizer on the domain's own
+clock. The synchronized reset is asserted after the second rising edge that
+follows the fall of the pin, and the domain's registers take their reset
+values from the third. It is released two or three edges after the pin rises.
+Each of these counts can be one edge longer where the pin changes close to an
+edge. ``test_mode`` = 1 connects the pins directly.
 
 ``core_rst_n``:
 
-- ``tx_ready``, ``us_ready`` and ``res_valid`` are 0 from the first rising
-  edge of ``core_clk`` after the pin falls. A transfer at that edge is taken
-  and then lost in the reset.
+- ``tx_ready``, ``us_ready`` and ``res_valid`` fall with the synchronized
+  reset, so they are 0 after the second rising edge of ``core_clk`` that
+  follows the fall of the pin (the third at most). A transfer at an earlier
+  edge is taken and then lost in the reset. No transfer is accepted while the
+  core is in reset.
 - The core's registers take their reset values: the history is empty, every
   descriptor and estimate is dropped, the configuration registers are reset.
   The kernel table keeps its contents.

@@ -198,7 +198,7 @@ Interface, sections Descriptors and Upstream and residual streams.
 
 The sequencer releases a slot when the last residual of the symbol that holds
 it has left. A header that waits for a slot stalls the transmit stream. The
-capture time-out of 32,768 cycles bounds that wait. When it expires, the
+capture time-out of 65,536 cycles bounds that wait. When it expires, the
 sequencer drops every descriptor that it has taken up and releases all slots,
 so a silent upstream source cannot block the transmit stream or the
 configuration indefinitely.
