@@ -244,11 +244,13 @@ symbol: the incomplete symbol is dropped from the history and never used.
 The history holds three symbols, each in its own slot with its tag and
 sounding flag. A header takes a slot that is not held (see Projection and
 slot holding), choosing an empty slot first and otherwise the slot of the
-oldest symbol. While every slot is held, the header waits with ``tx_ready``
-low. Where two slots hold the same tag, the newer symbol is the one found.
+oldest symbol. While every slot is held, ``tx_ready`` is low for every beat
+type, because ready does not depend on the beat, so a header waits for a slot
+and so does any configuration write behind it. Where two slots hold the same tag, the newer symbol is the one found.
 
 ``tx_ready`` is also low while a configuration write to the kernel table waits
-for the table (see Collisions), and during reset and the coefficient clear
+for the table (the write beat itself is accepted, and the beats after it
+wait) (see Collisions), and during reset and the coefficient clear
 (see Reset).
 
 Configuration registers
@@ -289,8 +291,8 @@ listed are accepted and ignored. The registers cannot be read back.
 
 The kernel table is a memory and keeps its contents through reset; it must be
 written after power-up before symbols are cancelled. A register write acts
-from the next cycle. ``CANCEL_EN`` is read when the first subcarrier of an
-upstream symbol is accepted. ``ZERO_BIN`` is read as the echo products are
+from the next cycle. ``CANCEL_EN`` is read within two cycles after the first
+subcarrier of an upstream symbol is accepted. ``ZERO_BIN`` is read as the echo products are
 formed, and ``LMS_STEP`` and ``LMS_EN`` as each update is formed, so registers
 should be written while no upstream symbol is being processed; a write at
 another time may affect part of a symbol.
@@ -452,8 +454,10 @@ buffer allows. When it takes up a normal descriptor it looks up ``a`` and, for
   decides again;
 - otherwise the upstream symbol will pass uncancelled, and no slot is held.
 
-A slot stays held until the last residual of its upstream symbol has left, the
-symbol ends early, its descriptor is discarded, or a capture time-out drops it.
+A slot stays held until subcarrier 3839 of its upstream symbol is accepted
+(for slot ``a`` of a sounding symbol, until the last update has read its
+transmit value), the symbol ends early, its descriptor is discarded, or a
+capture time-out drops it.
 
 Capture time-out: when a header has waited 65,536 ``core_clk`` cycles (about
 2.3 symbol times) for a slot, the core drops every descriptor that it has taken up, with their
@@ -502,7 +506,7 @@ Each reset pin is caught asynchronously, so a pulse of any width acts, and its
 assertion and release then pass a two-stage synchronizer on the domain's own
 clock. The synchronized reset is asserted after the second rising edge that
 follows the fall of the pin, and the domain's registers take their reset
-values from the third. It is released two or three edges after the pin rises.
+values from the third. It is released four edges after the pin rises.
 Each of these counts can be one edge longer where the pin changes close to an
 edge. ``test_mode`` = 1 connects the pins directly.
 
