@@ -47,20 +47,23 @@ module celle_ec #(
 
   // resets
   logic core_rst;
+  logic core_rst_next;
   logic smp_rst;
 
   ec_reset_sync u_core_reset (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
     .test_mode(test_mode),
-    .rst      (core_rst)
+    .rst      (core_rst),
+    .rst_next (core_rst_next)
   );
 
   ec_reset_sync u_smp_reset (
     .clk      (smp_clk),
     .rst_n    (smp_rst_n),
     .test_mode(test_mode),
-    .rst      (smp_rst)
+    .rst      (smp_rst),
+    .rst_next ()
   );
 
   // pass-through bus
@@ -108,6 +111,7 @@ module celle_ec #(
   logic             clear_done;
   logic [2:0]       slot_held;
   logic             all_held;
+  logic             all_held_next;
   logic [2:0][1:0]  slot_state;
   logic [2:0][3:0]  slot_tag;
   logic [2:0]       slot_sounding;
@@ -127,6 +131,7 @@ module celle_ec #(
   ec_tx_capture u_capture (
     .clk           (core_clk),
     .rst           (core_rst),
+    .rst_next      (core_rst_next),
     .test_enable   (scan_en),
     .tx_valid      (tx_valid),
     .tx_ready      (tx_ready),
@@ -135,6 +140,7 @@ module celle_ec #(
     .clear_done    (clear_done),
     .slot_held     (slot_held),
     .all_held      (all_held),
+    .all_held_next (all_held_next),
     .slot_state    (slot_state),
     .slot_tag      (slot_tag),
     .slot_sounding (slot_sounding),
@@ -234,6 +240,7 @@ module celle_ec #(
     .header_take     (header_take),
     .slot_held       (slot_held),
     .all_held        (all_held),
+    .all_held_next   (all_held_next),
     .cancel_en       (cancel_en),
     .first_request   (first_request),
     .first_tag       (first_tag),
@@ -428,6 +435,7 @@ module celle_ec #(
   ) u_cancel (
     .clk             (core_clk),
     .rst             (core_rst),
+    .rst_next        (core_rst_next),
     .test_enable     (scan_en),
     .clear_done      (clear_done),
     .us_valid        (us_valid),

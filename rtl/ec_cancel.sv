@@ -5,6 +5,7 @@ module ec_cancel #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   rst_next,
   input  logic                   test_enable,
   input  logic                   clear_done,
 
@@ -419,16 +420,23 @@ module ec_cancel #(
   assign from_spill = out_take & (spill_count != 2'd0);
   assign spill_push = b_valid & ~(out_take & (spill_count == 2'd0));
 
+  // out_valid drives res_valid straight, so it clears with the reset register
+  always_ff @(posedge clk) begin
+    if (rst || rst_next) begin
+      out_valid <= 1'b0;
+    end else if (out_take) begin
+      out_valid <= (spill_count != 2'd0) | b_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
       out_word_q <= '0;
       spill_head <= '0;
       spill_tail <= '0;
       spill_count <= '0;
     end else begin
       if (out_take) begin
-        out_valid <= (spill_count != 2'd0) | b_valid;
         out_word_q <= (spill_count != 2'd0) ? spill[spill_head] : out_word;
       end
       if (from_spill) begin
@@ -454,7 +462,7 @@ module ec_cancel #(
     end
   end
 
-  assign res_valid = out_valid & ~rst;
+  assign res_valid = out_valid;
   assign res_first = out_word_q[34];
   assign res_flags = out_word_q[33:32];
   assign res_data = out_word_q[31:0];
@@ -494,7 +502,7 @@ module ec_cancel #(
   assign estimate_beat = beat_cancel ? estimate_next : ~next_pending;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_next) begin
       ready_q <= 1'b0;
     end else if (!clear_done || (a_valid && a_direct)) begin
       ready_q <= 1'b0;
@@ -505,6 +513,6 @@ module ec_cancel #(
     end
   end
 
-  assign us_ready = ready_q & ~rst;
+  assign us_ready = ready_q;
 
 endmodule

@@ -395,7 +395,13 @@ module ec_lms #(
     if (coef_wait[1]) begin
       coef_buffer <= coef_data[coef_addr[9:8]];
     end else begin
-      coef_buffer[32*update_field +: 32] <= {new_value[1], new_value[0]};
+      // a variable part-select target becomes a shift with a negative offset in the netlist that
+      // Yosys writes, and Verilator reads that as all zeros, so the field is picked by compare
+      for (int f = 0; f < 4; f++) begin
+        if (update_field == 2'(f)) begin
+          coef_buffer[32*f +: 32] <= {new_value[1], new_value[0]};
+        end
+      end
     end
   end
 

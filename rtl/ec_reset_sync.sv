@@ -2,7 +2,8 @@ module ec_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_next
 );
 
   logic catch1_q;
@@ -29,5 +30,8 @@ module ec_reset_sync (
 
   // scan drives the reset straight from the pin
   assign rst = test_mode ? !rst_n : rst_q;
+
+  // the handshake output registers clear at the edge on which rst_q rises, so they need no gate behind them
+  assign rst_next = !sync1_q;
 
 endmodule

@@ -23,6 +23,7 @@ module ec_sequencer #(
   input  logic             header_take,
   output logic [2:0]       slot_held,
   output logic             all_held,
+  output logic             all_held_next,
 
   input  logic             cancel_en,
 
@@ -194,11 +195,13 @@ module ec_sequencer #(
     end
   end
 
+  assign all_held_next = &(slot_held | look_slots);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       all_held <= 1'b0;
     end else begin
-      all_held <= &(slot_held | look_slots);
+      all_held <= all_held_next;
     end
   end
 

@@ -1,6 +1,7 @@
 module ec_tx_capture (
   input  logic              clk,
   input  logic              rst,
+  input  logic              rst_next,
   input  logic              test_enable,
 
   input  logic              tx_valid,
@@ -11,6 +12,7 @@ module ec_tx_capture (
   input  logic              clear_done,
   input  logic [2:0]        slot_held,
   input  logic              all_held,
+  input  logic              all_held_next,
 
   output logic [2:0][1:0]   slot_state,
   output logic [2:0][3:0]   slot_tag,
@@ -45,12 +47,14 @@ module ec_tx_capture (
   logic [47:0] in_data;
   logic        in_done;
   logic        ready_q;
+  logic        ready_next;
+  logic        port_ready_q;
   logic        accept;
   logic        slow_beat;
   logic        slot_ok;
 
   // with every slot held a header must not be taken, and tx_ready cannot wait for tx_type
-  assign tx_ready = ready_q & ~rst & ~all_held;
+  assign tx_ready = port_ready_q;
   assign accept = tx_valid & tx_ready;
   assign slow_beat = (tx_type == TYPE_HEADER) | ((tx_type == TYPE_CONFIG) & (tx_data[47:32] < 16'h0800));
 
@@ -76,7 +80,18 @@ module ec_tx_capture (
       ready_q <= 1'b0;
     end else begin
       in_valid <= accept | (in_valid & ~in_done);
-      ready_q <= clear_done & ~(accept ? slow_beat : (in_valid & ~in_done));
+      ready_q <= ready_next;
+    end
+  end
+
+  assign ready_next = clear_done & ~(accept ? slow_beat : (in_valid & ~in_done));
+
+  // the port copy of ready_q, with the held slots and the reset of the next cycle applied ahead
+  always_ff @(posedge clk) begin
+    if (rst || rst_next) begin
+      port_ready_q <= 1'b0;
+    end else begin
+      port_ready_q <= ready_next & ~all_held_next;
     end
   end
 
