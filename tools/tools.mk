@@ -4,5 +4,9 @@ LAYPNR ?= laypnr
 # synthesis: netlist, threads, constraints, then the sources
 synth_cmd = $(GATESYN) tools/synth.tcl $(1) $(THREADS) $(2) $(3) > $(BUILD)/logs/synth.log 2>&1
 
-# one layout stage, flow/STAGE.tcl
-pnr_cmd = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -log $(BUILD)/logs/$(1).log -exit flow/$(1).tcl > /dev/null
+# a layout script and the name of its log, and a layout stage by name
+pnr_run = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -log $(BUILD)/logs/$(2).log -exit $(1) > /dev/null
+pnr_cmd = $(call pnr_run,flow/$(1).tcl,$(1))
+
+# the layout tool's warning on an SDC name that matches nothing, as flow/check.tcl looks for it
+export SDC_UNMATCHED := ^\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)
