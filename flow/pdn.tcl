@@ -20,11 +20,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAM grid: M5 straps across each macro land on its M4 supply pins
+# M6 to M7 vias over the macros come from the core grid alone, because a second array stood 8 nm from the first
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing 0.072 -pitch [expr {$m5_pitch / 2}] -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

@@ -1,12 +1,9 @@
 source flow/settings.tcl
 load_stage 5_pdn
-read_sdc constraints/${design}_func.sdc
-
-# scan_en and test_mode stay free in the flow, so that shift paths get hold repair too
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+read_constraints
 
 set_dont_use $dont_use_cells
+set_dont_use $slvt_cells
 unset_dont_use $hold_buffers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # clock wires go on M5, which the stock estimate would take at 51 ohm/um
@@ -19,6 +16,13 @@ source flow/scan_stitch.tcl
 global_placement -density $place_density -timing_driven -routability_driven -incremental
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# setup repair, the one step that may bring in SLVT
+estimate_parasitics -placement
+unset_dont_use $slvt_cells
+repair_timing -setup
+set_dont_use $slvt_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,5 +1,5 @@
 set design celle_ec
-set build_dir build/$design
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$design"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
@@ -9,7 +9,7 @@ set_thread_count $threads
 set macro_masters {fakeram_256x128 fakeram7_2048x39}
 set vt_tags {L R SL}
 
-proc read_libraries {} {
+proc read_libraries {{corners {slow fast}}} {
     global platform_dir lib_dir macro_masters vt_tags
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
     foreach vt $vt_tags {
@@ -19,8 +19,9 @@ proc read_libraries {} {
         read_lef $platform_dir/lef/$master.lef
     }
 
-    define_corners slow fast
+    define_corners {*}$corners
     foreach {corner tag} {slow SS fast FF} {
+        if {$corner ni $corners} continue
         foreach vt $vt_tags {
             set flavor ${vt}VT
             if {$vt eq "SL"} { set flavor SLVT }
@@ -36,11 +37,25 @@ proc read_libraries {} {
     }
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners {slow fast}}} {
     global build_dir platform_dir
-    read_libraries
+    read_libraries $corners
     read_db $build_dir/$name.odb
     source $platform_dir/setRC.tcl
+}
+
+# The functional SDC, with scan_en left free so that shift paths get hold repair too. test_mode keeps
+# its functional value, because its paths to the ready outputs are static in both modes and would
+# otherwise lead setup repair. Once the tree stands, port delays follow the mean register clock.
+proc read_constraints {} {
+    global design
+    read_sdc constraints/${design}_func.sdc
+    unset_case_analysis [get_ports scan_en]
+    # scan_en is constant in functional mode and shifts at 100 MHz, so its paths need hold repair alone
+    set_false_path -setup -from [get_ports scan_en]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 proc save_stage {name} {
@@ -87,6 +102,7 @@ set pin_layer_vertical M5
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
+set layer_adjustment 0.25
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -109,5 +125,20 @@ set sync_pattern {*u_sync*stage1_q*}
 
 # placement
 set place_density 0.68
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQx4*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQx4* CKINVDC*}
 set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# SLVT is free only inside setup repair
+set slvt_cells {*_ASAP7_75t_SL}
+
+# clock tree
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set clock_port_window 8
+set clock_port_reach 40
+set sram_clock_pin clk
+set hold_margin 15
+
+# final
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

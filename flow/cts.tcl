@@ -1,0 +1,184 @@
+source flow/settings.tcl
+load_stage 6_place
+read_constraints
+
+set_dont_use $dont_use_cells
+set_dont_use $slvt_cells
+unset_dont_use $hold_buffers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# the net at the top of a buffer chain, at a port or a clock gate
+proc clock_source_net {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|CKINV|INV|HB)} [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+
+# SRAM clock pins leave the net before the tree, so that the tree builder
+# puts them on no macro tree of their own
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    set pin [$inst findITerm $sram_clock_pin]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        error "[$inst getName] has no clock net"
+    }
+    lappend sram_clocks [list $pin [$net getName]]
+    $pin disconnect
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins set aside"
+
+# one tree per clock, with gated and free branches of core_clk balanced together
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+estimate_parasitics -placement
+
+# each SRAM hangs on the register leaf nearest its clock pin, below its own source net
+set leaves {}
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {!$registers} continue
+    lappend leaves [list $net [[clock_source_net $net] getName] {*}[lrange [$driver getAvgXY] 1 2] [$driver getInst]]
+}
+foreach entry $sram_clocks {
+    lassign $entry pin source
+    lassign [lrange [$pin getAvgXY] 1 2] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net leaf_source leaf_x leaf_y
+        if {$leaf_source ne $source} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    # an SRAM alone behind its gate keeps the gate's own net
+    if {$best eq ""} {
+        set best [$block findNet $source]
+    }
+    $pin connect $best
+    puts "cts: [[$pin getInst] getName] on [$best getName]"
+}
+
+# port delays now count from the mean register clock
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+
+# port registers that the tree clocks far from their mean move to a nearby leaf of the same
+# source whose arrival lies nearer the mean, because the tree builder balances all registers
+# and leaves a few of them at the far edges outside the port skew window
+source flow/port_registers.tcl
+set registers [port_registers $port_patterns]
+set instances {}
+foreach inst [$block getInsts] {
+    dict set instances [plain_name $inst] $inst
+}
+set leaf_arrivals {}
+foreach leaf $leaves {
+    set buffer [lindex $leaf 4]
+    dict set leaf_arrivals [[lindex $leaf 0] getName] [clock_arrival [get_pins [$buffer getName]/Y] slow]
+}
+# arrival of each port register at the slow corner, their mean, and the farthest from it
+proc port_arrivals {registers} {
+    set arrivals {}
+    dict for {register pin} $registers {
+        dict set arrivals $register [clock_arrival $pin slow]
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    set farthest [expr {max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values])}]
+    list $arrivals $mean $farthest
+}
+lassign [port_arrivals $registers] arrivals mean spread_before
+set moved 0
+dict for {register arrival} $arrivals {
+    if {abs($arrival - $mean) <= $clock_port_window} continue
+    set clock_pin [[dict get $instances $register] findITerm CLK]
+    set current [$clock_pin getNet]
+    if {![dict exists $leaf_arrivals [$current getName]]} continue
+    set offset [expr {$arrival - [dict get $leaf_arrivals [$current getName]]}]
+    set source [[clock_source_net $current] getName]
+    lassign [lrange [$clock_pin getAvgXY] 1 2] x y
+    set best $current
+    set best_error [expr {abs($arrival - $mean)}]
+    foreach leaf $leaves {
+        lassign $leaf net leaf_source leaf_x leaf_y
+        if {$leaf_source ne $source || abs($leaf_x - $x) + abs($leaf_y - $y) > $clock_port_reach * $dbu} continue
+        set error [expr {abs([dict get $leaf_arrivals [$net getName]] + $offset - $mean)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    if {$best ne $current} {
+        $clock_pin disconnect
+        $clock_pin connect $best
+        incr moved
+    }
+}
+estimate_parasitics -placement
+lassign [port_arrivals $registers] arrivals mean_after spread_after
+puts "cts: [dict size $registers] port registers, $moved moved, farthest from the mean at slow [format %.1f $spread_before] ps before and [format %.1f $spread_after] ps after"
+
+report_clock_skew -corner slow
+report_clock_skew -corner fast
+
+# setup repair with SLVT, then hold at the fast corner
+unset_dont_use $slvt_cells
+repair_timing -setup
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# setup at the slow corner and hold at the fast one
+estimate_parasitics -placement
+set report $build_dir/reports/7_cts.rpt
+report_clock_skew -corner slow > $report
+report_clock_skew -corner fast >> $report
+report_clock_latency -corner slow >> $report
+report_clock_latency -corner fast >> $report
+report_checks -path_delay max -corner slow -group_path_count 5 >> $report
+report_checks -path_delay min -corner fast -group_path_count 5 >> $report
+set wns [worst_slack -max -corner slow]
+set tns [total_negative_slack -max -corner slow]
+set hold [worst_slack -min -corner fast]
+puts "cts: setup at slow, wns [format %.1f $wns] ps, tns [format %.1f $tns] ps; hold at fast [format %.1f $hold] ps"
+report_design_area
+puts "cts: instances [llength [get_cells *]]"
+
+save_stage 7_cts
