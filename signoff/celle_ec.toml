@@ -1,0 +1,42 @@
+include = "signoff/celle_ec.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/celle_ec/1_synth.v"
+def = "build/celle_ec/9_final.def"
+gds = "build/celle_ec/9_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/celle_ec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/celle_ec_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "smp_rst_n"]
+modes = ["func"]
+reason = "reset pins are asynchronous; each is caught and synchronized by its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "smp_rst_n"]
+modes = ["shift"]
+reason = "test_mode connects the reset pins straight to the registers, so scan controls reset"
