@@ -83,7 +83,7 @@ module celle_ec #(
   logic [3:0]         desc_a_tag;
   logic               desc_has_b;
   logic signed [12:0] desc_tau;
-  logic [10:0]        desc_cp_b;
+  logic [11:0]        desc_step_b;
   logic [5:0]         desc_phase;
 
   ec_align u_align (
@@ -103,7 +103,7 @@ module celle_ec #(
     .desc_a_tag (desc_a_tag),
     .desc_has_b (desc_has_b),
     .desc_tau   (desc_tau),
-    .desc_cp_b  (desc_cp_b),
+    .desc_step_b(desc_step_b),
     .desc_phase (desc_phase)
   );
 
@@ -230,7 +230,7 @@ module celle_ec #(
     .desc_a_tag      (desc_a_tag),
     .desc_has_b      (desc_has_b),
     .desc_tau        (desc_tau),
-    .desc_cp_b       (desc_cp_b),
+    .desc_step_b     (desc_step_b),
     .desc_phase      (desc_phase),
     .slot_state      (slot_state),
     .slot_tag        (slot_tag),

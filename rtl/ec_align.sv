@@ -15,11 +15,12 @@ module ec_align (
   output logic [3:0]  desc_a_tag,
   output logic        desc_has_b,
   output logic [12:0] desc_tau,
-  output logic [10:0] desc_cp_b,
+  output logic [11:0] desc_step_b,
   output logic [5:0]  desc_phase
 );
 
   localparam int DESC_WIDTH = 40;
+  localparam int QUEUE_WIDTH = 41;
 
   // sample side
   logic                  push_valid;
@@ -37,18 +38,31 @@ module ec_align (
     .push_data  (push_data)
   );
 
+  // the angle step of symbol b is formed here on the slow clock, and crosses in place of its cyclic prefix
+  logic                   push_pass;
+  logic [3:0]             push_us_tag;
+  logic [3:0]             push_a_tag;
+  logic                   push_has_b;
+  logic [12:0]            push_tau;
+  logic [10:0]            push_cp_b;
+  logic [5:0]             push_phase;
+  logic [QUEUE_WIDTH-1:0] push_word;
+
+  assign {push_pass, push_us_tag, push_a_tag, push_has_b, push_tau, push_cp_b, push_phase} = push_data;
+  assign push_word = {push_pass, push_us_tag, push_a_tag, push_has_b, push_tau, push_tau[11:0] - {1'b0, push_cp_b}, push_phase};
+
   // descriptor queue of four, a descriptor that meets a full queue is lost
   /* verilator lint_off UNUSEDSIGNAL */
-  logic                  fifo_wr_ready;
+  logic                   fifo_wr_ready;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [DESC_WIDTH-1:0] fifo_rd_data;
+  logic [QUEUE_WIDTH-1:0] fifo_rd_data;
 
-  ec_async_fifo #(.WIDTH(DESC_WIDTH)) u_fifo (
+  ec_async_fifo #(.WIDTH(QUEUE_WIDTH)) u_fifo (
     .wr_clk   (smp_clk),
     .wr_rst   (smp_rst),
     .wr_valid (push_valid),
     .wr_ready (fifo_wr_ready),
-    .wr_data  (push_data),
+    .wr_data  (push_word),
     .rd_clk   (core_clk),
     .rd_rst   (core_rst),
     .rd_valid (desc_valid),
@@ -56,6 +70,6 @@ module ec_align (
     .rd_data  (fifo_rd_data)
   );
 
-  assign {desc_pass, desc_us_tag, desc_a_tag, desc_has_b, desc_tau, desc_cp_b, desc_phase} = fifo_rd_data;
+  assign {desc_pass, desc_us_tag, desc_a_tag, desc_has_b, desc_tau, desc_step_b, desc_phase} = fifo_rd_data;
 
 endmodule

@@ -228,7 +228,6 @@ module ec_cancel #(
       consumer_end <= consume & ~a_direct & (k == 12'd3839);
       if (accept & us_first) begin
         cancel_mode <= 1'b0;
-        k <= 12'd1;
         lane <= '0;
       end else if (a_need_verdict & verdict) begin
         cancel_mode <= verdict_cancel;
@@ -238,8 +237,8 @@ module ec_cancel #(
       end else if (consumer_drop) begin
         cancel_mode <= 1'b0;
       end
-      if (accept && !us_first && k != 12'd3840) begin
-        k <= k + 12'd1;
+      if (accept) begin
+        k <= us_first ? 12'd1 : k_step;
       end
       if (consume) begin
         if (lane_last) begin
@@ -296,19 +295,24 @@ module ec_cancel #(
   endfunction
 
   logic [12:0] a_position;
+  logic [11:0] k_step;
+  logic [12:0] position_step;
+
+  assign k_step = (k == 12'd3840) ? k : k + 12'd1;
+  assign position_step = (k == 12'd3840) ? position : advance_position(position);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       position <= '0;
-    end else if (accept && us_first) begin
-      position <= 13'd1;
-    end else if (accept && k != 12'd3840) begin
-      position <= advance_position(position);
+    end else if (accept) begin
+      position <= us_first ? 13'd1 : position_step;
     end
   end
 
+  // loaded whenever ready is up: a beat in stage a then leaves in this cycle, so the port
+  // valid does not fan out to the data enables
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (us_ready) begin
       a_first <= us_first;
       a_y <= us_data;
       a_k <= us_first ? 12'd0 : k;
@@ -401,7 +405,7 @@ module ec_cancel #(
   assign lms_slot = b_slot;
   assign lms_pending = (a_valid & a_cancel & consumer_sounding) | b_lms;
 
-  // residual queue: the port register, with a spill queue behind it so that res_ready only enables
+  // residual queue: the port register, with a spill queue behind it so that res_ready only selects
   logic                 out_valid;
   logic [34:0]          out_word_q;
   logic [2:0][34:0]     spill;
@@ -416,16 +420,39 @@ module ec_cancel #(
     return (index == 2'd2) ? 2'd0 : index + 2'd1;
   endfunction
 
+  logic [34:0]          word_next;
+  logic [34:0]          word_kept;
+  logic [1:0]           spill_head_next;
+  logic [1:0]           spill_tail_next;
+  logic [1:0]           count_taken;
+  logic [1:0]           count_kept;
+  logic [1:0]           head_taken;
+  logic [1:0]           head_kept;
+  logic                 valid_next;
+  logic                 valid_kept;
+
   assign out_take = ~out_valid | res_ready;
   assign from_spill = out_take & (spill_count != 2'd0);
   assign spill_push = b_valid & ~(out_take & (spill_count == 2'd0));
+
+  // each register has its value for a taken and for a kept port word, and res_ready picks one
+  assign word_next = (spill_count != 2'd0) ? spill[spill_head] : out_word;
+  assign word_kept = out_valid ? out_word_q : word_next;
+  assign spill_head_next = spill_wrap(spill_head);
+  assign spill_tail_next = spill_wrap(spill_tail);
+  assign head_taken = (spill_count != 2'd0) ? spill_head_next : spill_head;
+  assign head_kept = (~out_valid & (spill_count != 2'd0)) ? spill_head_next : spill_head;
+  assign count_taken = spill_count + 2'(b_valid & (spill_count != 2'd0)) - 2'(spill_count != 2'd0);
+  assign count_kept = out_valid ? spill_count + 2'(b_valid) : count_taken;
+  assign valid_next = (spill_count != 2'd0) | b_valid;
+  assign valid_kept = out_valid | valid_next;
 
   // out_valid drives res_valid straight, so it clears with the reset register
   always_ff @(posedge clk) begin
     if (rst || rst_next) begin
       out_valid <= 1'b0;
-    end else if (out_take) begin
-      out_valid <= (spill_count != 2'd0) | b_valid;
+    end else begin
+      out_valid <= res_ready ? valid_next : valid_kept;
     end
   end
 
@@ -436,16 +463,12 @@ module ec_cancel #(
       spill_tail <= '0;
       spill_count <= '0;
     end else begin
-      if (out_take) begin
-        out_word_q <= (spill_count != 2'd0) ? spill[spill_head] : out_word;
-      end
-      if (from_spill) begin
-        spill_head <= spill_wrap(spill_head);
-      end
+      out_word_q <= res_ready ? word_next : word_kept;
+      spill_head <= res_ready ? head_taken : head_kept;
       if (spill_push) begin
-        spill_tail <= spill_wrap(spill_tail);
+        spill_tail <= spill_tail_next;
       end
-      spill_count <= spill_count + 2'(spill_push) - 2'(from_spill);
+      spill_count <= res_ready ? count_taken : count_kept;
     end
   end
 
@@ -473,9 +496,11 @@ module ec_cancel #(
   logic        a_leaves;
   logic [2:0]  occupied_idle;
   logic [2:0]  occupied_beat;
-  logic        output_pop;
-  logic        room_idle;
-  logic        room_beat;
+  logic [1:0]  room_idle;
+  logic [1:0]  room_beat;
+  logic [1:0]  ready_idle;
+  logic [1:0]  ready_beat;
+  logic        ready_off;
   logic [3:0]  lms_claim;
   logic        lms_idle;
   logic        lms_beat;
@@ -486,11 +511,14 @@ module ec_cancel #(
   logic        ready_q;
 
   assign a_leaves = a_valid & ~a_direct;
-  assign output_pop = out_valid & res_ready;
   assign occupied_idle = 3'(a_leaves) + 3'(b_valid) + 3'(out_valid) + 3'(spill_count);
   assign occupied_beat = 3'd1 + 3'(a_leaves) + 3'(b_valid) + 3'(out_valid) + 3'(spill_count);
-  assign room_idle = (occupied_idle < 3'(OUT_DEPTH)) | ((occupied_idle == 3'(OUT_DEPTH)) & output_pop);
-  assign room_beat = (occupied_beat < 3'(OUT_DEPTH)) | ((occupied_beat == 3'(OUT_DEPTH)) & output_pop);
+
+  // index 1 for a port word that leaves in this cycle
+  assign room_idle[0] = (occupied_idle < 3'(OUT_DEPTH));
+  assign room_idle[1] = room_idle[0] | ((occupied_idle == 3'(OUT_DEPTH)) & out_valid);
+  assign room_beat[0] = (occupied_beat < 3'(OUT_DEPTH));
+  assign room_beat[1] = room_beat[0] | ((occupied_beat == 3'(OUT_DEPTH)) & out_valid);
 
   assign lms_claim = 4'(lms_count) + 4'(b_lms) + {3'd0, a_valid & a_cancel & consumer_sounding} + 4'd1;
   assign lms_idle = (lms_claim <= 4'(LMS_DEPTH));
@@ -501,15 +529,17 @@ module ec_cancel #(
   assign estimate_idle = idle_cancel ? estimate_here : ~next_pending;
   assign estimate_beat = beat_cancel ? estimate_next : ~next_pending;
 
+  assign ready_off = ~clear_done | (a_valid & a_direct);
+  assign ready_idle = room_idle & {2{lms_idle & estimate_idle & ~ready_off}};
+  assign ready_beat = room_beat & {2{lms_beat & estimate_beat & ~ready_off}};
+
   always_ff @(posedge clk) begin
     if (rst || rst_next) begin
       ready_q <= 1'b0;
-    end else if (!clear_done || (a_valid && a_direct)) begin
-      ready_q <= 1'b0;
     end else if (accept) begin
-      ready_q <= ~us_first & room_beat & lms_beat & estimate_beat;
+      ready_q <= ~us_first & ready_beat[res_ready];
     end else begin
-      ready_q <= room_idle & lms_idle & estimate_idle;
+      ready_q <= ready_idle[res_ready];
     end
   end
 

@@ -67,15 +67,15 @@ module ec_lane (
     .gclk       (gclk_hold)
   );
 
-  // tap operand of this lane, beside its entry of the shift chain
-  logic [1:0][5:0]  k_neg;
-  logic [1:0][5:0]  k_one;
-  logic [1:0][5:0]  k_two;
+  // tap operands, one copy for each multiplier, because a shared digit would drive 34 row selects
+  logic [3:0][5:0] k_neg;
+  logic [3:0][5:0] k_one;
+  logic [3:0][5:0] k_two;
 
   always_ff @(posedge gclk_operand) begin
-    k_neg <= {k_q_neg, k_i_neg};
-    k_one <= {k_q_one, k_i_one};
-    k_two <= {k_q_two, k_i_two};
+    k_neg <= {k_i_neg, k_q_neg, k_q_neg, k_i_neg};
+    k_one <= {k_i_one, k_q_one, k_q_one, k_i_one};
+    k_two <= {k_i_two, k_q_two, k_q_two, k_i_two};
   end
 
   // each real product to carry-save form: re = Ei Ki - Eq Kq, im = Ei Kq + Eq Ki
@@ -86,7 +86,6 @@ module ec_lane (
   // the sign offset and the last negate bit wait for the merge, to keep this stage at three adder levels
   for (genvar i = 0; i < 4; i++) begin : g_mult
     localparam int E_PART = i % 2;
-    localparam int K_PART = (i == 0 || i == 3) ? 0 : 1;
     localparam bit NEGATE = (i == 1);
 
     ec_booth_mult #(
@@ -96,14 +95,14 @@ module ec_lane (
       .TAIL   (1'b0)
     ) u_mult (
       .a     (echo[16*E_PART +: 16]),
-      .neg   (k_neg[K_PART] ^ {6{NEGATE}}),
-      .one   (k_one[K_PART]),
-      .two   (k_two[K_PART]),
+      .neg   (k_neg[i] ^ {6{NEGATE}}),
+      .one   (k_one[i]),
+      .two   (k_two[i]),
       .sum   (product_sum[i]),
       .carry (product_carry[i])
     );
 
-    assign product_neg[i] = k_neg[K_PART][5] ^ NEGATE;
+    assign product_neg[i] = k_neg[i][5] ^ NEGATE;
   end
 
   logic [3:0][28:0] product_sum_q;
@@ -147,26 +146,32 @@ module ec_lane (
   end
 
   // accumulator, loaded at the first tap of a group
-  // the load select is registered in each lane, because it would otherwise fan out to every accumulator bit of the array
-  logic             load;
+  // the load select is registered in each lane, one copy for each half of each accumulator
+  logic [3:0]       load;
   logic [1:0][33:0] accumulator;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      load <= 1'b0;
+      load <= '0;
     end else begin
-      load <= accumulate_load;
+      load <= {4{accumulate_load}};
     end
   end
 
-  always_ff @(posedge gclk_accumulate) begin
-    for (int c = 0; c < 2; c++) begin
-      if (load) begin
-        accumulator[c] <= 34'(signed'(term_q[c]));
-      end else begin
-        accumulator[c] <= accumulator[c] + 34'(signed'(term_q[c]));
-      end
+  for (genvar c = 0; c < 2; c++) begin : g_accumulate
+    logic [33:0] extended;
+    logic [33:0] total;
+    logic [33:0] value;
+
+    assign extended = 34'(signed'(term_q[c]));
+    assign total = value + extended;
+
+    always_ff @(posedge gclk_accumulate) begin
+      value[16:0] <= load[2*c] ? extended[16:0] : total[16:0];
+      value[33:17] <= load[2*c+1] ? extended[33:17] : total[33:17];
     end
+
+    assign accumulator[c] = value;
   end
 
   always_ff @(posedge gclk_hold) begin

@@ -148,8 +148,8 @@ module ec_lms #(
     word_data <= hist_data[4'(word_slot) * 4'd3 + 4'(word_macro)];
   end
 
-  // update pipeline: operands, carry-save products, add, shift, rounding, then the coefficient
-  logic [5:1] valid;
+  // update pipeline: operands, carry-save products, merge, add, shift, rounding, then the coefficient
+  logic [6:1] valid;
   logic       advance;
 
   assign advance = ~stall;
@@ -158,13 +158,13 @@ module ec_lms #(
     if (rst) begin
       valid <= '0;
     end else if (advance) begin
-      valid <= {valid[4:1], queue_pop};
+      valid <= {valid[5:1], queue_pop};
     end
   end
 
-  logic [5:1] gclk_stage;
+  logic [6:1] gclk_stage;
 
-  for (genvar s = 1; s <= 5; s++) begin : g_gate
+  for (genvar s = 1; s <= 6; s++) begin : g_gate
     ec_clock_gate u_gate (
       .clk        (clk),
       .enable     (advance & (s == 1 ? queue_pop : valid[s-1])),
@@ -190,14 +190,15 @@ module ec_lms #(
     );
   end
 
-  logic [31:0]      s1_r;
-  logic [1:0][17:0] s1_x;
+  // operands in one copy for each multiplier
+  logic [3:0][15:0] s1_r;
+  logic [3:0][17:0] s1_x;
   logic [3:0]       s1_shift;
   logic [11:0]      s1_k;
 
   always_ff @(posedge gclk_stage[1]) begin
-    s1_r <= job[31:0];
-    s1_x <= x_digits;
+    s1_r <= {job[15:0], job[31:16], job[31:16], job[15:0]};
+    s1_x <= {x_digits[1], x_digits[0], x_digits[1], x_digits[0]};
     s1_shift <= job_shift;
     s1_k <= job_k;
   end
@@ -208,8 +209,6 @@ module ec_lms #(
   logic [3:0]       product_neg;
 
   for (genvar i = 0; i < 4; i++) begin : g_mult
-    localparam int R_PART = (i == 0 || i == 3) ? 0 : 1;
-    localparam int X_PART = (i == 0 || i == 2) ? 0 : 1;
     localparam bit NEGATE = (i == 3);
 
     ec_booth_mult #(
@@ -218,15 +217,15 @@ module ec_lms #(
       .WIDTH  (29),
       .TAIL   (1'b0)
     ) u_mult (
-      .a    (s1_r[16*R_PART +: 16]),
-      .neg  (s1_x[X_PART][5:0] ^ {6{NEGATE}}),
-      .one  (s1_x[X_PART][11:6]),
-      .two  (s1_x[X_PART][17:12]),
+      .a    (s1_r[i]),
+      .neg  (s1_x[i][5:0] ^ {6{NEGATE}}),
+      .one  (s1_x[i][11:6]),
+      .two  (s1_x[i][17:12]),
       .sum  (product_sum[i]),
       .carry(product_carry[i])
     );
 
-    assign product_neg[i] = s1_x[X_PART][5] ^ NEGATE;
+    assign product_neg[i] = s1_x[i][5] ^ NEGATE;
   end
 
   logic [3:0][28:0] s2_sum;
@@ -245,12 +244,11 @@ module ec_lms #(
 
   localparam logic [28:0] OFFSET = 29'(ec_arith_pkg::booth_offset(16, 6) << 1);
 
-  logic [1:0][28:0] value;
+  logic [1:0][28:0] merge_sum;
+  logic [1:0][28:0] merge_carry;
 
   for (genvar c = 0; c < 2; c++) begin : g_merge
     logic [28:0] negate_row;
-    logic [28:0] merge_sum;
-    logic [28:0] merge_carry;
 
     assign negate_row = 29'({s2_neg[2*c+1] & s2_neg[2*c], s2_neg[2*c+1] ^ s2_neg[2*c]}) << 10;
 
@@ -259,21 +257,37 @@ module ec_lms #(
       .WIDTH(29)
     ) u_merge (
       .rows ({OFFSET, negate_row, s2_carry[2*c+1], s2_sum[2*c+1], s2_carry[2*c], s2_sum[2*c]}),
-      .sum  (merge_sum),
-      .carry(merge_carry)
+      .sum  (merge_sum[c]),
+      .carry(merge_carry[c])
     );
-
-    assign value[c] = merge_sum + merge_carry;
   end
 
-  logic [1:0][28:0] s3_value;
+  logic [1:0][28:0] s3_sum;
+  logic [1:0][28:0] s3_carry;
   logic [3:0]       s3_shift;
   logic [11:0]      s3_k;
 
   always_ff @(posedge gclk_stage[3]) begin
-    s3_value <= value;
+    s3_sum <= merge_sum;
+    s3_carry <= merge_carry;
     s3_shift <= s2_shift;
     s3_k <= s2_k;
+  end
+
+  logic [1:0][28:0] value;
+
+  for (genvar c = 0; c < 2; c++) begin : g_add
+    assign value[c] = s3_sum[c] + s3_carry[c];
+  end
+
+  logic [1:0][28:0] s4_value;
+  logic [3:0]       s4_shift;
+  logic [11:0]      s4_k;
+
+  always_ff @(posedge gclk_stage[4]) begin
+    s4_value <= value;
+    s4_shift <= s3_shift;
+    s4_k <= s3_k;
   end
 
   // rnd(v, 11 + m) = (u + 1) >> 1 with u = v >> (10 + m), less one on a tie below zero
@@ -283,19 +297,19 @@ module ec_lms #(
   for (genvar c = 0; c < 2; c++) begin : g_shift
     logic [28:0] mask;
 
-    assign halved[c] = 19'(signed'(s3_value[c]) >>> (5'd10 + 5'(s3_shift)));
-    assign mask = (29'd1 << (5'd10 + 5'(s3_shift))) - 29'd1;
-    assign low_zero[c] = ((s3_value[c] & mask) == '0);
+    assign halved[c] = 19'(signed'(s4_value[c]) >>> (5'd10 + 5'(s4_shift)));
+    assign mask = (29'd1 << (5'd10 + 5'(s4_shift))) - 29'd1;
+    assign low_zero[c] = ((s4_value[c] & mask) == '0);
   end
 
-  logic [1:0][18:0] s4_halved;
-  logic [1:0]       s4_exact;
-  logic [11:0]      s4_k;
+  logic [1:0][18:0] s5_halved;
+  logic [1:0]       s5_exact;
+  logic [11:0]      s5_k;
 
-  always_ff @(posedge gclk_stage[4]) begin
-    s4_halved <= halved;
-    s4_exact <= low_zero;
-    s4_k <= s3_k;
+  always_ff @(posedge gclk_stage[5]) begin
+    s5_halved <= halved;
+    s5_exact <= low_zero;
+    s5_k <= s4_k;
   end
 
   logic [1:0][17:0] step;
@@ -303,16 +317,16 @@ module ec_lms #(
   for (genvar c = 0; c < 2; c++) begin : g_round
     logic tie;
 
-    assign tie = s4_exact[c] & s4_halved[c][0] & s4_halved[c][18];
-    assign step[c] = 18'((s4_halved[c] + {18'd0, ~tie}) >> 1);
+    assign tie = s5_exact[c] & s5_halved[c][0] & s5_halved[c][18];
+    assign step[c] = 18'((s5_halved[c] + {18'd0, ~tie}) >> 1);
   end
 
-  logic [1:0][17:0] s5_step;
-  logic [11:0]      s5_k;
+  logic [1:0][17:0] s6_step;
+  logic [11:0]      s6_k;
 
-  always_ff @(posedge gclk_stage[5]) begin
-    s5_step <= step;
-    s5_k <= s4_k;
+  always_ff @(posedge gclk_stage[6]) begin
+    s6_step <= step;
+    s6_k <= s5_k;
   end
 
   // coefficient word: written back when the update moves to another word or the unit empties
@@ -324,8 +338,8 @@ module ec_lms #(
   logic         coef_hit;
   logic         empty;
 
-  assign coef_hit = coef_valid & (coef_addr == s5_k[11:2]);
-  assign stall = valid[5] & ~coef_hit;
+  assign coef_hit = coef_valid & (coef_addr == s6_k[11:2]);
+  assign stall = valid[6] & ~coef_hit;
   assign empty = ~queue_busy & (valid == '0);
 
   always_comb begin
@@ -336,7 +350,7 @@ module ec_lms #(
       coef_write = 1'b1;
     end else if (stall && !coef_dirty && coef_wait == 2'd0 && !coef_hit && !product_active) begin
       coef_read = 1'b1;
-      coef_word = s5_k[11:2];
+      coef_word = s6_k[11:2];
     end
   end
 
@@ -347,13 +361,13 @@ module ec_lms #(
   logic [1:0][15:0] old_value;
   logic [1:0][15:0] new_value;
 
-  assign update_field = s5_k[1:0];
+  assign update_field = s6_k[1:0];
 
   for (genvar c = 0; c < 2; c++) begin : g_update
     logic signed [18:0] total;
 
     assign old_value[c] = coef_buffer[32*update_field + 16*c +: 16];
-    assign total = 19'(signed'(old_value[c])) + 19'(signed'(s5_step[c]));
+    assign total = 19'(signed'(old_value[c])) + 19'(signed'(s6_step[c]));
     assign new_value[c] = (total > 19'sd32767) ? 16'h7fff : ((total < -19'sd32768) ? 16'h8000 : total[15:0]);
   end
 
@@ -366,7 +380,7 @@ module ec_lms #(
     end else begin
       coef_wait <= {coef_wait[0], coef_read};
       if (coef_read) begin
-        coef_addr <= s5_k[11:2];
+        coef_addr <= s6_k[11:2];
         coef_valid <= 1'b0;
       end
       if (coef_wait[1]) begin
@@ -375,7 +389,7 @@ module ec_lms #(
       if (coef_write) begin
         coef_dirty <= 1'b0;
       end
-      if (valid[5] && coef_hit) begin
+      if (valid[6] && coef_hit) begin
         coef_dirty <= 1'b1;
       end
     end
@@ -385,7 +399,7 @@ module ec_lms #(
 
   ec_clock_gate u_gate_buffer (
     .clk        (clk),
-    .enable     (coef_wait[1] | (valid[5] & coef_hit)),
+    .enable     (coef_wait[1] | (valid[6] & coef_hit)),
     .test_enable(test_enable),
     .force_open (rst),
     .gclk       (gclk_buffer)

@@ -133,7 +133,7 @@ module ec_product (
   logic [2:0]  s1_hist_field;
   logic [1:0]  s1_coef_index;
   logic [1:0]  s1_coef_field;
-  logic [11:0] s1_n;
+  logic [11:0] s1_distance;
   logic [11:0] s1_step;
 
   always_ff @(posedge gclk[1]) begin
@@ -144,20 +144,17 @@ module ec_product (
     s1_hist_field <= field;
     s1_coef_index <= n[11:10];
     s1_coef_field <= n[1:0];
-    s1_n <= n;
+    s1_distance <= n - zero_bin;
     s1_step <= cmd_step;
   end
 
   // stage 2: angle partial products, phi = (n - n0) step mod 4096
-  logic [11:0]       distance;
   logic [11:0][11:0] angle_rows;
   logic [11:0]       angle_sum;
   logic [11:0]       angle_carry;
 
-  assign distance = s1_n - zero_bin;
-
   for (genvar i = 0; i < 12; i++) begin : g_angle_row
-    assign angle_rows[i] = (distance & {12{s1_step[i]}}) << i;
+    assign angle_rows[i] = (s1_distance & {12{s1_step[i]}}) << i;
   end
 
   ec_csa_tree #(
@@ -240,22 +237,27 @@ module ec_product (
     );
   end
 
+  // both operands in one copy for each multiplier, so that no digit drives two arrays
+  logic [31:0] h_field;
+
+  assign h_field = coef_word_data[32*s2_coef_field +: 32];
+
   logic             s3_b;
   logic             s3_clear;
   logic             s3_zero;
-  logic [1:0][17:0] s3_x;
-  logic [31:0]      s3_h;
-  logic [1:0][15:0] s3_coarse;
-  logic [1:0][23:0] s3_fine;
+  logic [3:0][17:0] s3_x;
+  logic [3:0][15:0] s3_h;
+  logic [3:0][15:0] s3_coarse;
+  logic [3:0][23:0] s3_fine;
 
   always_ff @(posedge gclk[3]) begin
     s3_b <= s2_b;
     s3_clear <= s2_clear;
     s3_zero <= s2_zero;
-    s3_x <= x_digits;
-    s3_h <= coef_word_data[32*s2_coef_field +: 32];
-    s3_coarse <= {coarse_sin, coarse_cos};
-    s3_fine <= fine_digits;
+    s3_x <= {x_digits[0], x_digits[1], x_digits[1], x_digits[0]};
+    s3_h <= {h_field[31:16], h_field[15:0], h_field[31:16], h_field[15:0]};
+    s3_coarse <= {coarse_sin, coarse_cos, coarse_sin, coarse_cos};
+    s3_fine <= {fine_digits[0], fine_digits[1], fine_digits[1], fine_digits[0]};
   end
 
   // stage 4: carry-save products, re = Hi Xi - Hq Xq, im = Hi Xq + Hq Xi, T.i = C c - S s, T.q = C s + S c
@@ -267,8 +269,6 @@ module ec_product (
   logic [3:0]       tw_neg;
 
   for (genvar i = 0; i < 4; i++) begin : g_mult_4
-    localparam int H_PART = i % 2;
-    localparam int X_PART = (i == 0 || i == 3) ? 0 : 1;
     localparam bit NEGATE = (i == 1);
 
     ec_booth_mult #(
@@ -277,10 +277,10 @@ module ec_product (
       .WIDTH  (29),
       .TAIL   (1'b0)
     ) u_hx (
-      .a    (s3_h[16*H_PART +: 16]),
-      .neg  (s3_x[X_PART][5:0] ^ {6{NEGATE}}),
-      .one  (s3_x[X_PART][11:6]),
-      .two  (s3_x[X_PART][17:12]),
+      .a    (s3_h[i]),
+      .neg  (s3_x[i][5:0] ^ {6{NEGATE}}),
+      .one  (s3_x[i][11:6]),
+      .two  (s3_x[i][17:12]),
       .sum  (hx_sum[i]),
       .carry(hx_carry[i])
     );
@@ -291,16 +291,16 @@ module ec_product (
       .WIDTH  (30),
       .TAIL   (1'b0)
     ) u_tw (
-      .a    (s3_coarse[H_PART]),
-      .neg  (s3_fine[X_PART][7:0] ^ {8{NEGATE}}),
-      .one  (s3_fine[X_PART][15:8]),
-      .two  (s3_fine[X_PART][23:16]),
+      .a    (s3_coarse[i]),
+      .neg  (s3_fine[i][7:0] ^ {8{NEGATE}}),
+      .one  (s3_fine[i][15:8]),
+      .two  (s3_fine[i][23:16]),
       .sum  (tw_sum[i]),
       .carry(tw_carry[i])
     );
 
-    assign hx_neg[i] = s3_x[X_PART][5] ^ NEGATE;
-    assign tw_neg[i] = s3_fine[X_PART][7] ^ NEGATE;
+    assign hx_neg[i] = s3_x[i][5] ^ NEGATE;
+    assign tw_neg[i] = s3_fine[i][7] ^ NEGATE;
   end
 
   logic             s4_b;
@@ -411,15 +411,15 @@ module ec_product (
   logic             s6_b;
   logic             s6_clear;
   logic             s6_zero;
-  logic [1:0][15:0] s6_echo;
-  logic [1:0][23:0] s6_twiddle;
+  logic [3:0][15:0] s6_echo;
+  logic [3:0][23:0] s6_twiddle;
 
   always_ff @(posedge gclk[6]) begin
     s6_b <= s5_b;
     s6_clear <= s5_clear;
     s6_zero <= s5_zero;
-    s6_echo <= echo;
-    s6_twiddle <= t_digits;
+    s6_echo <= {echo[1], echo[0], echo[1], echo[0]};
+    s6_twiddle <= {t_digits[0], t_digits[1], t_digits[1], t_digits[0]};
   end
 
   // stage 7: carry-save rotation E T
@@ -428,8 +428,6 @@ module ec_product (
   logic [3:0]       rot_neg;
 
   for (genvar i = 0; i < 4; i++) begin : g_mult_7
-    localparam int E_PART = i % 2;
-    localparam int T_PART = (i == 0 || i == 3) ? 0 : 1;
     localparam bit NEGATE = (i == 1);
 
     ec_booth_mult #(
@@ -438,15 +436,15 @@ module ec_product (
       .WIDTH  (32),
       .TAIL   (1'b0)
     ) u_rot (
-      .a    (s6_echo[E_PART]),
-      .neg  (s6_twiddle[T_PART][7:0] ^ {8{NEGATE}}),
-      .one  (s6_twiddle[T_PART][15:8]),
-      .two  (s6_twiddle[T_PART][23:16]),
+      .a    (s6_echo[i]),
+      .neg  (s6_twiddle[i][7:0] ^ {8{NEGATE}}),
+      .one  (s6_twiddle[i][15:8]),
+      .two  (s6_twiddle[i][23:16]),
       .sum  (rot_sum[i]),
       .carry(rot_carry[i])
     );
 
-    assign rot_neg[i] = s6_twiddle[T_PART][7] ^ NEGATE;
+    assign rot_neg[i] = s6_twiddle[i][7] ^ NEGATE;
   end
 
   logic             s7_b;

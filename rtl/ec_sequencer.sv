@@ -12,7 +12,7 @@ module ec_sequencer #(
   input  logic [3:0]       desc_a_tag,
   input  logic             desc_has_b,
   input  logic [12:0]      desc_tau,
-  input  logic [10:0]      desc_cp_b,
+  input  logic [11:0]      desc_step_b,
   input  logic [5:0]       desc_phase,
 
   input  logic [2:0][1:0]  slot_state,
@@ -393,69 +393,110 @@ module ec_sequencer #(
   end
 
   // entry table
-  logic consumer_stop;
+  // a first upstream beat ends the consumer, and it comes late from the port, so the held, live and
+  // drain bits and the consumer are formed for both cases and first_request picks one
+  logic [1:0][1:0] hold_next;
+  logic [1:0][1:0] live_next;
+  logic [1:0][1:0] drain_next;
+  logic [1:0]      consumer_next;
+  logic            stop;
 
-  assign consumer_stop = consumer_end | first_request;
   assign consumer_drop = timeout;
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      stop = (v == 1) | consumer_end;
+      hold_next[v] = entry_hold;
+      live_next[v] = entry_live;
+      drain_next[v] = entry_drain;
+      consumer_next[v] = consumer_valid;
+
+      for (int e = 0; e < 2; e++) begin
+        if (entry_drain[e] && lms_quiet) begin
+          drain_next[v][e] = 1'b0;
+          hold_next[v][e] = 1'b0;
+        end
+        if (look_hold && pinst == 1'(e)) begin
+          hold_next[v][e] = 1'b1;
+          live_next[v][e] = 1'b1;
+        end
+        if ((resolve_kill || (resolve_match && !cancel_en)) && pinst == 1'(e)) begin
+          hold_next[v][e] = 1'b0;
+          live_next[v][e] = 1'b0;
+        end
+      end
+
+      if (resolve_match && cancel_en) begin
+        consumer_next[v] = 1'b1;
+      end
+
+      if (stop && consumer_valid) begin
+        consumer_next[v] = 1'b0;
+        for (int e = 0; e < 2; e++) begin
+          if (consumer_inst == 1'(e)) begin
+            live_next[v][e] = 1'b0;
+            if (entry_sounding[e]) begin
+              drain_next[v][e] = 1'b1;
+            end else begin
+              hold_next[v][e] = 1'b0;
+            end
+          end
+        end
+      end
+
+      if (timeout) begin
+        consumer_next[v] = 1'b0;
+        live_next[v] = '0;
+        for (int e = 0; e < 2; e++) begin
+          if (consumer_valid && consumer_inst == 1'(e) && entry_sounding[e]) begin
+            drain_next[v][e] = 1'b1;
+          end else if (!entry_drain[e]) begin
+            hold_next[v][e] = 1'b0;
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_hold <= '0;
       entry_live <= '0;
       entry_drain <= '0;
+      consumer_valid <= 1'b0;
+    end else if (first_request) begin
+      entry_hold <= hold_next[1];
+      entry_live <= live_next[1];
+      entry_drain <= drain_next[1];
+      consumer_valid <= consumer_next[1];
+    end else begin
+      entry_hold <= hold_next[0];
+      entry_live <= live_next[0];
+      entry_drain <= drain_next[0];
+      consumer_valid <= consumer_next[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       entry_inflight <= '0;
       entry_slot_a <= '0;
       entry_slot_b <= '0;
       entry_sounding <= '0;
-      consumer_valid <= 1'b0;
       consumer_inst <= 1'b0;
     end else begin
       for (int e = 0; e < 2; e++) begin
         entry_inflight[e] <= entry_inflight[e] + 3'((frame_start & (pinst == 1'(e)))) - 3'((landing & (landing_inst == 1'(e))));
-        if (entry_drain[e] && lms_quiet) begin
-          entry_drain[e] <= 1'b0;
-          entry_hold[e] <= 1'b0;
-        end
       end
 
       if (look_hold) begin
-        entry_hold[pinst] <= 1'b1;
-        entry_live[pinst] <= 1'b1;
         entry_slot_a[pinst] <= look_a[1:0];
         entry_slot_b[pinst] <= look_b[1:0];
         entry_sounding[pinst] <= entry_tau_zero[pinst] & slot_sounding[look_a[1:0]];
       end
 
-      if (resolve_kill || (resolve_match && !cancel_en)) begin
-        entry_hold[pinst] <= 1'b0;
-        entry_live[pinst] <= 1'b0;
-      end
-
       if (resolve_match && cancel_en) begin
-        consumer_valid <= 1'b1;
         consumer_inst <= pinst;
-      end
-
-      if (consumer_stop && consumer_valid) begin
-        consumer_valid <= 1'b0;
-        entry_live[consumer_inst] <= 1'b0;
-        if (entry_sounding[consumer_inst]) begin
-          entry_drain[consumer_inst] <= 1'b1;
-        end else begin
-          entry_hold[consumer_inst] <= 1'b0;
-        end
-      end
-
-      if (timeout) begin
-        consumer_valid <= 1'b0;
-        entry_live <= '0;
-        for (int e = 0; e < 2; e++) begin
-          if (consumer_valid && consumer_inst == 1'(e) && entry_sounding[e]) begin
-            entry_drain[e] <= 1'b1;
-          end else if (!entry_drain[e]) begin
-            entry_hold[e] <= 1'b0;
-          end
-        end
       end
     end
   end
@@ -474,7 +515,7 @@ module ec_sequencer #(
       entry_a_tag[free_inst] <= desc_a_tag;
       entry_has_b[free_inst] <= desc_has_b & ~desc_tau[12] & (desc_tau != '0);
       entry_step_a[free_inst] <= desc_tau[11:0];
-      entry_step_b[free_inst] <= desc_tau[11:0] - {1'b0, desc_cp_b};
+      entry_step_b[free_inst] <= desc_step_b;
       entry_phase[free_inst] <= desc_phase;
       entry_tau_zero[free_inst] <= (desc_tau == '0);
     end

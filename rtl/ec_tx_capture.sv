@@ -48,6 +48,10 @@ module ec_tx_capture (
   logic        in_done;
   logic        ready_q;
   logic        ready_next;
+  logic        ready_beat;
+  logic        ready_idle;
+  logic        port_beat;
+  logic        port_idle;
   logic        port_ready_q;
   logic        accept;
   logic        slow_beat;
@@ -84,19 +88,26 @@ module ec_tx_capture (
     end
   end
 
-  assign ready_next = clear_done & ~(accept ? slow_beat : (in_valid & ~in_done));
+  // the outcomes with and without a taken beat, so that tx_valid only picks one
+  assign ready_beat = clear_done & ~slow_beat;
+  assign ready_idle = clear_done & ~(in_valid & ~in_done);
+  assign ready_next = accept ? ready_beat : ready_idle;
 
   // the port copy of ready_q, with the held slots and the reset of the next cycle applied ahead
+  assign port_beat = ready_beat & ~all_held_next;
+  assign port_idle = ready_idle & ~all_held_next;
+
   always_ff @(posedge clk) begin
     if (rst || rst_next) begin
       port_ready_q <= 1'b0;
     end else begin
-      port_ready_q <= ready_next & ~all_held_next;
+      port_ready_q <= accept ? port_beat : port_idle;
     end
   end
 
+  // loaded whenever ready is up, since a beat held in the input register is then always done
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (port_ready_q) begin
       in_type <= tx_type;
       in_data <= tx_data;
     end
