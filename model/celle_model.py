@@ -283,6 +283,7 @@ class Core:
         self.capture = None
         self.pairs = 0
         self.queue = []
+        self.lost = []
         self.taken = []
         self.symbol = None
         self.latency_exempt = False
@@ -372,7 +373,8 @@ class Core:
 
     def receive(self, descriptor):
         if len(self.queue) >= QUEUE_DEPTH:
-            raise ScenarioError("descriptor queue would overflow")
+            self.lost.append(descriptor)
+            return
         self.queue.append(descriptor)
 
     def take_up(self):

@@ -149,18 +149,20 @@ class Case:
 
     # timestamps
 
-    def timestamp(self, kind, tag, cp, time, in_reset=False):
-        self.step(OP_TIMESTAMP, (kind << 35) | ((tag & 15) << 31) | ((cp & 0x7FF) << 20) | (time & 0xFFFFF))
+    def timestamp(self, kind, tag, cp, time, in_reset=False, chained=False):
+        self.step(OP_TIMESTAMP, (int(chained) << 36) | (kind << 35) | ((tag & 15) << 31) | ((cp & 0x7FF) << 20)
+                  | (time & 0xFFFFF))
         self.smp_cycle += 1
         if not in_reset:
             self.model.timestamp(kind, tag & 15, cp, time & 0xFFFFF, int(self.smp_cycle))
-        self.smp_cycle += 1
+        if not chained:
+            self.smp_cycle += 1
 
     def downstream_event(self, symbol, in_reset=False):
         self.timestamp(0, symbol.tag, symbol.cp, symbol.time, in_reset)
 
-    def upstream_event(self, tag, time):
-        self.timestamp(1, tag, 0, time)
+    def upstream_event(self, tag, time, chained=False):
+        self.timestamp(1, tag, 0, time, chained=chained)
 
     # upstream stream
 
@@ -419,6 +421,21 @@ def lms():
         case.symbol_and_wait(tag, case.echo(a, tau, b) if y is None else y)
         case.wait_res()
         case.cycles(200)
+
+    # a sounding symbol cut short after a lone last beat, whose update is still in the cancel
+    # pipeline while the LMS unit is empty; the next symbol's first group reads that H
+    case.mark(8)
+    case.downstream_event(d2)
+    case.upstream_event(12, d2.window(0))
+    case.downstream_event(d0)
+    case.downstream_event(d1)
+    case.upstream_event(13, d0.window(700))
+    case.settle()
+    short = case.upstream(12, case.echo(d2, 0), count=9)
+    case.send_us(short + 8)
+    case.wait_us(short + 8)
+    case.cycles(80)
+    case.symbol_and_wait(13, case.echo(d0, 700, d1), count=400)
     case.finish()
     return case
 
@@ -500,6 +517,158 @@ def edges():
     return case
 
 
+def descriptor_queue(case):
+    """Descriptors that are lost, discarded or passed, and those that end a wait, on three new symbols."""
+    case.mark(20)
+    d0 = sounding_start(case, 4, 256, 20000, 15)
+    d1 = case.follow(d0, 5, 512)
+    d2 = case.follow(d1, 6, 192)
+    case.send_tx()
+    case.symbol_and_wait(15, case.echo(d0, 0, noise=200.0))
+    case.wait_tx()
+
+    # b kept with a wrong tag
+    case.mark(21)
+    stray = Downstream(9, d2.cp, d2.time, None, False)
+    case.downstream_event(d1)
+    case.downstream_event(stray)
+    case.upstream_event(1, d1.window(1500))
+    case.settle()
+    case.symbol_and_wait(1, case.echo(d1, 1500, d2), count=96)
+
+    # the wait for b ends on a wrong tag
+    case.mark(22)
+    unsent = Downstream(11, d2.cp, d2.time, None, False)
+    case.downstream_event(d1)
+    case.upstream_event(2, d1.window(800))
+    case.smp_cycles(40)
+    case.downstream_event(unsent)
+    case.settle()
+    case.symbol_and_wait(2, case.echo(d1, 800, d2), count=96)
+
+    # a normal descriptor for a symbol that the history never had
+    case.mark(23)
+    case.upstream_event(3, unsent.window(-10))
+    case.settle()
+    case.symbol_and_wait(3, case.echo(d2, -10), count=96)
+
+    # a second window event ends a wait and forms its own descriptor, and a third follows at once
+    case.mark(24)
+    case.downstream_event(d1)
+    case.downstream_event(d2)
+    case.upstream_event(4, d2.window(300))
+    case.upstream_event(5, d1.window(-50), chained=True)
+    case.upstream_event(6, d2.window(-100))
+    case.settle()
+    case.symbol_and_wait(4, case.echo(d2, 300), count=96)
+    case.symbol_and_wait(5, case.echo(d1, -50), count=96)
+    case.symbol_and_wait(6, case.echo(d2, -100), count=96)
+
+    # the core is still on symbol 6, so 7 to 10 fill the queue and 11 and 12 are lost
+    case.mark(25)
+    case.wait_res()
+    windows = ((7, d1, -30), (8, d2, -30), (9, d1, -40), (10, d2, -40), (11, d1, -60), (12, d2, -60))
+    for tag, a, tau in windows:
+        case.upstream_event(tag, a.window(tau))
+        case.smp_cycles(20)
+    case.settle()
+    for tag, a, tau in windows:
+        case.symbol_and_wait(tag, case.echo(a, tau), count=96)
+
+    # a descriptor taken up is discarded, with none behind it, one ahead, or one more to discard
+    case.mark(26)
+    case.wait_res()
+    case.upstream_event(13, d1.window(-70))
+    case.settle()
+    case.model.take_up()
+    case.symbol_and_wait(14, case.echo(d1, -70), count=96)
+    case.mark(27)
+    case.wait_res()
+    case.upstream_event(15, d2.window(-70))
+    case.upstream_event(1, d1.window(-80))
+    case.settle()
+    case.model.take_up()
+    case.symbol_and_wait(0, case.echo(d2, -70), count=96)
+    case.symbol_and_wait(1, case.echo(d1, -80), count=96)
+    case.mark(28)
+    case.wait_res()
+    case.upstream_event(2, d2.window(-80))
+    case.upstream_event(3, d1.window(-90))
+    case.upstream_event(4, d2.window(-90))
+    case.settle()
+    case.symbol_and_wait(4, case.echo(d2, -90), count=96)
+
+    # CANCEL_EN = 0 for a symbol that cuts its forerunner short before its descriptor is taken up
+    case.mark(29)
+    case.wait_res()
+    case.upstream_event(5, d1.window(900))
+    case.upstream_event(6, d2.window(-5))
+    case.settle()
+    start = case.upstream(5, case.echo(d1, 900, d2), count=300)
+    case.send_us()
+    case.wait_us(start + 50)
+    case.config(m.ADDRESS_CONTROL, 0x2)
+    case.send_tx()
+    case.wait_tx()
+    case.symbol_and_wait(6, case.echo(d2, -5), count=96)
+
+    # and for one that cuts a sounding symbol short while its descriptor waits for the updates
+    case.mark(30)
+    case.wait_res()
+    case.config(m.ADDRESS_CONTROL, 0x3)
+    case.send_tx()
+    case.wait_tx()
+    case.downstream_event(d0)
+    case.downstream_event(d1)
+    case.upstream_event(7, d0.window(0))
+    case.upstream_event(8, d1.window(-5))
+    case.settle()
+    start = case.upstream(7, case.echo(d0, 0), count=m.SUBCARRIERS - 4)
+    case.send_us()
+    case.wait_us(start + 100)
+    case.config(m.ADDRESS_CONTROL, 0x2)
+    case.send_tx()
+    case.wait_tx()
+    case.symbol_and_wait(8, case.echo(d1, -5), count=96)
+
+    # capture time-out while a sounding symbol is received: it holds d0, and 10 holds d1 and d2
+    case.mark(31)
+    case.wait_res()
+    case.config(m.ADDRESS_CONTROL, 0x3)
+    case.send_tx()
+    case.wait_tx()
+    case.downstream_event(d0)
+    case.downstream_event(d1)
+    case.upstream_event(9, d0.window(0))
+    case.upstream_event(10, d1.window(2000))
+    case.smp_cycles(20)
+    case.downstream_event(d2)
+    case.settle()
+    start = case.upstream(9, case.echo(d0, 0))
+    case.send_us(start + m.SUBCARRIERS - 10)
+    case.wait_us(start + m.SUBCARRIERS - 10)
+
+    # every estimate of 9 is made by now, so the core has taken up 10
+    case.cycles(300)
+    case.model.take_up()
+    d3 = case.follow(d2, 7, 256)
+    header = len(case.tx) - m.PAIRS - 1
+    case.send_tx()
+    case.tx_held(m.CAPTURE_TIMEOUT_CYCLES - 600)
+    case.wait_tx_at(header + 2, 1200)
+    case.wait_tx()
+    case.send_us()
+    case.wait_us(start + m.SUBCARRIERS)
+    case.symbol_and_wait(10, case.echo(d1, 2000, d2), count=96)
+
+    # cancellation resumes on the symbol that took the slot
+    case.mark(32)
+    case.downstream_event(d3)
+    case.upstream_event(11, d3.window(-20))
+    case.settle()
+    case.symbol_and_wait(11, case.echo(d3, -20), count=400)
+
+
 def timestamps():
     case = Case("timestamps", 505)
     case.start()
@@ -567,6 +736,9 @@ def timestamps():
     case.upstream_event(0, d2.window(1000))
     case.settle()
     case.symbol_and_wait(0, case.echo(d2, 1000, d3))
+    case.wait_res()
+
+    descriptor_queue(case)
     case.finish()
     return case
 

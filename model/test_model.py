@@ -155,3 +155,15 @@ def test_slot_choice_and_capture_timeout():
     model.transmit(m.TYPE_HEADER, 5)
     assert model.core.taken == [] and model.core.capture == 0
     assert model.upstream(False, 0, [7, -7]) == ([7, -7], m.FLAG_UNCANCELLED)
+
+
+def test_full_queue_loses_descriptor():
+    model = model_with_slots([])
+    model.timestamp(0, 3, 100, 0, 0)
+    for tag in range(m.QUEUE_DEPTH + 1):
+        model.timestamp(1, tag, 0, 10 * tag, tag + 1)
+    assert [descriptor["u"] for descriptor in model.core.queue] == list(range(m.QUEUE_DEPTH))
+    assert model.core.lost == [{"u": 4, "normal": True, "a": 3, "tau": -60, "cp_b": 0, "p": 0}]
+    model.take_up()
+    model.timestamp(1, 5, 0, 60, 7)
+    assert model.core.queue[-1]["u"] == 5
