@@ -40,3 +40,13 @@ scheme = "other"
 from = ["core_rst_n", "smp_rst_n"]
 modes = ["shift"]
 reason = "test_mode connects the reset pins straight to the registers, so scan controls reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_align.u_fifo.rd_ack_q", "u_align.u_fifo.rd_gray_q", "u_align.u_fifo.rd_req_q", "u_align.u_fifo.wr_ack_q", "u_align.u_fifo.wr_gray_q", "u_align.u_fifo.wr_req_q"]
+reason = "Gray-coded pointers of the descriptor queue and the flush request and acknowledge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_align.u_fifo.words_q"]
+reason = "a descriptor word is written before the write pointer moves, and the core reads it only once the synchronized pointer shows it"
