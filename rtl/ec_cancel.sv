@@ -362,16 +362,21 @@ module ec_cancel #(
     if (rst) begin
       b_valid <= 1'b0;
       b_lms <= 1'b0;
+      b_first <= 1'b0;
+      b_cancel <= 1'b0;
     end else begin
       b_valid <= a_go;
       b_lms <= a_go & go_cancel & go_sounding & lms_en;
+      if (a_go) begin
+        b_first <= a_first;
+        b_cancel <= go_cancel;
+      end
     end
   end
 
+  // the flag bits above have a reset, so res_first and res_flags are never unknown
   always_ff @(posedge clk) begin
     if (a_go) begin
-      b_first <= a_first;
-      b_cancel <= go_cancel;
       b_k <= a_k;
       b_position <= a_position;
       b_shift <= lms_step[4*a_k[11:6] +: 4];
