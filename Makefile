@@ -148,3 +148,20 @@ util: $(BUILD)/6_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# continuous integration: the bench on the RTL, the flow through detailed routing and the final netlist with its
+# checks, equivalence of the routed netlist, the early sign-off on the placed layout and the
+# floorplan check
+SIGNOFF_OUT := $(BUILD)/signoff
+ci:
+	python3 -m pytest model -q
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+	$(MAKE) final THREADS=$(THREADS)
+	$(MAKE) flow-check THREADS=$(THREADS)
+	$(MAKE) eqcheck THREADS=$(THREADS)
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_place.def --out $(SIGNOFF_OUT)/early
+	$(MAKE) check-floorplan THREADS=$(THREADS)
+
+.PHONY: ci
+
+include tools/checks.mk
