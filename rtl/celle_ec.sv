@@ -1,5 +1,5 @@
 module celle_ec #(
-  parameter int LANES = 12
+  parameter int LANES = 11
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,
