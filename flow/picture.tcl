@@ -11,4 +11,5 @@ read_def $::env(PICTURE_DEF)
 
 # cells and macros over the straps; rails and the lower layers would hide the cells
 set hidden {{Layers/M1 false} {Layers/M2 false} {Layers/M3 false} {Layers/M4 false} {Layers/V1 false} {Layers/V2 false} {Layers/V3 false} {Layers/V4 false} {Layers/V5 false} {Layers/V6 false} {Nets/Signal false}}
-save_image -width 1600 {*}[concat {*}[lmap option $hidden {list -display_option $option}]] $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width {*}[concat {*}[lmap option $hidden {list -display_option $option}]] $::env(PICTURE_PNG)

@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner (SS)
+for setup and at the fast corner (FF) for hold. Flow figures come from the
+flow's own extraction and sign-off figures from ``signoff``; the column
+"source" says which. Overflow is the global router's count of tracks over
+the adjusted capacity. Area is the standard-cell area without taps and
+macros. Figures that involve the SRAMs rest on their typical-only timing
+model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - source
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - 9291856
+     - placement, 11 and 12 lanes
+     - flow
+     - +23.4 (11 lanes)
+     - 0
+     - -10.6 (before the tree)
+     - 
+     - 
+     - 12,212 (11 lanes)
+     - `r01_lanes.rst <r01_lanes.rst>`_
+   * - r02
+     - 829168c
+     - GDS, whole sign-off
+     - sign-off
+     - +8.1
+     - 0
+     - +5.1
+     - 28
+     - 0
+     - 13,424
+     - `r02_first_signoff.rst <r02_first_signoff.rst>`_
