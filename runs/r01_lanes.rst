@@ -12,7 +12,7 @@ lane:
 lanes  synthesized cells registers
 ====== ================ ==========
 11     65,928           15,682
-12     about 69,200     (between)
+12     70,622           16,382
 13     72,533           17,116
 ====== ================ ==========
 
@@ -31,6 +31,6 @@ lanes and 11,240 cycles a symbol, which is 123,640 lane cycles against the
 specification's goal of at most 126,600, and 39% of the 28,700-cycle
 symbol. All ten runs of the testbench pass at 11 lanes.
 
-The 12-lane numbers of 12 lanes' synthesis come from an interpolation of the
-runs at 11 and 13 lanes, which were made on the RTL of commit 3d855ad; the
-placement runs of both counts are on 9291856.
+The syntheses at 11 and 13 lanes were made on the RTL of commit 3d855ad and
+the one at 12 lanes on ee78a69; the placement runs of both counts are on
+9291856.
