@@ -164,4 +164,14 @@ ci:
 
 .PHONY: ci
 
+# the whole sign-off and the project's own checks; every one runs, and any failure fails the target
+OWN_CHECKS := scan-check reset-check port-skew vtmix util check-floorplan eqcheck
+signoff: final views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/whole || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) CHECK_DEF=$(BUILD)/9_final.def || status=1; done; \
+	exit $$status
+
+.PHONY: signoff
+
 include tools/checks.mk

@@ -115,6 +115,14 @@ set hold [worst_slack -min -corner fast]
 record flow_setup_slack [expr {$setup >= 0}] "[format %.1f $setup] ps at slow, tns [format %.1f [total_negative_slack -max -corner slow]] ps"
 record flow_hold_slack [expr {$hold >= 0}] "[format %.1f $hold] ps at fast, tns [format %.1f [total_negative_slack -min -corner fast]] ps"
 
+# slew on extracted wires, at register clock pins and against the libraries' limits
+lassign [clock_slew_report $clock_slew_limit] worst pin over pins
+record flow_clock_slew [expr {!$over}] "[format %.1f $worst] ps at $pin, $over of $pins register clock pins over $clock_slew_limit ps"
+with_output_to_variable text {report_check_types -max_slew -violators}
+set violators [regexp -all -line {VIOLATED} $text]
+set first [lindex [regexp -inline -line {^\S+.*VIOLATED.*$} $text] 0]
+record flow_max_slew [expr {!$violators}] "$violators pins over their slew limit [string trim $first]"
+
 foreach sdc [lrange $constraint_files 1 end] {
     read_checked $sdc
 }

@@ -56,7 +56,7 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 estimate_parasitics -placement
 
-# each SRAM hangs on the register leaf nearest its clock pin, below its own source net
+# each SRAM hangs beside the register leaf nearest its clock pin, below its own source net
 set leaves {}
 foreach net [$block getNets] {
     set driver [driver_of $net]
@@ -70,6 +70,7 @@ foreach net [$block getNets] {
     if {!$registers} continue
     lappend leaves [list $net [[clock_source_net $net] getName] {*}[lrange [$driver getAvgXY] 1 2] [$driver getInst]]
 }
+set index 0
 foreach entry $sram_clocks {
     lassign $entry pin source
     lassign [lrange [$pin getAvgXY] 1 2] x y
@@ -87,10 +88,29 @@ foreach entry $sram_clocks {
     # an SRAM alone behind its gate keeps the gate's own net
     if {$best eq ""} {
         set best [$block findNet $source]
+        $pin connect $best
+        puts "cts: [[$pin getInst] getName] on [$best getName]"
+        continue
     }
-    $pin connect $best
-    puts "cts: [[$pin getInst] getName] on [$best getName]"
+
+    # An SRAM clock pin loads as much as fifty registers, so each gets a buffer of its own at the pin,
+    # fed with the leaf buffer from the same net, which keeps it on the leaf's level of the tree.
+    set parent [[[[driver_of $best] getInst] findITerm A] getNet]
+    set box [[$pin getInst] getBBox]
+    set step [expr {int(($macro_halo + 1.0) * $dbu)}]
+    set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 2 * $step : [$box xMax] + $step}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_sram_$index]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    puts "cts: [[$pin getInst] getName] on [$net getName], beside [$best getName]"
+    incr index
 }
+global_connect
 
 # port delays now count from the mean register clock
 set ::clock_tree_built 1
@@ -107,9 +127,12 @@ foreach inst [$block getInsts] {
     dict set instances [plain_name $inst] $inst
 }
 set leaf_arrivals {}
+set leaf_loads {}
 foreach leaf $leaves {
+    set net [lindex $leaf 0]
     set buffer [lindex $leaf 4]
-    dict set leaf_arrivals [[lindex $leaf 0] getName] [clock_arrival [get_pins [$buffer getName]/Y] slow]
+    dict set leaf_arrivals [$net getName] [clock_arrival [get_pins [$buffer getName]/Y] slow]
+    dict set leaf_loads [$net getName] [expr {[llength [$net getITerms]] - 1}]
 }
 # arrival of each port register at the slow corner, their mean, and the farthest from it
 proc port_arrivals {registers} {
@@ -123,7 +146,7 @@ proc port_arrivals {registers} {
     list $arrivals $mean $farthest
 }
 lassign [port_arrivals $registers] arrivals mean spread_before
-set moved 0
+set moves {}
 dict for {register arrival} $arrivals {
     if {abs($arrival - $mean) <= $clock_port_window} continue
     set clock_pin [[dict get $instances $register] findITerm CLK]
@@ -134,9 +157,11 @@ dict for {register arrival} $arrivals {
     lassign [lrange [$clock_pin getAvgXY] 1 2] x y
     set best $current
     set best_error [expr {abs($arrival - $mean)}]
+    # a leaf takes moved registers only up to its limit, which keeps the edges at its registers sharp
     foreach leaf $leaves {
         lassign $leaf net leaf_source leaf_x leaf_y
         if {$leaf_source ne $source || abs($leaf_x - $x) + abs($leaf_y - $y) > $clock_port_reach * $dbu} continue
+        if {$net ne $current && [dict get $leaf_loads [$net getName]] >= $clock_leaf_limit} continue
         set error [expr {abs([dict get $leaf_arrivals [$net getName]] + $offset - $mean)}]
         if {$error < $best_error} {
             set best $net
@@ -146,20 +171,39 @@ dict for {register arrival} $arrivals {
     if {$best ne $current} {
         $clock_pin disconnect
         $clock_pin connect $best
-        incr moved
+        dict incr leaf_loads [$current getName] -1
+        dict incr leaf_loads [$best getName]
+        lappend moves $clock_pin $current
     }
 }
 estimate_parasitics -placement
 lassign [port_arrivals $registers] arrivals mean_after spread_after
-puts "cts: [dict size $registers] port registers, $moved moved, farthest from the mean at slow [format %.1f $spread_before] ps before and [format %.1f $spread_after] ps after"
+puts "cts: [dict size $registers] port registers, [expr {[llength $moves] / 2}] moved, farthest from the mean at slow [format %.1f $spread_before] ps before and [format %.1f $spread_after] ps after"
+
+# the moves load their new leaves and shift the mean, so they stay only if the spread narrowed
+if {$spread_after > $spread_before} {
+    foreach {clock_pin net} $moves {
+        $clock_pin disconnect
+        $clock_pin connect $net
+    }
+    estimate_parasitics -placement
+    puts "cts: moves taken back"
+}
 
 report_clock_skew -corner slow
 report_clock_skew -corner fast
+lassign [clock_slew_report $clock_slew_limit] worst pin over pins
+puts "cts: clock slew at slow [format %.1f $worst] ps at $pin, $over of $pins register clock pins over $clock_slew_limit ps"
 
 # setup repair with SLVT, then hold at the fast corner
 unset_dont_use $slvt_cells
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set_dont_use $slvt_cells
+repair_timing -hold -hold_margin $hold_margin
+
+# hold cells can be left driving long wires into the SRAM pins, so slew is mended after them, and
+# hold again where the mending took delay away
+repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

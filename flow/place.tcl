@@ -13,6 +13,25 @@ set_wire_rc -clock -layer M5
 global_placement -density $place_density -skip_initial_place
 source flow/scan_stitch.tcl
 
+# a buffer at every port but the clocks, after the chains so that scan_out gets one behind its gate
+buffer_ports -buffer_cell $port_buffer
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {core_clk smp_clk}} continue
+    set buffered [expr {[llength [$net getITerms]] == 1}]
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 0
+        }
+    }
+    # buffer_ports leaves out inputs under case analysis, such as test_mode, and setup repair takes
+    # the buffer of a constant net away again unless it is held
+    if {!$buffered} {
+        set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $port_buffer]
+    }
+}
+
 global_placement -density $place_density -timing_driven -routability_driven -incremental
 estimate_parasitics -placement
 repair_design

@@ -45,8 +45,10 @@ puts "route: global route overflow [report_overflow $congestion]"
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_dont_use $slvt_cells
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set_dont_use $slvt_cells
+repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -76,6 +76,7 @@ set smp_flops [lsort -integer -index 0 $smp_flops]
 lappend chains [concat [lsort -integer -index 1 [lrange $smp_flops 0 [expr {$half - 1}]]] \
                        [lsort -integer -decreasing -index 1 [lrange $smp_flops $half end]]]
 
+set scan_enable [[$block findBTerm scan_en] getNet]
 set chain 0
 foreach members $chains {
     set members [lmap member $members { lindex $member 2 }]
@@ -87,6 +88,7 @@ foreach members $chains {
     set last [lindex $members end]
     if {[string match $sync_pattern [$last getName]]} {
         set members [lreplace $members end-1 end $last [lindex $members end-1]]
+        set last [lindex $members end]
     }
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -118,7 +120,17 @@ foreach members $chains {
             odb::dbNet_destroy $old
         }
     }
+    # scan_out is gated with scan_en, so that it stays 0 in functional mode as the RTL ties it,
+    # whatever state the last flop holds out of reset
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_enable
+    set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $net
     $scan_out connect $net
     puts "scan chain $chain: [llength $members] flops"
     incr chain
 }
+global_connect

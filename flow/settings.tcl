@@ -122,9 +122,11 @@ set kernel_free_tracks 450
 set scan_chains 16
 set smp_chain 15
 set sync_pattern {*u_sync*stage1_q*}
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # placement
 set place_density 0.68
+set port_buffer BUFx2_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQx4* CKINVDC*}
 set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # SLVT is free only inside setup repair
@@ -136,9 +138,38 @@ set clock_max_skew 30
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_port_window 8
-set clock_port_reach 40
+set clock_port_reach 25
 set sram_clock_pin clk
-set hold_margin 15
+set clock_leaf_limit 24
+# the slow corner's edges are never sharper than the typical corner's, where sign-off asks 60 ps
+set clock_slew_limit 60
+
+# worst slew on register clock pins over the loaded corners, without the SRAMs
+proc clock_slew_report {limit} {
+    global macro_masters
+    set worst 0
+    set worst_pin ""
+    set over 0
+    set pins 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
+        incr pins
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit} {
+            incr over
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    list $worst $worst_pin $over $pins
+}
+
+# repair
+set setup_margin 10
+set hold_margin 20
+set slew_margin 20
 
 # final
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
