@@ -20,7 +20,7 @@ floorplan: $(BUILD)/5_pdn.odb
 place: $(BUILD)/6_place.odb $(BUILD)/6_place.png
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/8_route.odb
-final: $(BUILD)/9_final.odb $(BUILD)/9_final.gds
+final: $(BUILD)/9_final.odb $(BUILD)/9_final.gds $(BUILD)/ir_sources.toml
 pictures: $(BUILD)/6_place.png $(BUILD)/9_final.png
 
 # A stage depends on the content of its inputs, not on their dates. Each stamp
@@ -129,6 +129,10 @@ port-skew: $(BUILD)/$(SKEW_STAGE).odb
 # CI's gate on the routed layout, where misses listed in signoff/pending pass
 flow-check: $(BUILD)/8_route.odb
 	$(call pnr_run,flow/check.tcl,flow_check); status=$$?; cat $(BUILD)/reports/flow_check.rpt; exit $$status
+
+# feed points of the IR-drop analysis, compared by sign-off with the committed copy
+$(BUILD)/ir_sources.toml: $(BUILD)/9_final.odb scripts/ir_sources
+	python3 scripts/ir_sources $(BUILD)/9_final.def $@
 
 # pictures come from OpenROAD itself, which reads the DEF
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl flow/settings.tcl

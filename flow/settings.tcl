@@ -65,8 +65,10 @@ proc save_stage {name} {
 }
 
 # floorplan
-set die_width 352.0
-set die_height 176.0
+# the outline frozen at the floor of the macro tiers: 631 rows of core (170.37 um) hold two tiers of
+# 84 um and a gap of more than 2.16 um, and the die is twice as wide as it is high
+set die_height 172.62
+set die_width [expr {2 * $die_height}]
 set core_margin 1.08
 set site asap7sc7p5t
 
@@ -115,7 +117,8 @@ set m5_pitch 10.8
 set m6_width 0.288
 set m6_pitch 10.8
 set m7_width 0.544
-set m7_pitch 21.6
+# twice as many straps as one per 21.6 um, so the drop along M7 between the chip's M8 feeds stays in budget
+set m7_pitch 10.8
 set kernel_free_tracks 450
 
 # scan

@@ -1,4 +1,4 @@
-include = "signoff/celle_ec.limits.toml"
+include = ["signoff/celle_ec.limits.toml", "signoff/celle_ec_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -6,6 +6,11 @@ patience = 3
 synth = "build/celle_ec/1_synth.v"
 def = "build/celle_ec/9_final.def"
 gds = "build/celle_ec/9_final.gds"
+
+# the committed feed points must be those of the layout just built
+[[rebuilt]]
+committed = "signoff/celle_ec_sources.toml"
+built = "build/celle_ec/ir_sources.toml"
 
 [[mode]]
 name = "func"
