@@ -436,6 +436,37 @@ def lms():
     case.wait_us(short + 8)
     case.cycles(80)
     case.symbol_and_wait(13, case.echo(d0, 700, d1), count=400)
+
+    # a sounding symbol cut short within the first history word of d0's slot, which then takes a
+    # new sounding symbol; its first updates must read the new transmit values, not the old ones
+    case.mark(9)
+    case.wait_res()
+    case.downstream_event(d0)
+    case.downstream_event(d1)
+    case.upstream_event(14, d0.window(0))
+    case.settle()
+    case.symbol_and_wait(14, case.echo(d0, 0), count=3)
+    case.symbol_and_wait(15, case.noise(), count=96)
+    slot = next(index for index, symbol in enumerate(case.model.core.slots)
+                if symbol and symbol["tag"] == d0.tag)
+    d3 = case.follow(d2, 3, 256, sounding=True)
+    case.send_tx()
+    case.wait_tx()
+    if case.model.core.slots[slot]["tag"] != d3.tag:
+        raise m.ScenarioError("the new symbol did not take the slot of the cut sounding symbol")
+
+    case.mark(10)
+    case.downstream_event(d3)
+    case.upstream_event(0, d3.window(0))
+    case.settle()
+    case.symbol_and_wait(0, case.echo(d3, 0))
+    case.wait_res()
+
+    # the updates of H[0..4] show in the residuals of the first subcarriers
+    case.mark(11)
+    case.upstream_event(1, d3.window(-20))
+    case.settle()
+    case.symbol_and_wait(1, case.echo(d3, -20), count=96)
     case.finish()
     return case
 
