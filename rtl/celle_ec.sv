@@ -492,6 +492,8 @@ module celle_ec #(
     .idle             (lms_idle),
     .product_active   (cmd_valid),
     .product_coef_read(product_coef_read),
+    .capture_write    (capture_we),
+    .capture_slot     (capture_slot),
     .hist_read        (lms_hist_read),
     .hist_slot        (lms_hist_slot),
     .hist_macro       (lms_hist_macro),

@@ -17,6 +17,9 @@ module ec_lms #(
   input  logic                        product_active,
   input  logic                        product_coef_read,
 
+  input  logic                        capture_write,
+  input  logic [1:0]                  capture_slot,
+
   output logic                        hist_read,
   output logic [1:0]                  hist_slot,
   output logic [1:0]                  hist_macro,
@@ -130,6 +133,11 @@ module ec_lms #(
       end
       if (hist_wait[1]) begin
         word_valid <= 1'b1;
+      end
+
+      // drop the cached word when the capture writes its slot, which then holds a newer symbol
+      if (capture_write && capture_slot == word_slot) begin
+        word_valid <= 1'b0;
       end
     end
   end
