@@ -34,7 +34,7 @@ covering tests and runs.
        older descriptors are dropped, and a symbol without a matching
        descriptor passes uncancelled and flagged.
      - ``test=timestamps``, ``test=smp_reset``
-     - planned
+     - passes (bench)
    * - R2
      - Sounding symbol S starts at sample 0, S+1 at 4,352 and the window at
        4,608. If the event of S+1 is lost, the offset from S is 4,352, the
@@ -45,7 +45,7 @@ covering tests and runs.
        (``-cp_a <= tau < 4096``), and ``b`` only with the tag after ``a``.
        Otherwise a pass descriptor is sent, which never starts an update.
      - ``test=timestamps``, ``test=lms``
-     - planned
+     - passes (bench)
    * - R3
      - A window that starts 1,024 samples into the body of ``a`` puts a
        factor ``j^k`` on subcarrier ``k``, which no kernel independent of
@@ -57,7 +57,7 @@ covering tests and runs.
        descriptor carries ``tau`` and ``cp_b``.
      - ``test=cancel`` (``tau`` 0, inside a prefix, 1024, near 4095),
        time-domain reference (Cancellation depth)
-     - planned
+     - passes (bench); depth 81 to 84 dB inside one symbol, 15 to 17 dB across two (S7)
    * - R4
      - The pass-through registers are ungated, while the lanes and the
        ``tx``, ``us`` and ``res`` registers sit behind clock gates that add
@@ -65,10 +65,11 @@ covering tests and runs.
        registers then arrive 38 to 61 ps before the mean, outside the 30 ps
        window.
      - high
-     - The balanced trunk reaches only the region taps. Below them gated and
-       ungated branches are balanced together.
+     - Gated and ungated branches are balanced together below the region
+       taps. The tree builder alone, bounded to 30 ps of skew, met the window,
+       so the planned hand trunk was not built.
      - port-skew script, sign-off clocks and slack checks
-     - planned
+     - passes: port skew 18 ps at SS (own script), sign-off clocks check
    * - R5
      - At 12 lanes, one coefficient read feeding ``E_a`` and ``E_b`` on
        adjacent cycles forces both windows to take writes together. Only
@@ -78,7 +79,7 @@ covering tests and runs.
      - The ``a`` products are computed as one block and then the ``b``
        products. Entries outside the band are cleared, not computed.
      - ``test=workload`` at ``LANES`` 12, 13 and 14
-     - planned
+     - passes: 11,240 cycles at 11 lanes; 10,282 at 12 and 8,846 at 14 lanes (r01)
    * - R6
      - With a 192-sample downstream prefix the window start falls inside a
        prefix once in 67 windows. Waiting for a ``b`` that three slots cannot
@@ -88,7 +89,7 @@ covering tests and runs.
      - A window with ``tau <= 0`` uses ``a`` alone and skips the ``b`` half.
      - ``test=timestamps`` (window inside a prefix), ``test=cancel``
        (inside a prefix)
-     - planned
+     - passes (bench)
    * - R7
      - The lane index for taps 16 to 31 read 16 subcarriers away from the
        estimate formula, and the LMS step read on real values was 2,048 times
@@ -98,7 +99,7 @@ covering tests and runs.
        ``j = t mod 16``. The model takes the same formulas, and the bench
        compares the RTL with it bit for bit.
      - ``test=cancel``, ``test=lms``, ``test=edges``
-     - planned
+     - passes (bench, bit for bit)
    * - R8
      - A 5 ns ``core_rst_n`` pulse clears the read pointer of the descriptor
        queue while the sample side sees the reset late or not at all. The core
@@ -108,7 +109,7 @@ covering tests and runs.
      - A flush handshake with a synchronized acknowledge empties both sides.
        The reader sees the queue empty until the flush is complete.
      - ``test=core_reset``, ``test=smp_reset``
-     - planned
+     - passes (bench)
    * - R9
      - The enable of the LMS clock gate resets to 0, so its registers get no
        edge during reset and keep their power-up values. A stale write valid
@@ -116,7 +117,7 @@ covering tests and runs.
      - medium
      - Each clock gate is forced open while its domain is in reset.
      - four-state reset check, ``test=core_reset``
-     - planned
+     - passes on the RTL and the routed netlist
    * - R10
      - ``core_rst_n`` falls 0.2 ns after an edge. The registered ``tx_ready``
        takes the reset only at the next edge, where a kernel write completes
@@ -127,7 +128,7 @@ covering tests and runs.
        this with the synchronized reset.
      - ``test=core_reset`` (assertion at several phases, access in the first
        cycle after release), ``test=edges``
-     - planned
+     - passes (bench); the fix is replaced by S3
    * - R11
      - Reducing ``Er Kr - Ei Ki`` in one stage takes about 13 partial-product
        rows and 5 carry-save levels, estimated at 722 ps in LVT against
@@ -138,7 +139,7 @@ covering tests and runs.
        merges them with the final add.
      - placement run (runs/) with the Vt mix, sign-off clocks and slack
        checks
-     - planned
+     - passes: +23.4 ps placed at 11 lanes, SLVT 19.3% (r01, r03)
    * - R12
      - The floor of 168 um came from the kernel table alone, but two tiers of
        84 um with a gap need more. With 21,645 um2 of macros and 11,000 to
@@ -149,7 +150,7 @@ covering tests and runs.
        the 64% rectangle and the floor, and a shortfall is reported with its
        figures.
      - placement run (runs/) at RTL freeze
-     - planned
+     - done: floor outline 345.24 x 172.62 um at 59.9%, a miss of 64% (r03)
    * - R13
      - The pass-through bus was planned on M4 over the macros. The macros
        block M1 to M4 over their whole area and the kernel table spans the
@@ -158,7 +159,7 @@ covering tests and runs.
      - The bus crosses on M6, and about 450 M6 tracks over the kernel column
        are kept free of power straps.
      - global-route congestion
-     - planned
+     - passes: 28 tracks over the adjusted capacity on 28 edges, routed clean (r02)
    * - R14
      - With a clock gate on every unit, the pass-through gate would hold its
        enable at 1, and the timer passes no edge through such a gate. Its 514
@@ -168,7 +169,7 @@ covering tests and runs.
        pass-through and the port registers that load every cycle are
        ungated.
      - sign-off clocks and slack checks
-     - planned
+     - passes: no unconstrained endpoint (flow check, sign-off)
    * - R15
      - The chip grid on M8 and M9 adds its own drop, so block and chip
        together can exceed 3%.
@@ -178,7 +179,7 @@ covering tests and runs.
        budget, and the assumed feed points are stated in Integration notes,
        section Power grid.
      - sign-off IR-drop check at the assumed feed points
-     - planned
+     - see S9
    * - R16
      - Raising ``LANES`` toward 14 could add logic only to reach a size.
      - low
@@ -186,7 +187,7 @@ covering tests and runs.
        range of 6 to 14, and each added lane adds throughput.
      - placement run (runs/) with the first synthesis cell count and the
        chosen ``LANES``
-     - planned
+     - done: LANES = 11 (r01)
    * - S1
      - In real time order the upstream event of a window with ``tau > 0``
        arrives before the downstream event of ``b``, because ``b`` starts
@@ -197,7 +198,7 @@ covering tests and runs.
        ``smp_clk`` cycles and sends a pass descriptor if none arrives
        (Interface, section Descriptors).
      - ``test=timestamps`` (wait for ``b`` and its time-out)
-     - planned
+     - passes (bench)
    * - S2
      - The phase ramp took subcarrier 0 as zero frequency, but in the centred
        band zero frequency is subcarrier 1920. At ``tau`` = 16 the ramp is off
@@ -207,7 +208,7 @@ covering tests and runs.
      - The ramp is ``phi = (n - n0) tau``, with ``n0`` in register
        ``ZERO_BIN``, reset to 1920.
      - ``test=cancel`` (``n0``), time-domain reference (Cancellation depth)
-     - planned
+     - passes (bench); a wrong n0 gives -5.8 dB in the time-domain reference
    * - S3
      - The asynchronous reset gated ``tx_ready`` and ``us_ready`` directly and
        reached registers and clock-gate overrides unsynchronized, so a
@@ -217,7 +218,7 @@ covering tests and runs.
        synchronized. The readies fall from the synchronized reset. This
        replaces the fix of R10, and R10's property stands.
      - ``test=core_reset``, ``test=smp_reset``, four-state reset check
-     - planned
+     - passes (bench, four-state reset check)
    * - S4
      - An upstream source that falls silent after its descriptor was taken up
        keeps history slots held. The next header waits with ``tx_ready`` low,
@@ -227,4 +228,53 @@ covering tests and runs.
      - A capture time-out of 65,536 cycles drops the descriptors that the core
        has taken up and releases the slots.
      - ``test=collisions`` (capture stall and time-out), ``test=stalls``
-     - planned
+     - passes (bench)
+   * - S5
+     - The reset synchronizer had one plain flop after the asynchronous catch.
+       A pin that falls close to an edge leaves that flop metastable, and it
+       drives the readies and every synchronous reset, so S3's case stays
+       open at a lower rate.
+     - medium
+     - Two plain stages follow the catch. The readies fall after the second
+       edge that follows the pin.
+     - ``test=core_reset``, four-state reset check
+     - passes (bench, four-state reset check)
+   * - S6
+     - A header may rightly wait for a slot for about one symbol plus the
+       transmit stream's lead over the upstream data. A capture time-out of
+       32,768 cycles (24.3 us against a 21.25 us symbol) could then drop good
+       descriptors in normal traffic.
+     - medium
+     - The time-out is 65,536 cycles.
+     - ``test=collisions``
+     - passes (bench)
+   * - S7
+     - Against a time-domain OFDM echo, a window that spans two downstream
+       symbols is cancelled by only 15 to 17 dB, because the leakage of a
+       partial rectangular window falls off only as 1/d and 16 taps of each
+       symbol hold all but about 2.5% of its power.
+     - medium
+     - None in this block. The tap count is fixed by the projection structure
+       of the plan, and the specification sets no depth. Deeper cancellation
+       of such windows needs more taps or a windowed FFT upstream.
+     - time-domain reference (Cancellation depth)
+     - open, reported in Cancellation depth
+   * - S8
+     - The plan gave 55 to 62% utilization at the smallest outline, but those
+       figures belong to the trial outline. At the floor the range is 56.0 to
+       64.6%.
+     - low
+     - The plan carries the figures at the floor and the crossover at about
+       15,650 um2 of cells.
+     - placement run at RTL freeze
+     - done (r03)
+   * - S9
+     - Fed only where assumed M8 straps cross the block's M7 straps, 40 um
+       apart for each net, the first routed grid dropped 4.4% on ``VDD`` and
+       3.8% on ``VSS``, worst at the die edges far from a feed. Fed over the
+       whole length of the M7 straps, the same layout read 2.9%.
+     - high
+     - The M7 straps are twice as dense, and the assumed M8 straps of the two
+       nets are interleaved from 10 um, as the integration notes state.
+     - sign-off ir check with the feed points of ``scripts/ir_sources``
+     - planned (r03)

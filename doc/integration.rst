@@ -7,7 +7,7 @@ two RF ports. A 257-bit bus of the chip runs through each instance on its way
 to the next sub-band. The block is a 2:1 rectangle with its short edges on the
 west and east. Its final size is fixed at RTL freeze and given by the LEF, and
 it cannot be smaller than about 344.6 x 172.3 um (Design plan, section
-Floorplan).
+Floorplan). The outline frozen at RTL freeze is 345.24 x 172.62 um.
 
 Pins
 ----
@@ -120,8 +120,11 @@ chip M8 strap with a block M7 strap.
 
 The block's static IR-drop analysis feeds each rail only at those crossings.
 It assumes that the chip's M8 straps of each net run horizontally at a pitch
-of 40 um across the block. This pitch is an assumption of the block, not a
-figure of the chip grid. If the chip's M8 straps are further apart, the
+of 40 um across the block, with the two nets interleaved: ``VDD`` at 10, 50,
+90, 130 and 170 um and ``VSS`` at 30, 70, 110 and 150 um above the block's
+south edge. These positions are an assumption of the block, not figures of the
+chip grid. The feed points are written by ``scripts/ir_sources`` from the
+routed layout into ``signoff/celle_ec_sources.toml``. If the chip's M8 straps are further apart, the
 block's drop must be analysed again with the chip's crossings.
 
 The block takes the whole 3% static drop limit for its own grid, from the M7

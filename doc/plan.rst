@@ -108,10 +108,11 @@ wrappers               ``ec_sram_256x128``,                    macros, clock gat
                        ``ec_async_fifo``
 =====================  ===============================  =====  ==============================================
 
-The lane count is the parameter ``LANES``. It is planned at 12 and may lie
-between 6 and 14. After the first synthesis it is set within that range so
-that the placed design comes nearest 85,000 instances. Each lane does real
-work, and no logic is added or removed to reach a size.
+The lane count is the parameter ``LANES``. It was planned at 12 and may lie
+between 6 and 14. After the first synthesis it was set within that range so
+that the placed design comes nearest 85,000 instances: 12 lanes placed 86,935
+instances and 11 lanes 83,433, so ``LANES`` is 11 (run r01). Each lane does
+real work, and no logic is added or removed to reach a size.
 
 Projection pipeline
 -------------------
@@ -340,17 +341,24 @@ that the floor is used, and the utilization figure and its cause are reported
 as a miss of the 64% target. The outline then joins the specification's limits
 as a goal on the die area. Both sizes are rounded up to the row and track grid.
 
+At RTL freeze the standard cells, taps and macros of the routed design cover
+about 35,000 um2. The 64% rectangle would have a core of about 54,700 um2 and
+165 um of height, below the floor, so the outline is the floor: a core of 631
+rows (170.37 um, which leaves a gap of more than 2.16 um between the tiers) and
+a die of 345.24 x 172.62 um. The utilization there is 59.9%, a miss of the 64%
+target, caused by the macro tiers and not by the logic.
+
 Arrangement
 ~~~~~~~~~~~
 
-The sketch shows the core at the floor for 12 lanes, with ``>`` and ``<``
+The sketch shows the core for 11 lanes, with ``>`` and ``<``
 marking the pin edge of each macro column. It is not to scale.
 
 ::
 
                      north pins: us_* in, res_* out (over the lane field)
     +--+---+--+---+---+--+---+---+--+---+-------+---+---+-----------------+--+
-    |  |H0>|  |<H1|H2>|  |<H3|H4>|  |C0>|       |<C1|K> | lanes 11 .. 6   |  |
+    |  |H0>|  |<H1|H2>|  |<H3|H4>|  |C0>|       |<C1|K> | lanes 10 .. 6   |  |
     |  |   |  |   |   |  |   |   |  |   |product|   |   | <- chain        |  |
     |W |###|ch|###|###|ch|###|###|ch|###|  LMS  |###|   | window, cancel, | E|
     |  |H5>|  |<H6|H7>|  |<H8|his|  |C2>|       |<C3|   | sequencer       |  |
@@ -363,26 +371,26 @@ marking the pin edge of each macro column. It is not to scale.
     ch  read and write registers of the macro pair on either side
     ### blocked gap between the tiers
 
-Across the core at the floor, the columns take the following x ranges.
+In the frozen outline the columns stand at these x ranges of the die, as
+placed by the floorplan script.
 
 ==========================================  ================
 column                                      x (um)
 ==========================================  ================
 west band                                   0 to 14.0
-H0, H5                                      14.0 to 30.7
-channel                                     30.7 to 42.7
-H1, H6                                      42.7 to 59.4
-H2, H7                                      59.4 to 76.2
+H0, H5                                      14.0 to 30.8
+channel                                     30.8 to 42.8
+H1, H6                                      42.8 to 59.5
+H2, H7                                      59.5 to 76.2
 channel                                     76.2 to 88.2
-H3, H8                                      88.2 to 104.9
-H4, history control                         104.9 to 121.6
-channel                                     121.6 to 133.6
-C0, C2                                      133.6 to 150.3
-product channel                             150.3 to 180.3
-C1, C3                                      180.3 to 197.0
-kernel table                                197.0 to 217.3
-lane field                                  217.3 to 325.0
-east band                                   325.0 to 342.5
+H3, H8                                      88.2 to 105.0
+H4, history control                         105.0 to 121.7
+channel                                     121.7 to 133.7
+C0, C2                                      133.7 to 150.4
+product channel                             150.4 to 190.5
+C1, C3                                      190.5 to 207.2
+kernel table                                207.2 to 227.5
+lane field, pass-through stage 2            227.5 to 345.2
 ==========================================  ================
 
 The macro columns take 137.4 um of the 342.5 um core width, the three channels
@@ -445,7 +453,10 @@ Power grid
 
 The block's grid uses M1 and M2 rails along the rows, M5 vertical straps that
 also land on the macros' M4 supply pins, M6 horizontal straps, and M7 vertical
-straps that carry the block's supply pins. The M6 straps leave out the
+straps that carry the block's supply pins. Each net has an M5 and an M6 strap
+every 10.8 um and an M7 strap every 10.8 um. The M7 straps were at first half
+as dense, and fed only where the chip's M8 straps cross them they dropped
+4.4% on VDD, worst at the die edge that lies furthest from a feed. The M6 straps leave out the
 pass-through band over the kernel column. The chip grid on M8 and M9 lands on
 the M7 straps.
 
@@ -464,18 +475,23 @@ budget.
 Clock tree
 ----------
 
-``core_clk`` enters at the middle of the south edge and runs on a balanced
-trunk to the centre of the core. From there branches reach taps in the lane
-field, the macro field and the port regions at the west, north and east edges.
-Port registers lie near those edges and must be clocked within 30 ps of the
-mean clock arrival, so the trunk is balanced by construction.
+``core_clk`` enters at the middle of the south edge. The plan was a balanced
+trunk by hand to the centre of the core and on to taps in the lane field, the
+macro field and the port regions. The tree builder alone, bounded to 30 ps of
+skew on M5 wire resistance, already kept every port register within about
+18 ps of the mean at SS, so no hand trunk was built. After the tree, a port
+register far from the mean moves to a nearby leaf of the same source whose
+arrival is nearer the mean, at most 24 sinks a leaf.
 
 Below the taps the tree builder balances gated and ungated branches together.
 A clock gate adds 65 to 100 ps at SS against 28 to 40 ps for a buffer, and the
 pass-through and port registers are ungated while the lanes are gated, so a
 tree balanced per branch type would miss the 30 ps window. Port skew is
 measured at SS and FF after the tree is built. The SRAM clock pins hang on the
-register tree rather than on a separate macro tree.
+register tree rather than on a separate macro tree: each is taken off before
+the tree is built and then driven by a buffer of its own, fed from the net of
+the nearest register leaf, because one pin loads as much as about fifty
+registers.
 
 Clock gates are placed only where a real enable exists: the lanes, windows,
 echo product, LMS update, estimate buffer, the history and coefficient access
