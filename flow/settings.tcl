@@ -112,12 +112,13 @@ set tap_distance 25
 
 # power grid
 set rail_width 0.018
+# each net has a strap on M5, M6 and M7 every 5.4, 5.4 and 10.8 um; with straps twice as far apart the
+# drop reached 4.1% at the macro columns' north and south ends, where the SRAM supply current comes up
 set m5_width 0.12
-set m5_pitch 10.8
+set m5_pitch 5.4
 set m6_width 0.288
-set m6_pitch 10.8
+set m6_pitch 5.4
 set m7_width 0.544
-# twice as many straps as one per 21.6 um, so the drop along M7 between the chip's M8 feeds stays in budget
 set m7_pitch 10.8
 set kernel_free_tracks 450
 
