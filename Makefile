@@ -154,8 +154,8 @@ clean:
 	rm -rf $(BUILD)
 
 # continuous integration: the bench on the RTL, the flow through detailed routing and the final netlist with its
-# checks, equivalence of the routed netlist, the early sign-off on the placed layout and the
-# floorplan check
+# checks, equivalence of the routed netlist, scan shift and the four-state reset check, the early
+# sign-off on the placed layout and the floorplan check
 SIGNOFF_OUT := $(BUILD)/signoff
 ci:
 	python3 -m pytest model -q
@@ -163,6 +163,7 @@ ci:
 	$(MAKE) final THREADS=$(THREADS)
 	$(MAKE) flow-check THREADS=$(THREADS)
 	$(MAKE) eqcheck THREADS=$(THREADS)
+	$(MAKE) scan-check reset-check THREADS=$(THREADS)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_place.def --out $(SIGNOFF_OUT)/early
 	$(MAKE) check-floorplan THREADS=$(THREADS)
 
