@@ -150,7 +150,7 @@ covering tests and runs.
        the 64% rectangle and the floor, and a shortfall is reported with its
        figures.
      - placement run (runs/) at RTL freeze
-     - done: floor outline 345.24 x 172.62 um at 59.9%, a miss of 64% (r03)
+     - done: floor outline 345.24 x 172.62 um at 60.3%, a miss of 64% (r04)
    * - R13
      - The pass-through bus was planned on M4 over the macros. The macros
        block M1 to M4 over their whole area and the kernel table spans the
@@ -179,7 +179,7 @@ covering tests and runs.
        budget, and the assumed feed points are stated in Integration notes,
        section Power grid.
      - sign-off IR-drop check at the assumed feed points
-     - see S9
+     - passes with the feeds of S9: 1.68% (r04)
    * - R16
      - Raising ``LANES`` toward 14 could add logic only to reach a size.
      - low
@@ -277,4 +277,4 @@ covering tests and runs.
      - The M7 straps are twice as dense, and the assumed M8 straps of the two
        nets are interleaved from 10 um, as the integration notes state.
      - sign-off ir check with the feed points of ``scripts/ir_sources``
-     - planned (r03)
+     - passes: 1.68% on the worst rail (r04)

@@ -345,8 +345,9 @@ At RTL freeze the standard cells, taps and macros of the routed design cover
 about 35,000 um2. The 64% rectangle would have a core of about 54,700 um2 and
 165 um of height, below the floor, so the outline is the floor: a core of 631
 rows (170.37 um, which leaves a gap of more than 2.16 um between the tiers) and
-a die of 345.24 x 172.62 um. The utilization there is 59.9%, a miss of the 64%
-target, caused by the macro tiers and not by the logic.
+a die of 345.24 x 172.62 um. The utilization there is 60.3% in the routed
+layout of run r04, a miss of the 64% target, caused by the macro tiers and
+not by the logic.
 
 Arrangement
 ~~~~~~~~~~~
@@ -566,14 +567,19 @@ measure.
 ==============================  ==================================================  =======
 check                           target                                              status
 ==============================  ==================================================  =======
-Vt mix                          SLVT at most 35%, RVT at least 30% of the routed    planned
+Vt mix                          SLVT at most 35%, RVT at least 30% of the routed    met
                                 netlist's cells
-utilization                     64% at RTL freeze, or the floor with its figure     planned
-port skew                       port registers within 30 ps of the mean arrival,    planned
+utilization                     64% at RTL freeze, or the floor with its figure     missed
+port skew                       port registers within 30 ps of the mean arrival,    met
                                 at SS and FF
-scan shift                      a pattern through each of the 16 chains             planned
-four-state reset                no control output unknown after either reset        planned
+scan shift                      a pattern through each of the 16 chains             met
+four-state reset                no control output unknown after either reset        met
 ==============================  ==================================================  =======
+
+The status is that of run r04: SLVT 18.2% and RVT 66.1% of the cells, port
+registers within 14.8 ps of the mean at SS and 14.1 ps at FF, 16 chains
+shifted, and no unknown control output. The utilization is 60.3% at the frozen
+outline, a miss of 64% that the floor of the macro tiers causes.
 
 Figures that rest on the typical-only SRAM models are estimates: the macro
 access times and their derated arcs, the SRAM powers and each IR-drop figure

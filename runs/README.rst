@@ -45,3 +45,25 @@ model and are estimates.
      - 0
      - 13,424
      - `r02_first_signoff.rst <r02_first_signoff.rst>`_
+   * - r03
+     - 86af04a
+     - GDS, whole sign-off
+     - sign-off
+     - +6.5
+     - 0
+     - +9.9
+     - 
+     - 0
+     - 13,102
+     - `r03_frozen_outline.rst <r03_frozen_outline.rst>`_
+   * - r04
+     - 496f25d
+     - GDS, whole sign-off, SIGNOFF PASS
+     - sign-off
+     - +30.5
+     - 0
+     - +1.9
+     - 35
+     - 0
+     - 13,307
+     - `r04_signoff_pass.rst <r04_signoff_pass.rst>`_
