@@ -23,7 +23,7 @@ if [ $$status -eq 124 ]; then echo "$(1): timed out after $(CHECK_TIMEOUT) s"; f
 [ $$status -eq 0 ] && grep -q '^PASS $(2)' $(1)
 endef
 
-.PHONY: scan-check reset-check eqcheck
+.PHONY: scan-check reset-check equivalence
 
 $(GATE_SIM)/cells.v $(GATE_SIM)/netlist.v $(GATE_SIM)/scan_chains.f &: $(CHECK_NETLIST) scripts/netlist_sim
 	@mkdir -p $(GATE_SIM)
@@ -45,5 +45,5 @@ reset-check: $(GATE_SIM)/netlist.v
 	echo "reset check, routed netlist"; $(call reset_sim_cmd,$(CHECKS)/reset_netlist.f,$(CHECKS)/reset_netlist.log); \
 	$(call sim_result,$(CHECKS)/reset_netlist.log,reset check) && [ $$rtl -eq 0 ]
 
-eqcheck: $(CHECK_NETLIST)
+equivalence: $(CHECK_NETLIST)
 	EQCHECK=$(EQCHECK) THREADS=$(CHECK_THREADS) tools/eqcheck_job.sh $(CHECK_NETLIST) $(CHECKS)/eqcheck $(SDC_FUNC) $(RTL)
