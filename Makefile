@@ -162,7 +162,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 	$(MAKE) final THREADS=$(THREADS)
 	$(MAKE) flow-check THREADS=$(THREADS)
-	$(MAKE) eqcheck THREADS=$(THREADS)
+	$(MAKE) equivalence THREADS=$(THREADS)
 	$(MAKE) scan-check reset-check THREADS=$(THREADS)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_place.def --out $(SIGNOFF_OUT)/early
 	$(MAKE) check-floorplan THREADS=$(THREADS)
@@ -170,7 +170,7 @@ ci:
 .PHONY: ci
 
 # the whole sign-off and the project's own checks; every one runs, and any failure fails the target
-OWN_CHECKS := scan-check reset-check port-skew vtmix util check-floorplan eqcheck
+OWN_CHECKS := scan-check reset-check port-skew vtmix util check-floorplan equivalence
 signoff: final views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/whole || status=1; \

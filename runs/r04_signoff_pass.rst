@@ -57,7 +57,7 @@ utilization                     59.9%                60.3%
 =============================== ==================== ==========================
 
 The project's own checks on the same layout (``make port-skew vtmix util
-check-floorplan scan-check reset-check eqcheck``) all pass: port skew
+check-floorplan scan-check reset-check equivalence``) all pass: port skew
 +14.8 ps at SS and +14.1 ps at FF from the mean, SLVT 18.2%, LVT 15.7% and
 RVT 66.1% of 86,650 cells, 16 chains of 1,075 (core) and 416 (sample clock)
 flops, no unknown control output after either reset, and the routed netlist

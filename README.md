@@ -78,7 +78,7 @@ OpenROAD flow scripts in `$FLOW_HOME`.
 | `make views` | GDS, LEF, Liberty at SS and FF, routed netlist, SPEF, SDC and the Vt-mix report |
 | `make ci` | the test command of CI: model tests, bench with mutants and coverage, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off and the floorplan check |
 | `make signoff` | the whole sign-off run and the project's own checks |
-| `make scan-check`, `make reset-check`, `make eqcheck`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan` | the project's own checks |
+| `make scan-check`, `make reset-check`, `make equivalence`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan` | the project's own checks |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. Stages rebuild when the content of their inputs changes.
