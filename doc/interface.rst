@@ -291,8 +291,9 @@ listed are accepted and ignored. The registers cannot be read back.
 
 The kernel table is a memory and keeps its contents through reset; it must be
 written after power-up before symbols are cancelled. A register write acts
-from the next cycle. ``CANCEL_EN`` is read within two cycles after the first
-subcarrier of an upstream symbol is accepted. ``ZERO_BIN`` is read as the echo products are
+from the next cycle. ``CANCEL_EN`` is read once for each upstream symbol,
+after its first subcarrier is accepted and before that subcarrier's residual
+is formed. ``ZERO_BIN`` is read as the echo products are
 formed, and ``LMS_STEP`` and ``LMS_EN`` as each update is formed, so registers
 should be written while no upstream symbol is being processed; a write at
 another time may affect part of a symbol.
