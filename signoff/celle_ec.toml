@@ -55,8 +55,3 @@ reason = "Gray-coded pointers of the descriptor queue and the flush request and 
 scheme = "qualified"
 from = ["u_align.u_fifo.words_q"]
 reason = "a descriptor word is written before the write pointer moves, and the core reads it only once the synchronized pointer shows it"
-
-# the outline frozen at RTL freeze, 345.24 x 172.62 um
-[[goal]]
-figure = "die_area_um2"
-max = 59596
