@@ -88,8 +88,9 @@ set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
 set_input_delay {*}$core_edge -max $core_scan [get_ports core_rst_n]
 set_input_delay {*}$smp_edge -min 0 [get_ports smp_rst_n]
 set_input_delay {*}$smp_edge -max $smp_scan [get_ports smp_rst_n]
-# the reset pins are caught asynchronously by their synchronizers and gate the ready outputs, so each
-# gets one period of its clock after its port budget in place of the clock relation, and no hold check
+# Each reset pin reaches only the asynchronous clears of the two catch registers in its synchronizer,
+# whose release passes two more stages, so a late release costs a cycle and never a wrong state. The
+# pins therefore get one period of their clock beyond the port budget and no removal check.
 set_max_delay -ignore_clock_latency [expr {$core_scan + $core_period}] -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency [expr {$smp_scan + $smp_period}] -from [get_ports smp_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n smp_rst_n}]

@@ -73,8 +73,9 @@ set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
 set_input_delay {*}$core_edge -max $core_budget [get_ports core_rst_n]
 set_input_delay {*}$smp_edge -min 0 [get_ports smp_rst_n]
 set_input_delay {*}$smp_edge -max $smp_budget [get_ports smp_rst_n]
-# the reset pins are caught asynchronously by their synchronizers and gate the ready outputs, so each
-# gets one period of its clock after its port budget in place of the clock relation, and no hold check
+# With test_mode high each reset pin drives the synchronous resets of its domain through the bypass,
+# and the catch registers' clears as in functional mode. The tester holds both pins inactive for the
+# whole shift, so they get one period beyond the port budget and no hold check.
 set_max_delay -ignore_clock_latency [expr {$core_budget + $core_period}] -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency [expr {$smp_budget + $smp_period}] -from [get_ports smp_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n smp_rst_n}]
