@@ -109,7 +109,9 @@ if {[file exists $count_file]} {
 # slack on extracted wires, setup at the slow corner and hold at the fast one
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/$stage.spef
-read_spef $build_dir/$stage.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$stage.spef
+}
 set setup [worst_slack -max -corner slow]
 set hold [worst_slack -min -corner fast]
 record flow_setup_slack [expr {$setup >= 0}] "[format %.1f $setup] ps at slow, tns [format %.1f [total_negative_slack -max -corner slow]] ps"

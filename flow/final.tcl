@@ -24,10 +24,13 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $filler_masters $build_dir/9_final.v
 
-# ASAP7 has one set of RC rules, so one SPEF serves both corners
+# ASAP7 has one set of RC rules, so one SPEF serves both corners. It is read into each corner on its
+# own, because a single read left hold at the fast corner several ps away from sign-off's.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/9_final.spef
-read_spef $build_dir/9_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/9_final.spef
+}
 
 set report $build_dir/reports/9_final.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 > $report
