@@ -155,12 +155,20 @@ class Def:
         return [(x, y, x + count * step, y + height) for _, x, y, count, step in self.rows]
 
     def core(self, row_height):
-        """The core as the bounding box of the rows, in DEF units."""
+        """The core in DEF units: whole sites and rows inside the die, inset on every side by the margin
+        of the lowest, westmost row. A macro at the east or north core edge cuts the rows there, so the
+        bounding box of the rows alone would be too small.
+        """
         if not self.rows:
             raise LayoutError(f"{self.path}: no rows, so no core area")
         boxes = self.row_boxes(row_height)
-        return (min(b[0] for b in boxes), min(b[1] for b in boxes),
-                max(b[2] for b in boxes), max(b[3] for b in boxes))
+        x0 = min(b[0] for b in boxes)
+        y0 = min(b[1] for b in boxes)
+        site = self.rows[0][4]
+        height = round(row_height * self.units)
+        width = (self.die[2] - self.die[0] - 2 * (x0 - self.die[0])) // site * site
+        rows = (self.die[3] - self.die[1] - 2 * (y0 - self.die[1])) // height * height
+        return (x0, y0, max(max(b[2] for b in boxes), x0 + width), max(max(b[3] for b in boxes), y0 + rows))
 
 
 class Lef:
