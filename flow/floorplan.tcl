@@ -43,37 +43,79 @@ if {[llength $history] != 9 || [llength $coefficients] != 4 || [llength $kernel]
 lassign $history h0 h1 h2 h3 h4 h5 h6 h7 h8
 lassign $coefficients c0 c1 c2 c3
 
-# tiers flush with the core edges, on the M4 track pitch so that the pins sit on tracks
+# macros on the M4 track pitch, so that their pins sit on tracks
 proc on_grid {value pitch} {
     expr {floor($value / $pitch + 1e-6) * $pitch}
 }
 set sram_height 84.0
+set kernel_height 166.6
 set south_y [on_grid [expr {$core_y0 + 0.047}] 0.048]
 set north_y [on_grid [expr {$core_y1 - $sram_height}] 0.048]
-if {$north_y - ($south_y + $sram_height) < $tier_gap_min} {
-    error "core too low for two tiers: gap [expr {$north_y - $south_y - $sram_height}] um"
+set kernel_y [expr {max([on_grid [expr {($core_y0 + $core_y1 - $kernel_height) / 2}] 0.048], $south_y)}]
+if {$kernel_y < $core_y0 - 1e-6 || $kernel_y + $kernel_height > $core_y1 + 1e-6} {
+    error "core too low for the kernel table: [expr {$core_y1 - $core_y0}] um"
 }
 
-# west to east; R0 has its pins on the west edge and MY on the east edge
-set field [list \
-    column [list $h0 $h5 MY] channel $history_channel column [list $h1 $h6 R0] \
-    column [list $h2 $h7 MY] channel $history_channel column [list $h3 $h8 R0] \
-    column [list $h4 {} MY] channel $history_channel \
-    column [list $c0 $c2 MY] channel $product_channel column [list $c1 $c3 R0] \
-    kernel [list $kernel MY]]
+# West to east, each item is a column of one or two SRAMs, a channel or the kernel table. R0 has its
+# pins on the west edge and MY on the east edge.
+switch $macro_arrangement {
+    two_tier {
+        if {$north_y - ($south_y + $sram_height) < $tier_gap_min} {
+            error "core too low for two tiers: gap [expr {$north_y - $south_y - $sram_height}] um"
+        }
+        set field [list \
+            column [list $h0 $h5 MY] channel $history_channel column [list $h1 $h6 R0] \
+            column [list $h2 $h7 MY] channel $history_channel column [list $h3 $h8 R0] \
+            column [list $h4 {} MY] channel $history_channel \
+            column [list $c0 $c2 MY] channel $product_channel column [list $c1 $c3 R0] \
+            kernel [list $kernel MY]]
+    }
+    single_tier {
+        set pairs [list [list $h0 $h1] [list $h2 $h3] [list $h4 $h5] [list $h6 $h7]]
+        set field {}
+        foreach pair $pairs {
+            lappend field column [list [lindex $pair 0] MY] channel $history_channel column [list [lindex $pair 1] R0]
+        }
+        lappend field column [list $h8 MY] channel $history_channel
+        switch $kernel_position {
+            east {
+                lappend field column [list $c0 R0] column [list $c1 MY] channel $coef_channel column [list $c2 R0] \
+                    column [list $c3 MY] channel $coef_channel kernel [list $kernel MY]
+            }
+            end {
+                set field [list column [list $h0 R0]]
+                foreach pair [list [list $h1 $h2] [list $h3 $h4] [list $h5 $h6] [list $h7 $h8] [list $c0 $c1] [list $c2 $c3]] {
+                    lappend field column [list [lindex $pair 0] MY] channel $history_channel column [list [lindex $pair 1] R0]
+                }
+                lappend field channel $kernel_channel kernel [list $kernel R0]
+            }
+            middle {
+                lappend field kernel [list $kernel MY] channel $kernel_channel \
+                    column [list $c0 R0] column [list $c1 MY] channel $coef_channel column [list $c2 R0] \
+                    column [list $c3 MY] channel $coef_channel
+            }
+        }
+    }
+}
+
 set x [on_grid [expr {$core_x0 + $west_band}] 0.054]
-set columns {}
+set field_start $x
 set channels {}
+set sram_tier_y [expr {$tier_edge eq "north" ? $north_y : $south_y}]
 foreach {kind item} $field {
     switch $kind {
         column {
-            lassign $item north south orient
-            place_macro -macro_name $north -location [list $x $north_y] -orientation $orient
-            if {$south ne ""} {
-                place_macro -macro_name $south -location [list $x $south_y] -orientation $orient
-                lappend columns $x
+            if {$macro_arrangement eq "two_tier"} {
+                lassign $item north south orient
+                place_macro -macro_name $north -location [list $x $north_y] -orientation $orient
+                if {$south ne ""} {
+                    place_macro -macro_name $south -location [list $x $south_y] -orientation $orient
+                }
+            } else {
+                lassign $item name orient
+                place_macro -macro_name $name -location [list $x $sram_tier_y] -orientation $orient
             }
-            set x [expr {$x + 16.72}]
+            set x [expr {$macro_arrangement eq "two_tier" ? $x + 16.72 : [on_grid [expr {$x + 16.72 + $macro_gap + 0.053}] 0.054]}]
         }
         channel {
             lappend channels [list $x $item]
@@ -81,13 +123,15 @@ foreach {kind item} $field {
         }
         kernel {
             lassign $item name orient
-            set kernel_y [on_grid [expr {($core_y0 + $core_y1 - 166.6) / 2}] 0.048]
             place_macro -macro_name $name -location [list $x $kernel_y] -orientation $orient
-            set x [expr {$x + 20.33}]
+            set x [expr {$macro_arrangement eq "two_tier" ? $x + 20.33 : [on_grid [expr {$x + 20.33 + $macro_gap + 0.053}] 0.054]}]
         }
     }
 }
-puts "macro field ends at x = $x um, lane field [expr {$core_x1 - $x}] um wide"
+puts "macro field ends at x = $x um, [expr {$core_x1 - $x}] um short of the east core edge"
+if {$x > $core_x1} {
+    error "macro field too long for the core"
+}
 
 # blockages
 proc um {value} {
@@ -97,6 +141,14 @@ proc um {value} {
 proc add_soft_blockage {x0 y0 x1 y1} {
     global block
     [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]] setSoft
+}
+
+# Cells between the kernel table at the east end and the east core edge would reach the rest of the
+# core only over the table on M5 and above, so that strip is blocked. Taps that land in it are taken
+# out after tap insertion.
+if {$macro_arrangement eq "single_tier" && $kernel_position eq "end"} {
+    set kernel_east [[[$block findInst $kernel] getBBox] xMax]
+    odb::dbBlockage_create $block $kernel_east [um $core_y0] [um $core_x1] [um $core_y1]
 }
 
 # hold buffers go next to the SRAM pins, so global placement leaves a strip along each pin edge
@@ -114,22 +166,50 @@ foreach inst [concat $history $coefficients $kernel] {
     }
 }
 
-# channel mouths on the north and south core edges
+# channel mouths, where a channel opens onto rows
 foreach channel $channels {
     lassign $channel cx width
-    add_soft_blockage $cx $core_y0 [expr {$cx + $width}] [expr {$core_y0 + $mouth_depth}]
-    add_soft_blockage $cx [expr {$core_y1 - $mouth_depth}] [expr {$cx + $width}] $core_y1
+    if {$macro_arrangement eq "two_tier" || $tier_edge eq "south"} {
+        set mouth_y [expr {$macro_arrangement eq "two_tier" ? $core_y0 : $south_y + $sram_height}]
+        add_soft_blockage $cx $mouth_y [expr {$cx + $width}] [expr {$mouth_y + $mouth_depth}]
+    }
+    if {$macro_arrangement eq "two_tier" || $tier_edge eq "north"} {
+        set mouth_y [expr {$macro_arrangement eq "two_tier" ? $core_y1 : $north_y}]
+        add_soft_blockage $cx [expr {$mouth_y - $mouth_depth}] [expr {$cx + $width}] $mouth_y
+    }
 }
 
 # routing layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# pins by side
-foreach {side patterns} $pin_sides {
-    set_io_pin_constraint -region $side:* -pin_names $patterns
+# pins by side, on the part of each edge that no macro covers
+set field_end $x
+set spans [dict create left * right * top * bottom *]
+if {$macro_arrangement eq "single_tier"} {
+    set tier_side [expr {$tier_edge eq "north" ? "top" : "bottom"}]
+    if {$field_start - $core_x0 > $core_x1 - $field_end} {
+        dict set spans $tier_side $core_x0-[expr {$field_start - $pin_clearance}]
+    } else {
+        dict set spans $tier_side [expr {$field_end + $pin_clearance}]-$core_x1
+    }
+    # a tier that reaches the west edge leaves it free only beside the tier
+    if {$field_start - $core_x0 < $pin_clearance} {
+        if {$tier_edge eq "north"} {
+            dict set spans left $core_y0-[expr {$north_y - $pin_clearance}]
+        } else {
+            dict set spans left [expr {$south_y + $sram_height + $pin_clearance}]-$core_y1
+        }
+    }
 }
-# the clock enters at the middle of the south edge
+foreach {side patterns} $pin_sides {
+    set_io_pin_constraint -region $side:[dict get $spans $side] -pin_names $patterns
+}
+# the clock enters at the middle of the free south edge
 set middle [expr {$die_width / 2}]
+if {[dict get $spans bottom] ne "*"} {
+    lassign [split [dict get $spans bottom] -] from to
+    set middle [expr {($from + $to) / 2}]
+}
 set_io_pin_constraint -region bottom:[expr {$middle - 6}]-[expr {$middle + 6}] -pin_names core_clk
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.144
 

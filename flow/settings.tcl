@@ -65,23 +65,32 @@ proc save_stage {name} {
 }
 
 # floorplan
-# the outline frozen at the floor of the macro tiers: 631 rows of core (170.37 um) hold two tiers of
-# 84 um and a gap of more than 2.16 um, and the die is twice as wide as it is high
-set die_height 172.62
+# The die is twice as wide as it is high. One tier of SRAMs beside the full-height kernel table needs
+# 618 rows of core (166.86 um), which hold the table's 166.6 um from the first M4 track. Two tiers
+# need 631 rows (170.37 um), which hold two 84 um tiers and a gap of more than 2.16 um.
+set macro_arrangement single_tier
+set die_height [expr {$macro_arrangement eq "two_tier" ? 172.62 : 169.02}]
 set die_width [expr {2 * $die_height}]
 set core_margin 1.08
 set site asap7sc7p5t
 
-# macro field, west to east; each column is one of
-# history pair, history single, coefficient pair and kernel, with the side that its pins face
-set west_band 12.96
-set history_channel 12.0
+# macro field, west to east; in two tiers each column is a history pair, a history single, a
+# coefficient pair or the kernel, and in one tier each column is one SRAM, with pairs facing a channel
+set west_band [expr {$macro_arrangement eq "two_tier" ? 12.96 : 26.7}]
+set history_channel [expr {$macro_arrangement eq "two_tier" ? 12.0 : 9.0}]
 set product_channel 40.0
+set coef_channel 9.0
+set kernel_channel 9.0
+# SRAMs that stand back to back keep their M4 edge shapes apart
+set macro_gap 0.5
+set tier_edge south
+set kernel_position end
 set history_pattern {*u_history*}
 set coef_pattern {*u_coef*}
 set kernel_master fakeram7_2048x39
 set sram_master fakeram_256x128
 set tier_gap_min 2.16
+set pin_clearance 2.0
 
 # room at the SRAM pins for hold buffers, and at the channel mouths for routing
 set pin_strip_width 3.0
@@ -172,7 +181,10 @@ proc clock_slew_report {limit} {
 
 # repair
 set setup_margin 10
-set hold_margin 20
+# Hold is repaired on estimated wires. On this design the extracted hold at FF after detailed routing
+# came out 12 to 17 ps below the repaired figure, and sign-off's differed from the flow's by up to
+# 4.5 ps (r02 to r04). A margin of 25 ps keeps that gap in hand at sign-off.
+set hold_margin 25
 set slew_margin 20
 
 # final
