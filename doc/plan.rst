@@ -314,122 +314,99 @@ macro               size                         count        area
 total                                            14           21,645 um2
 ==================  ===========================  ===========  ==============
 
-The history and coefficient macros stand in two tiers of 84 um. The gap
-between the tiers must be at least 2.16 um (eight rows) and is blocked for
-cells. The core therefore needs a height of at least 2 x 84 + 2.16 =
-170.16 um, which also holds the 166.6 um kernel table with 1.78 um to spare at
-each end. With the inset, the die is at least 172.32 um high and, at 2:1,
-344.64 um wide. This floor, about 344.6 x 172.3 um, gives a core of
-342.48 x 170.16 um, or 58,276 um2, of which the macros take 37%.
+Two tiers of 84 um macros need a core of at least 2 x 84 + 2.16 = 170.16 um
+(the gap between the tiers is eight rows and is blocked for cells), so with
+the inset the die can be no smaller than about 344.6 x 172.3 um. One tier
+needs only the height of the kernel table, which stands upright at 166.6 um.
+The smallest core that holds it from the first M4 track is 618 rows
+(166.86 um), which gives a die of 338.04 x 169.02 um (57,136 um2) and a core
+of 335.88 x 166.86 um (56,045 um2), of which the macros take 39%.
 
-The cells of about 85,000 instances are expected to cover 11,000 to
+The cells of about 85,000 instances were expected to cover 11,000 to
 16,000 um2, and taps add a few hundred more. Utilization is counted as
 standard cells, taps and macros over the core area.
 
-==================  ===============  ========================================
-cell area           at the floor     die at 64%
-==================  ===============  ========================================
-11,000 um2          56.0%            322.6 x 161.3 um, below the floor
-15,650 um2          64.0%            344.6 x 172.3 um, the floor itself
-16,000 um2          64.6%            346.2 x 173.1 um
-==================  ===============  ========================================
-
-At RTL freeze the outline is set to the 2:1 rectangle that gives 64%
-utilization, or to the floor if that rectangle is smaller. The 64% rectangle
-is above the floor only when the cells cover more than about 15,650 um2. Below
-that the floor is used, and the utilization figure and its cause are reported
-as a miss of the 64% target. The outline then joins the specification's limits
-as a goal on the die area. Both sizes are rounded up to the row and track grid.
-
-At RTL freeze the standard cells, taps and macros of the routed design cover
-about 35,000 um2. The 64% rectangle would have a core of about 54,700 um2 and
-165 um of height, below the floor, so the outline is the floor: a core of 631
-rows (170.37 um, which leaves a gap of more than 2.16 um between the tiers) and
-a die of 345.24 x 172.62 um. The utilization there is 60.3% in the routed
-layout of run r04, a miss of the 64% target, caused by the macro tiers and
-not by the logic.
+At RTL freeze the standard cells, taps and macros covered 35,010 um2, so the
+2:1 die that gives 64% utilization is 55,780 um2 around a core of 54,700 um2,
+165.4 um high. That die is the specification's goal on the die area. Its core
+is 1.2 um lower than the kernel table, so no arrangement of the macros reaches
+it. The outline is the smallest one that holds the kernel table, 338.04 x
+169.02 um, which is 2.4% above the goal. The utilization there is 63.3% in the
+routed layout, a miss of the 64% target by the same cause. Three arrangements
+with one tier were placed and routed at this outline before one closed, and
+the two-tier arrangement at 345.24 x 172.62 um (60.3%) is kept in the
+floorplan script as the fallback. Run r05 records them.
 
 Arrangement
 ~~~~~~~~~~~
 
-The sketch shows the core for 11 lanes, with ``>`` and ``<``
-marking the pin edge of each macro column. It is not to scale.
+The thirteen 256x128 macros stand in one tier along the south edge, and the
+kernel table stands full height at the east end. The logic lies in the strip
+of 82 um above the tier and in a west region of the full height. The sketch
+shows the core for 11 lanes, with ``>`` and ``<`` marking the pin edge of each
+macro. It is not to scale.
 
 ::
 
-                     north pins: us_* in, res_* out (over the lane field)
-    +--+---+--+---+---+--+---+---+--+---+-------+---+---+-----------------+--+
-    |  |H0>|  |<H1|H2>|  |<H3|H4>|  |C0>|       |<C1|K> | lanes 10 .. 6   |  |
-    |  |   |  |   |   |  |   |   |  |   |product|   |   | <- chain        |  |
-    |W |###|ch|###|###|ch|###|###|ch|###|  LMS  |###|   | window, cancel, | E|
-    |  |H5>|  |<H6|H7>|  |<H8|his|  |C2>|       |<C3|   | sequencer       |  |
-    |  |   |  |   |   |  |   |ctl|  |   |       |   |   | lanes 0 .. 5 -> |  |
-    +--+---+--+---+---+--+---+---+--+---+-------+---+---+-----------------+--+
-          south pins: clocks, resets, scan (middle)   ts_* and smp side (east)
+                  north pins: us_* in, res_* out (along the whole edge)
+    +---------+------------------------------------------------------+--+---+
+    |         | lanes and their shift chain, window, cancel           |  |   |
+    | W       | LMS along the tier, product near the kernel table     |ch|<K |
+    |         +--+---+--+---+---+--+---+-- - --+---+--+---+---+--+---+  |   |
+    |         |<H0|H1>|ch|<H2|H3>|ch|<H4|  ...  |C0>|ch|<C1|C2>|ch|<C3|  |   |
+    |         |  |   |  |   |   |  |   |       |   |  |   |   |  |   |  |   |
+    +---------+--+---+--+---+---+--+---+-- - --+---+--+---+---+--+---+--+---+
+     south pins: clocks, resets, scan, ts_* (west region only)
 
-    W   transmit and configuration input, pass-through stage 1
-    E   pass-through stage 2
-    ch  read and write registers of the macro pair on either side
-    ### blocked gap between the tiers
+    W   transmit capture, configuration, alignment and its smp_clk side,
+        sequencer, pass-through stage 1
+    ch  read and write registers of the two macros on either side
 
-In the frozen outline the columns stand at these x ranges of the die, as
-placed by the floorplan script.
+The macros stand at these x ranges of the die, as placed by the floorplan
+script.
 
 ==========================================  ================
 column                                      x (um)
 ==========================================  ================
-west band                                   0 to 14.0
-H0, H5                                      14.0 to 30.8
-channel                                     30.8 to 42.8
-H1, H6                                      42.8 to 59.5
-H2, H7                                      59.5 to 76.2
-channel                                     76.2 to 88.2
-H3, H8                                      88.2 to 105.0
-H4, history control                         105.0 to 121.7
-channel                                     121.7 to 133.7
-C0, C2                                      133.7 to 150.4
-product channel                             150.4 to 190.5
-C1, C3                                      190.5 to 207.2
-kernel table                                207.2 to 227.5
-lane field, pass-through stage 2            227.5 to 345.2
+west region                                 0 to 27.8
+H0, pins west                               27.8 to 44.5
+H1, H2 with their channel                   45.0 to 87.9
+H3, H4 with their channel                   88.5 to 131.4
+H5, H6 with their channel                   131.9 to 174.9
+H7, H8 with their channel                   175.4 to 218.4
+C0, C1 with their channel                   218.9 to 261.8
+C2, C3 with their channel                   262.3 to 305.3
+kernel channel                              305.3 to 314.8
+kernel table, pins west                     314.8 to 335.2
 ==========================================  ================
 
-The macro columns take 137.4 um of the 342.5 um core width, the three channels
-36 um and the product channel 30 um, which leaves about 108 um for the lane
-field.
+Macros that face each other share a channel of 9.5 um that holds their read
+and write registers, and macros that stand back to back keep 0.5 um apart so
+that their M4 edge shapes stay at legal spacing. H0 faces the west region,
+where the capture and the history control sit. The channels open north onto
+the logic strip, and their mouths carry soft blockages. Channels of 6 um
+overflowed in global routing, because every pin leaves its macro on M4 into
+the channel.
 
-The history macros stand in five columns, two high, flush with the north and
-south core edges. Columns are mirrored in pairs so that their pin edges face a
-shared channel of 12 um, which holds the read and write registers of that pair.
-The history control and the capture sit under H4 and in the channel east of
-it. The four coefficient macros face the product channel, which holds the echo
-product unit and the LMS update, so both reach all four coefficient macros
-directly. The kernel table stands at the east end of the macro field with its
-pins facing the lane field, where its read register feeds the broadcast tree.
-
-The lanes lie in two rows of six. The shift chain runs east along the south
-row and back west along the north row, and the estimates are unloaded toward
-the cancel unit under the ``us_*`` and ``res_*`` pins. The sequencer sits next
-to the cancel unit, and the ``smp_clk`` side of the alignment sits at the south
-edge beside the ``ts_*`` pins.
+The kernel table stands at the east end with its pins facing west, so its read
+register feeds the lanes directly and no logic lies beyond it. A table in the
+middle of the logic, where the strip's west-east nets had to cross it on M6
+alone, overflowed in global routing. The 1.3 um between the table and the east
+core edge is blocked for cells. The echo product unit sits above the
+coefficient macros near the table, the LMS update along the top of the tier,
+and the lanes, window and cancel unit in the strip under the ``us_*`` and
+``res_*`` pins.
 
 Pass-through
 ~~~~~~~~~~~~
 
-The macros block M1 to M4 over their whole area, and the kernel table also
-spans the gap between the tiers. The only horizontal layer that crosses the
-kernel column is therefore M6, because M8 belongs to the chip grid. The
-pass-through bus runs west to east over the macro field on M6. About 400 nets
-must cross the kernel column on M6: the 257 bus bits, the rotated products into
-the window, the residuals back to the LMS update, the kernel writes and the
-sequencing signals (estimate). A band of about 450 M6 tracks (28.8 um at the
-64 nm pitch) over the kernel column is kept free of power straps for them.
-
-The first bus stage sits in the west band and the second near the east edge,
-so both port paths are short and the middle hop has a full cycle for about
-330 um of buffered wire. Its repeaters stand in the channels between the macro
-columns. The channel mouths carry soft blockages, and each SRAM input has room
-for about five hold buffers.
+The first bus stage sits in the west region and the second in the strip near
+the east end, so the middle hop has a full cycle for about 300 um of buffered
+wire. ``pt_out`` leaves on M4 at the east edge, past the kernel table, which
+blocks M1 to M4 over its whole area. The bus bits and the other nets that
+cross the kernel column therefore use M6, and a band of about 450 M6 tracks
+(28.8 um at the 64 nm pitch) over the column is kept free of power straps. Each
+SRAM input has room for about five hold buffers.
 
 Pins
 ~~~~
@@ -437,17 +414,15 @@ Pins
 ===========================  ===========  =======================================
 interface                    edge         placement
 ===========================  ===========  =======================================
-``tx_*``                     west         beside the transmit input registers
-``pt_in``                    west         spread along the edge, on M6
-``pt_out``                   east         on M6, at the heights of ``pt_in``
-``us_*``, ``res_*``          north        over the lane field, above the cancel
-                                          unit
-``ts_*``                     south        east part, beside the ``smp_clk`` side
-clocks, resets, test         south        middle, below the product channel
+``tx_*``, ``pt_in``          west         along the edge, on M4
+``pt_out``                   east         along the edge, on M4
+``us_*``, ``res_*``          north        along the edge, on M5
+``ts_*``, clocks, resets,    south        the west region only, on M5, with
+test                                      ``core_clk`` at its middle
 ===========================  ===========  =======================================
 
-South and north pins stay clear of the macros, which stand flush with those
-core edges.
+The tier covers the south edge east of the west region, so every south pin
+stays at least 2 um west of the first macro.
 
 Power grid
 ----------
@@ -455,9 +430,9 @@ Power grid
 The block's grid uses M1 and M2 rails along the rows, M5 vertical straps that
 also land on the macros' M4 supply pins, M6 horizontal straps, and M7 vertical
 straps that carry the block's supply pins. Each net has an M5 and an M6 strap
-every 10.8 um and an M7 strap every 10.8 um. The M7 straps were at first half
-as dense, and fed only where the chip's M8 straps cross them they dropped
-4.4% on VDD, worst at the die edge that lies furthest from a feed. The M6 straps leave out the
+every 5.4 um and an M7 strap every 10.8 um. At half that density the drop
+reached 4.4% on the M7 straps (r02) and 4.1% at the ends of the macro columns
+(r03), fed only where the chip's M8 straps cross the M7 straps. The M6 straps leave out the
 pass-through band over the kernel column. The chip grid on M8 and M9 lands on
 the M7 straps.
 
@@ -476,9 +451,9 @@ budget.
 Clock tree
 ----------
 
-``core_clk`` enters at the middle of the south edge. The plan was a balanced
-trunk by hand to the centre of the core and on to taps in the lane field, the
-macro field and the port regions. The tree builder alone, bounded to 30 ps of
+``core_clk`` enters at the middle of the south edge of the west region. The
+plan was a balanced trunk by hand to the centre of the core and on to taps in
+the lane field, the macro field and the port regions. The tree builder alone, bounded to 30 ps of
 skew on M5 wire resistance, already kept every port register within about
 18 ps of the mean at SS, so no hand trunk was built. After the tree, a port
 register far from the mean moves to a nearby leaf of the same source whose

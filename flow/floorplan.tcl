@@ -71,37 +71,18 @@ switch $macro_arrangement {
             kernel [list $kernel MY]]
     }
     single_tier {
-        set pairs [list [list $h0 $h1] [list $h2 $h3] [list $h4 $h5] [list $h6 $h7]]
-        set field {}
-        foreach pair $pairs {
-            lappend field column [list [lindex $pair 0] MY] channel $history_channel column [list [lindex $pair 1] R0]
+        # the first history SRAM faces the west region, and the others face each other in pairs
+        set field [list column [list $h0 R0]]
+        foreach {west east} [list $h1 $h2 $h3 $h4 $h5 $h6 $h7 $h8 $c0 $c1 $c2 $c3] {
+            lappend field column [list $west MY] channel $sram_channel column [list $east R0]
         }
-        lappend field column [list $h8 MY] channel $history_channel
-        switch $kernel_position {
-            east {
-                lappend field column [list $c0 R0] column [list $c1 MY] channel $coef_channel column [list $c2 R0] \
-                    column [list $c3 MY] channel $coef_channel kernel [list $kernel MY]
-            }
-            end {
-                set field [list column [list $h0 R0]]
-                foreach pair [list [list $h1 $h2] [list $h3 $h4] [list $h5 $h6] [list $h7 $h8] [list $c0 $c1] [list $c2 $c3]] {
-                    lappend field column [list [lindex $pair 0] MY] channel $history_channel column [list [lindex $pair 1] R0]
-                }
-                lappend field channel $kernel_channel kernel [list $kernel R0]
-            }
-            middle {
-                lappend field kernel [list $kernel MY] channel $kernel_channel \
-                    column [list $c0 R0] column [list $c1 MY] channel $coef_channel column [list $c2 R0] \
-                    column [list $c3 MY] channel $coef_channel
-            }
-        }
+        lappend field channel $sram_channel kernel [list $kernel R0]
     }
 }
 
 set x [on_grid [expr {$core_x0 + $west_band}] 0.054]
 set field_start $x
 set channels {}
-set sram_tier_y [expr {$tier_edge eq "north" ? $north_y : $south_y}]
 foreach {kind item} $field {
     switch $kind {
         column {
@@ -113,7 +94,7 @@ foreach {kind item} $field {
                 }
             } else {
                 lassign $item name orient
-                place_macro -macro_name $name -location [list $x $sram_tier_y] -orientation $orient
+                place_macro -macro_name $name -location [list $x $south_y] -orientation $orient
             }
             set x [expr {$macro_arrangement eq "two_tier" ? $x + 16.72 : [on_grid [expr {$x + 16.72 + $macro_gap + 0.053}] 0.054]}]
         }
@@ -146,7 +127,7 @@ proc add_soft_blockage {x0 y0 x1 y1} {
 # Cells between the kernel table at the east end and the east core edge would reach the rest of the
 # core only over the table on M5 and above, so that strip is blocked. Taps that land in it are taken
 # out after tap insertion.
-if {$macro_arrangement eq "single_tier" && $kernel_position eq "end"} {
+if {$macro_arrangement eq "single_tier"} {
     set kernel_east [[[$block findInst $kernel] getBBox] xMax]
     odb::dbBlockage_create $block $kernel_east [um $core_y0] [um $core_x1] [um $core_y1]
 }
@@ -169,13 +150,10 @@ foreach inst [concat $history $coefficients $kernel] {
 # channel mouths, where a channel opens onto rows
 foreach channel $channels {
     lassign $channel cx width
-    if {$macro_arrangement eq "two_tier" || $tier_edge eq "south"} {
-        set mouth_y [expr {$macro_arrangement eq "two_tier" ? $core_y0 : $south_y + $sram_height}]
-        add_soft_blockage $cx $mouth_y [expr {$cx + $width}] [expr {$mouth_y + $mouth_depth}]
-    }
-    if {$macro_arrangement eq "two_tier" || $tier_edge eq "north"} {
-        set mouth_y [expr {$macro_arrangement eq "two_tier" ? $core_y1 : $north_y}]
-        add_soft_blockage $cx [expr {$mouth_y - $mouth_depth}] [expr {$cx + $width}] $mouth_y
+    set mouth_y [expr {$macro_arrangement eq "two_tier" ? $core_y0 : $south_y + $sram_height}]
+    add_soft_blockage $cx $mouth_y [expr {$cx + $width}] [expr {$mouth_y + $mouth_depth}]
+    if {$macro_arrangement eq "two_tier"} {
+        add_soft_blockage $cx [expr {$core_y1 - $mouth_depth}] [expr {$cx + $width}] $core_y1
     }
 }
 
@@ -183,23 +161,10 @@ foreach channel $channels {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # pins by side, on the part of each edge that no macro covers
-set field_end $x
+# a single tier covers the south edge east of the west region
 set spans [dict create left * right * top * bottom *]
 if {$macro_arrangement eq "single_tier"} {
-    set tier_side [expr {$tier_edge eq "north" ? "top" : "bottom"}]
-    if {$field_start - $core_x0 > $core_x1 - $field_end} {
-        dict set spans $tier_side $core_x0-[expr {$field_start - $pin_clearance}]
-    } else {
-        dict set spans $tier_side [expr {$field_end + $pin_clearance}]-$core_x1
-    }
-    # a tier that reaches the west edge leaves it free only beside the tier
-    if {$field_start - $core_x0 < $pin_clearance} {
-        if {$tier_edge eq "north"} {
-            dict set spans left $core_y0-[expr {$north_y - $pin_clearance}]
-        } else {
-            dict set spans left [expr {$south_y + $sram_height + $pin_clearance}]-$core_y1
-        }
-    }
+    dict set spans bottom $core_x0-[expr {$field_start - $pin_clearance}]
 }
 foreach {side patterns} $pin_sides {
     set_io_pin_constraint -region $side:[dict get $spans $side] -pin_names $patterns

@@ -74,17 +74,17 @@ set die_width [expr {2 * $die_height}]
 set core_margin 1.08
 set site asap7sc7p5t
 
-# macro field, west to east; in two tiers each column is a history pair, a history single, a
-# coefficient pair or the kernel, and in one tier each column is one SRAM, with pairs facing a channel
+# macro field, west to east
+# Two tiers have history pairs and singles, coefficient pairs and the kernel table in columns, with
+# a product channel between the coefficient columns. One tier along the south edge has the SRAMs in
+# pairs that face a channel of their own and the kernel table at the east end, facing west. Its west
+# region holds capture, configuration, alignment and the south pins. Channels of 6 um overflowed in
+# global routing, and SRAMs that touched back to back broke M4 spacing.
 set west_band [expr {$macro_arrangement eq "two_tier" ? 12.96 : 26.7}]
-set history_channel [expr {$macro_arrangement eq "two_tier" ? 12.0 : 9.0}]
+set history_channel 12.0
 set product_channel 40.0
-set coef_channel 9.0
-set kernel_channel 9.0
-# SRAMs that stand back to back keep their M4 edge shapes apart
+set sram_channel 9.0
 set macro_gap 0.5
-set tier_edge south
-set kernel_position end
 set history_pattern {*u_history*}
 set coef_pattern {*u_coef*}
 set kernel_master fakeram7_2048x39
