@@ -196,7 +196,10 @@ lassign [clock_slew_report $clock_slew_limit] worst pin over pins
 puts "cts: clock slew at slow [format %.1f $worst] ps at $pin, $over of $pins register clock pins over $clock_slew_limit ps"
 
 # setup repair with SLVT, then hold at the fast corner
+# the SLVT release must not free the sizes and cells that are barred in every flavor
 unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
+unset_dont_use $hold_buffers
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $slvt_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -39,7 +39,10 @@ detailed_placement
 
 # setup repair, the one step that may bring in SLVT
 estimate_parasitics -placement
+# the SLVT release must not free the sizes and cells that are barred in every flavor
 unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
+unset_dont_use $hold_buffers
 repair_timing -setup
 set_dont_use $slvt_cells
 detailed_placement

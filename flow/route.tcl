@@ -44,7 +44,10 @@ puts "route: global route overflow [report_overflow $congestion]"
 # repair on the global routes, then the routes of the changed nets again
 estimate_parasitics -global_routing
 global_route -start_incremental
+# the SLVT release must not free the sizes and cells that are barred in every flavor
 unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
+unset_dont_use $hold_buffers
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $slvt_cells
 repair_timing -hold -hold_margin $hold_margin
