@@ -166,13 +166,14 @@ plus the fill. An upstream symbol lasts 21.25 us, which is 28,688 cycles of
 LANES  groups  cycles (a + b)  share of symbol  last group
 =====  ======  ==============  ===============  ==========================
 6      640     20,480          71.4%            full
+11     350     11,200          39.0%            1 of 11 lanes busy
 12     320     10,240          35.7%            full
 14     275     8,800           30.7%            4 of 14 lanes busy
 =====  ======  ==============  ===============  ==========================
 
 A window with ``tau <= 0`` has no ``b`` half and takes half the group cycles.
 The product ``symbol_cycles x lanes`` is 122,880 for any ``LANES`` that
-divides 3,840, and 123,200 at 14 lanes. The specification's goal on that
+divides 3,840, and 123,200 at the chosen 11 lanes and at 14. The specification's goal on that
 product is at most 126,600, which leaves room for the fill.
 
 The testbench prints ``FIGURE symbol_cycles``, measured over one window with
@@ -327,12 +328,14 @@ The cells of about 85,000 instances were expected to cover 11,000 to
 standard cells, taps and macros over the core area.
 
 At RTL freeze the standard cells, taps and macros covered 35,010 um2, so the
-2:1 die that gives 64% utilization is 55,780 um2 around a core of 54,700 um2,
-165.4 um high. That die is the specification's goal on the die area. Its core
-is 1.2 um lower than the kernel table, so no arrangement of the macros reaches
+2:1 die that gives 64% utilization has a core of 54,700 um2. With the inset
+that die is about 334.0 x 167.0 um (55,780 um2), and its core is 164.9 um
+high. That die is the specification's goal on the die area. Its core is
+1.7 um lower than the kernel table, so no arrangement of the macros reaches
 it. The outline is the smallest one that holds the kernel table, 338.04 x
-169.02 um, which is 2.4% above the goal. The utilization there is 63.3% in the
-routed layout, a miss of the 64% target by the same cause. Three arrangements
+169.02 um, which is 2.4% above the goal. The freeze area gives 62.5%
+utilization there, a miss of the 64% target by the same cause, and the
+routed layout, with its clock tree and repair cells, covers a little more. Three arrangements
 with one tier were placed and routed at this outline before one closed, and
 the two-tier arrangement at 345.24 x 172.62 um (60.3%) is kept in the
 floorplan script as the fallback. Run r05 records them.
@@ -377,7 +380,7 @@ H7, H8 with their channel                   175.4 to 218.4
 C0, C1 with their channel                   218.9 to 261.8
 C2, C3 with their channel                   262.3 to 305.3
 kernel channel                              305.3 to 314.8
-kernel table, pins west                     314.8 to 335.2
+kernel table, pins west                     314.8 to 335.1
 ==========================================  ================
 
 Macros that face each other share a channel of 9.5 um that holds their read
@@ -391,7 +394,7 @@ the channel.
 The kernel table stands at the east end with its pins facing west, so its read
 register feeds the lanes directly and no logic lies beyond it. A table in the
 middle of the logic, where the strip's west-east nets had to cross it on M6
-alone, overflowed in global routing. The 1.3 um between the table and the east
+alone, overflowed in global routing. The 1.8 um between the table and the east
 core edge is blocked for cells. The echo product unit sits above the
 coefficient macros near the table, the LMS update along the top of the tier,
 and the lanes, window and cancel unit in the strip under the ``us_*`` and
@@ -403,10 +406,12 @@ Pass-through
 The first bus stage sits in the west region and the second in the strip near
 the east end, so the middle hop has a full cycle for about 300 um of buffered
 wire. ``pt_out`` leaves on M4 at the east edge, past the kernel table, which
-blocks M1 to M4 over its whole area. The bus bits and the other nets that
-cross the kernel column therefore use M6, and a band of about 450 M6 tracks
-(28.8 um at the 64 nm pitch) over the column is kept free of power straps. Each
-SRAM input has room for about five hold buffers.
+blocks M1 to M4 over its whole area. Nothing else lies east of the table, so
+the bus bits are the only nets that cross it, on M6. The M6 straps over the
+table leave most tracks free, and a band of about 450 tracks (28.8 um at the
+64 nm pitch) at the table's middle height is kept free of straps entirely.
+Each SRAM input has room for about five hold buffers in the 3 um strip at its
+pin edge, which is kept clear in global placement.
 
 Pins
 ~~~~
@@ -466,8 +471,8 @@ tree balanced per branch type would miss the 30 ps window. Port skew is
 measured at SS and FF after the tree is built. The SRAM clock pins hang on the
 register tree rather than on a separate macro tree: each is taken off before
 the tree is built and then driven by a buffer of its own, fed from the net of
-the nearest register leaf, because one pin loads as much as about fifty
-registers.
+the nearest register leaf below the same clock gate or port, because one pin
+loads as much as about fifty registers.
 
 Clock gates are placed only where a real enable exists: the lanes, windows,
 echo product, LMS update, estimate buffer, the history and coefficient access
