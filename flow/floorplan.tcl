@@ -166,9 +166,23 @@ set spans [dict create left * right * top * bottom *]
 if {$macro_arrangement eq "single_tier"} {
     dict set spans bottom $core_x0-[expr {$field_start - $pin_clearance}]
 }
+# the pass-through outputs follow their inputs, below
 foreach {side patterns} $pin_sides {
+    set patterns [lsearch -all -inline -not $patterns pt_out*]
+    if {$patterns eq ""} continue
     set_io_pin_constraint -region $side:[dict get $spans $side] -pin_names $patterns
 }
+# Each pass-through output stands at the height of its input, in bit order, so that instances side by
+# side join with straight wires.
+set pass_in {}
+set pass_mirror {}
+foreach port [lsort -dictionary [lmap pin [get_ports pt_in*] {get_full_name $pin}]] {
+    regsub {^pt_in} $port pt_out partner
+    lappend pass_in $port
+    lappend pass_mirror $port $partner
+}
+set_io_pin_constraint -group -order -pin_names $pass_in
+set_io_pin_constraint -mirrored_pins $pass_mirror
 # the clock enters at the middle of the free south edge
 set middle [expr {$die_width / 2}]
 if {[dict get $spans bottom] ne "*"} {
