@@ -4,53 +4,83 @@ Integration notes
 ``celle_ec`` is a hard block that cancels the downstream echo in one 192 MHz
 upstream sub-band. The chip places six instances, three sub-bands on each of
 two RF ports. A 257-bit bus of the chip runs through each instance on its way
-to the next sub-band. The block is a 2:1 rectangle with its short edges on the
-west and east. Its final size is fixed at RTL freeze and given by the LEF, and
-it cannot be smaller than about 344.6 x 172.3 um (Design plan, section
-Floorplan). The outline frozen at RTL freeze is 345.24 x 172.62 um.
+to the next sub-band.
+
+The block is a 2:1 rectangle of 338.04 x 169.02 um (57,136 um2) with its
+short edges on the west and east. It is the smallest 2:1 outline whose core
+holds the upright kernel table (Design plan, section Floorplan). The core is
+inset by 1.08 um on each side and measures 335.88 x 166.86 um, which is 618
+rows of 0.27 um. The thirteen 256x128 SRAMs stand in one tier along the south
+edge from x = 27.76 um, and the 2048x39 kernel table stands at the east end,
+at x = 314.82 to 335.15 um and y = 1.20 to 167.80 um. Positions in these notes
+are in um from the die's south-west corner, and the figures of the layout are
+those of run r06.
 
 Pins
 ----
 
-==============================  =====  ==========  =====  ==========================================
-interface                       edge   clock       pins   ports
-==============================  =====  ==========  =====  ==========================================
-transmit and configuration      west   core_clk    52     ``tx_valid``, ``tx_ready``, ``tx_type[1:0]``,
-                                                          ``tx_data[47:0]``
-pass-through in                 west   core_clk    257    ``pt_in[256:0]``
-upstream subcarriers            north  core_clk    39     ``us_valid``, ``us_ready``, ``us_first``,
-                                                          ``us_tag[3:0]``, ``us_data[31:0]``
-residual                        north  core_clk    37     ``res_valid``, ``res_ready``, ``res_first``,
-                                                          ``res_flags[1:0]``, ``res_data[31:0]``
-pass-through out                east   core_clk    257    ``pt_out[256:0]``
-timestamps                      south  smp_clk     37     ``ts_valid``, ``ts_kind``, ``ts_tag[3:0]``,
-                                                          ``ts_cp[10:0]``, ``ts_time[19:0]``
-clocks and resets               south              4      ``core_clk``, ``smp_clk``, ``core_rst_n``,
-                                                          ``smp_rst_n``
-test                            south              34     ``scan_en``, ``test_mode``,
-                                                          ``scan_in[15:0]``, ``scan_out[15:0]``
-==============================  =====  ==========  =====  ==========================================
+Each signal pin is a shape of 0.024 x 0.084 um that reaches 84 nm into the die
+from its edge. The positions below are pin centres, along the edge.
+
+==========================  =====  ========  ====  =====  ========================
+ports                       edge   clock     pins  layer  position (um)
+==========================  =====  ========  ====  =====  ========================
+``tx_*``                    west   core_clk  52    M4     y = 90.876 to 98.796
+``pt_in[256:0]``            west   core_clk  257   M4     y = 131.340 to 168.204
+``us_*``                    north  core_clk  39    M5     x = 43.356 to 113.916
+``res_*``                   north  core_clk  37    M5     x = 95.916 to 109.596
+``pt_out[256:0]``           east   core_clk  257   M4     y = 131.340 to 168.204
+``ts_*``                    south  smp_clk   37    M5     x = 15.708 to 23.340
+clocks and resets           south            4     M5     x = 19.308 to 25.500
+``scan_*``, ``test_mode``   south            34    M5     x = 1.164 to 25.644
+==========================  =====  ========  ====  =====  ========================
 
 The west edge carries 309 pins, the east 257, the north 76 and the south 75.
-The function of each port is given in Interface, section Ports. The
-``pt_out`` pins stand at the same heights as the ``pt_in`` pins, so two
-instances placed side by side in the same orientation connect with straight
-wires.
+The function of each port is given in Interface, section Ports. The four
+``us_tag`` pins stand apart at x = 43.356 to 43.932 um, and the other
+upstream pins lie at x = 89.436 to 113.916 um around the residual pins. All
+south pins lie west of the SRAM tier.
+
+The ``pt_out`` pins do not stand at the same heights as the ``pt_in`` pins.
+Both buses use the same 257 heights on a 0.144 um pitch, but in a different
+bit order, and 177 of the 257 bits leave the east edge at another height than
+they enter the west edge, by up to 25.344 um. Two instances placed side by
+side in the same orientation therefore cannot be joined with straight wires,
+and the chip must route the bus between them with jogs.
 
 Clocks
 ------
 
-==============  ===========  ================================================
-clock           frequency    use
-==============  ===========  ================================================
-``core_clk``    1.35 GHz     all ports except the timestamps
-``smp_clk``     204.8 MHz    timestamp events (``ts_*``)
-==============  ===========  ================================================
+==============  ===========  ===============  ================================
+clock           frequency    pin (south, M5)  use
+==============  ===========  ===============  ================================
+``core_clk``    1.35 GHz     x = 19.308 um    all ports except the timestamps
+``smp_clk``     204.8 MHz    x = 25.068 um    timestamp events (``ts_*``)
+==============  ===========  ===============  ================================
 
 The two clocks are taken as asynchronous, and no phase or frequency relation
-between them is assumed. Both enter at the middle of the south edge. All
-crossings between them are inside the block. In shift mode both clocks are
-driven from the tester at 100 MHz.
+between them is assumed. All crossings between them are inside the block. In
+shift mode both clocks are driven from the tester at 100 MHz.
+
+The mean clock arrival at the registers behind the ports is the block's
+insertion delay. The table gives it for run r06 with the extracted
+parasitics, together with the earliest and the latest of those registers
+against the mean. The ``core_clk`` rows cover the 740 registers behind the
+642 ``tx_*``, ``us_*``, ``res_*`` and ``pt_*`` ports and are those that
+``make port-skew`` prints. That script does not cover the timestamp ports, so
+the ``smp_clk`` rows were read the same way from the 37 registers behind
+``ts_*``.
+
+============  ======  ============  ===================
+clock         corner  mean arrival  earliest, latest
+============  ======  ============  ===================
+``core_clk``  SS      337.6 ps      -4.8 ps, +5.9 ps
+``core_clk``  FF      201.3 ps      -5.7 ps, +6.8 ps
+``smp_clk``   SS      130.2 ps      -0.6 ps, +0.7 ps
+``smp_clk``   FF      74.7 ps       -1.2 ps, +0.9 ps
+============  ======  ============  ===================
+
+The limit on the port registers is 30 ps either side of the mean.
 
 Resets
 ------
@@ -64,118 +94,196 @@ section Reset.
 reset alone         effect                                                      keeps running
 ==================  ==========================================================  ======================================
 ``core_rst_n``      ``tx_ready``, ``us_ready`` and ``res_valid`` fall. The      timestamp side, kernel table contents,
-                    core state and configuration registers are reset, and       pass-through
-                    every descriptor and estimate is dropped. After release
-                    the coefficients are cleared in 256 cycles, and the
-                    readies stay low until the clear ends. The descriptor
-                    queue is emptied on both sides.
+                    core registers and the configuration registers are          pass-through
+                    reset, the history is emptied, and every descriptor and
+                    estimate is dropped. After release the coefficients are
+                    cleared in 256 cycles, and the readies stay low until the
+                    clear ends. The descriptor queue is emptied on both
+                    sides.
 ``smp_rst_n``       Timestamp events are ignored, and the kept downstream       transmit, upstream and residual
-                    events are dropped. The descriptor queue is emptied on      streams, descriptors already taken up,
-                    both sides.                                                 pass-through
+                    events and a waiting upstream event are dropped. The        streams, descriptors already taken up,
+                    descriptor queue is emptied on both sides.                  pass-through
 ==================  ==========================================================  ======================================
 
 Cancellation resumes with the first upstream symbol whose timestamps and
 descriptor come after the reset. Upstream symbols without a descriptor pass
 uncancelled and flagged, so a reset of the timestamp side does not stall the
-upstream stream.
+upstream stream. Reset in test mode is described under Scan.
 
 Pass-through
 ------------
 
-``pt_out`` is ``pt_in`` delayed by two ``core_clk`` cycles. The two stages have
-no reset and no enable, and run through either reset. The first stage sits near the west pins and
-the second near the east pins, so each port path is short.
+``pt_out`` is ``pt_in`` delayed by exactly two ``core_clk`` cycles. The two
+register stages have no reset and no enable, and the bus runs through either
+reset. The stage registers are scan flops in the chains, and while
+``scan_en`` is 1 ``pt_out`` carries chain data instead of the bus.
+
+The stages stand at these places in run r06, given as the extent of the
+outlines of their 257 registers each.
+
+======================================  ==================  ==================
+stage                                   x (um)              y (um)
+======================================  ==================  ==================
+first (``u_passthrough.first_q``)       152.28 to 280.85    134.19 to 167.94
+second (``u_passthrough.second_q``)     207.85 to 297.76    135.00 to 167.40
+======================================  ==================  ==================
+
+Both stages lie in the north-east part of the logic strip, at the height of
+the bus pins. Each ``pt_in`` bit therefore runs at least 150 um inside the
+block before its first register, and each ``pt_out`` bit at least 40 um after
+its second.
 
 Port timing
 -----------
 
 Input and output delays are taken against the mean clock arrival at the
-block's port registers, and those registers lie within 30 ps of that mean. The
-arcs of the Liberty views include the block's clock latency, and the chip
-times its side of each port against the budget below. The block's inputs are characterized with a
-``BUFx4_ASAP7_75t_R`` driver and its outputs with an 8 fF load. The minimum
-delay at every port is 0 ps.
+block's port registers. The arcs of the Liberty views include the block's
+clock latency, and the chip times its side of each port against the budget
+below. The inputs are characterized with a ``BUFx4_ASAP7_75t_R`` driver and
+the outputs with an 8 fF load. The minimum delay at each port is 0 ps.
 
-==============================  ==========  ==============  ===================
-ports                           clock       outside budget  share of period
-==============================  ==========  ==============  ===================
-``tx_*``                        core_clk    296 ps          40%
-``us_*``, ``res_*``             core_clk    333 ps          45%
-``pt_*``                        core_clk    407 ps          55%
-``ts_*`` (inputs only)          smp_clk     2,440 ps        50%
-scan and test, func mode        core_clk    296 ps          40%
-all ports, shift mode           100 MHz     4,000 ps        40%
-==============================  ==========  ==============  ===================
+==============================================  ========  ==============  ===============
+ports                                           clock     outside budget  share of period
+==============================================  ========  ==============  ===============
+``tx_*``                                        core_clk  296 ps          40%
+``us_*``, ``res_*``                             core_clk  333 ps          45%
+``pt_*``                                        core_clk  407 ps          55%
+``ts_*`` (inputs only)                          smp_clk   2,440 ps        50%
+``scan_en``, ``test_mode``, chains 0 to 14      core_clk  296 ps          40%
+chain 15 (``scan_in[15]``, ``scan_out[15]``)    smp_clk   1,953 ps        40%
+``core_rst_n``                                  core_clk  296 ps          40%
+``smp_rst_n``                                   smp_clk   1,953 ps        40%
+all ports, shift mode                           100 MHz   4,000 ps        40%
+==============================================  ========  ==============  ===============
 
-The pass-through has the largest outside share because its far endpoints are
-in the neighbouring sub-bands. Setup is met at SS (0.63 V, 100 C) with 5%
-on-chip variation, and hold at SS and at FF (0.77 V, 0 C).
+Every row but the last holds in functional mode. The pass-through has the
+largest outside share because its far endpoints are in the neighbouring
+sub-bands. The reset pins reach only the catch registers of their
+synchronizers, and the block bounds that inside path to one period of its
+clock with no hold check. Setup is checked at SS (0.63 V, 100 C) with 5%
+on-chip variation and hold at SS and FF (0.77 V, 0 C). Setup uncertainty is
+22 ps on ``core_clk`` and 150 ps on ``smp_clk``, and hold uncertainty is 8 ps
+on both.
+
+The worst hold slack of the block at FF in run r06 is |HOLD|. The views count
+the clock latency inside the block, and the hold checks at its ports include
+its clock tree. A hold margin of at least 6 ps at each block port is advised in
+the timing of the chip, because flat timing across a hierarchy has been seen 4
+to 6 ps worse for hold than the block timed alone on this kit. No flat timing
+of a chip with this block has been run.
 
 Power grid
 ----------
 
-The block's supply pins are its M7 vertical straps, for ``VDD`` and ``VSS``.
-The chip grid on M8 and M9 must land on them with vias at every crossing of a
-chip M8 strap with a block M7 strap.
+The supply pins of the block are its vertical M7 straps, which run the full
+height of the die from y = 0 to 169.02 um. Positions are those of the centre
+lines.
 
-The block's static IR-drop analysis feeds each rail only at those crossings.
-It assumes that the chip's M8 straps of each net run horizontally at a pitch
-of 40 um across the block, with the two nets interleaved: ``VDD`` at 10, 50,
-90, 130 and 170 um and ``VSS`` at 30, 70, 110 and 150 um above the block's
-south edge. These positions are an assumption of the block, not figures of the
-chip grid. The feed points are written by ``scripts/ir_sources`` from the
-routed layout into ``signoff/celle_ec_sources.toml``. If the chip's M8 straps are further apart, the
-block's drop must be analysed again with the chip's crossings.
+=======  ========  =======  ===========  ===========  ======
+net      width     pitch    first strap  last strap   straps
+=======  ========  =======  ===========  ===========  ======
+``VSS``  0.544 um  10.8 um  x = 6.480    x = 330.480  31
+``VDD``  0.544 um  10.8 um  x = 7.152    x = 331.152  31
+=======  ========  =======  ===========  ===========  ======
 
-The block takes the whole 3% static drop limit for its own grid, from the M7
-straps down to the cells and macros. The drop of the chip grid above M7 adds to
-it and is the integrator's budget. The macro powers used in the analysis are
-estimates, so the block's IR-drop figure is an estimate as well.
+Each ``VDD`` strap stands east of a ``VSS`` strap with a gap of 0.128 um.
+Below M7 the grid has straps on M6 and M5 every 5.4 um for each net and the
+M1 and M2 rails. The chip grid lands on the M7 straps from M8, with vias at
+every crossing of a chip M8 strap with a block M7 strap of the same net.
+
+The static IR-drop analysis of the block feeds each rail only at those
+crossings and takes each of them as an ideal supply. It assumes that the M8
+straps of the chip run horizontally across the block at a pitch of 40 um for
+each net, with the two nets interleaved: ``VDD`` at 10, 50, 90 and 130 um and
+``VSS`` at 30, 70, 110 and 150 um above the south edge. That gives 124 feed
+points on each net. These positions are an assumption of the block, not
+figures of the chip grid, and nothing is assumed of M9. ``scripts/ir_sources``
+writes the feed points from the routed layout, and sign-off compares them with
+the committed copy in ``signoff/celle_ec_sources.toml``. If the M8 straps of
+the chip are further apart, the drop of the block must be analysed again at
+the crossings of the chip grid.
+
+The block takes the whole 3% static drop limit (21 mV at 0.7 V) for its grid,
+from the M7 straps down to the cells and macros, because the project has a
+single level. Its drop in run r06 is |IR|. The drop of the chip grid above M7
+adds to it and is the integrator's budget.
 
 Layers
 ------
 
-==========  ===============================================
+==========  =================================================
 layers      use
-==========  ===============================================
+==========  =================================================
 M1 to M7    block signals, block clock trees and block grid
+M4, M5      block signal pins
 M7          block supply pins
 M8, M9      chip grid and chip routing over the block
-==========  ===============================================
+==========  =================================================
 
-No wire of the block lies above M7, and the LEF obstructs M1 to M7 over the
-block.
+No wire of the block lies above M7. The obstructions of the LEF follow the
+shapes of the block on each layer and do not cover the layers whole. The chip
+must therefore keep its routing on M1 to M7 out of the outline with a blockage
+of its own.
 
 Scan
 ----
 
 The block has 16 scan chains, chain ``i`` from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 14 hold ``core_clk`` registers and chain 15 holds
-the ``smp_clk`` registers. Shift runs at 100 MHz on both clocks with
-``scan_en`` = 1 and ``test_mode`` = 1. No chain mixes clocks, so the block
-needs no lockup latch inside. Where the chip joins a block chain to a chain on
-another clock, the lockup latch belongs to the chip. In functional mode
-``scan_en`` and ``test_mode`` must be 0.
+``scan_out[i]``. They hold every register except the four asynchronously
+cleared catch registers of the reset synchronizers.
+
+=========  ============  ===========================
+chains     clock         registers in each chain
+=========  ============  ===========================
+0 to 14    ``core_clk``  1,075
+15         ``smp_clk``   416
+=========  ============  ===========================
+
+Shift runs at 100 MHz on both clocks with ``scan_en`` = 1 and
+``test_mode`` = 1. The tester holds both reset pins inactive while the chains
+shift. ``test_mode`` = 1 bypasses the reset synchronizers and drives the reset
+of each domain straight from its pin, and the tester then controls the resets
+between shifts. No chain mixes clocks, and the block has no lockup latch inside.
+Where the chip joins a block chain to a chain on another clock, the lockup
+latch belongs to the chip.
+
+In functional mode ``scan_en`` and ``test_mode`` must be 0. Each
+``scan_out`` pin is gated with ``scan_en`` and stays 0 in functional mode.
+
+SRAM estimates
+--------------
+
+The SRAMs have a typical timing view only, and their arcs carry a 10% derate
+in place of the 5% of the cells. Their powers are the specification's
+estimates, 1.5 mW for each 256x128 and 2.5 mW for the 2048x39, 22.0 mW in
+all. The following figures rest on them and are estimates as well:
+
+- the macro arcs in both Liberty views,
+- hold into the SRAM pins, which is part of the hold slack of the block,
+- the static IR drop,
+- the power figure of the block.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the routed database.
-
-=====================  ==============================================================
+=====================  ================================================================
 view                   content
-=====================  ==============================================================
-GDS                    the block layout with the macro layouts merged in
+=====================  ================================================================
+GDS                    the block layout with the standard cells merged in, and the
+                       SRAMs as empty boxes, because the kit has no drawn view of them
 LEF                    outline, pins, M7 supply pins and obstructions
-Liberty, SS            timing at SS (0.63 V, 100 C), for setup
-Liberty, FF            timing at FF (0.77 V, 0 C), for hold
+Liberty, SS            timing at SS (0.63 V, 100 C) in functional mode, for setup
+Liberty, FF            timing at FF (0.77 V, 0 C) in functional mode, for hold
 routed netlist         Verilog netlist of the routed block
 SPEF                   parasitics extracted from the routed block
-SDC                    the block constraints of both modes, ``func`` and ``shift``
+SDC                    the functional-mode constraints, without the driving cells
 Vt-mix report          SLVT, LVT and RVT shares of the routed netlist's cells
-=====================  ==============================================================
+=====================  ================================================================
 
-The macro arcs in both Liberty views rest on the typical-only SRAM models with
-a 10% derate, so their figures are estimates. The views are built from the
-best routed database until the block is signed off, and the project README
-states the sign-off status. No view has been built yet.
+``make views`` builds the views from the routed database into
+``build/celle_ec/views``, and ``make signoff`` builds them before the
+sign-off run. The Liberty views are written with the extracted parasitics,
+one corner a session. The shift-mode constraints are
+``constraints/celle_ec_shift.sdc``. The views are not committed, and the
+figures in these notes are taken from the routed layout of run r06, not read
+back from a view.
