@@ -21,7 +21,7 @@ place: $(BUILD)/6_place.odb $(BUILD)/6_place.png
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/8_route.odb
 final: $(BUILD)/9_final.odb $(BUILD)/9_final.gds $(BUILD)/ir_sources.toml
-pictures: $(BUILD)/6_place.png $(BUILD)/9_final.png
+pictures: $(BUILD)/6_place.png $(BUILD)/9_final.png $(BUILD)/6_place_units.png $(BUILD)/9_final_units.png
 
 # A stage depends on the content of its inputs, not on their dates. Each stamp
 # holds a checksum of its inputs and is rewritten only when that changes.
@@ -138,6 +138,10 @@ $(BUILD)/ir_sources.toml: $(BUILD)/9_final.odb scripts/ir_sources
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl flow/settings.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/logs/$*_picture.log 2>&1
+
+# standard cells coloured by unit, a plain-named cell taking the unit of the registers that it feeds
+$(BUILD)/%_units.png: $(BUILD)/%.odb scripts/unit_picture scripts/layout.py
+	$(PYTHON_EXE) scripts/unit_picture $(BUILD)/$*.def $@ > $(BUILD)/logs/$*_units.log 2>&1
 
 # project checks, on the placed layout unless told otherwise
 CHECK_DEF ?= $(BUILD)/6_place.def

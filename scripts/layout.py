@@ -189,10 +189,18 @@ class Lef:
                 i += 2
             elif words[i] == "MACRO":
                 name = words[i + 1]
-                macro = {"class": None, "size": None}
+                macro = {"class": None, "size": None, "pins": {}}
+                pin = None
                 j = i + 2
                 while not (words[j] == "END" and words[j + 1] == name):
-                    if words[j] == "CLASS" and macro["class"] is None:
+                    if words[j] == "PIN" and pin is None:
+                        pin = words[j + 1]
+                        macro["pins"][pin] = {"direction": None, "use": None}
+                    elif pin is not None and words[j] in ("DIRECTION", "USE"):
+                        macro["pins"][pin][words[j].lower()] = words[j + 1]
+                    elif pin is not None and words[j] == "END" and words[j + 1] == pin:
+                        pin = None
+                    elif words[j] == "CLASS" and macro["class"] is None:
                         k = j + 1
                         parts = []
                         while words[k] != ";":

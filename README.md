@@ -69,12 +69,13 @@ utilization (r03 and r04).
 The project needs the installed sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD and KLayout for pictures and the GDS merge,
-Verilator, Python 3 with NumPy and pytest, and the ASAP7 platform of the
-OpenROAD flow scripts in `$FLOW_HOME`.
+Verilator, Python 3 with NumPy, pytest and the KLayout module, and the ASAP7
+platform of the OpenROAD flow scripts in `$FLOW_HOME`.
 
 | command | result |
 |---|---|
 | `make final` | synthesis to the routed netlist and GDS in `build/celle_ec/` |
+| `make pictures` | pictures of the placed and the final layout, plain and with the cells coloured by unit |
 | `make views` | GDS, LEF, Liberty at SS and FF, routed netlist, SPEF, SDC and the Vt-mix report |
 | `make ci` | the test command of CI: model tests, bench with mutants and coverage, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off and the floorplan check |
 | `make signoff` | the whole sign-off run and the project's own checks |
