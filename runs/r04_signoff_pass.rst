@@ -9,6 +9,15 @@ with the RTL frozen at c2f50cf, and the whole sign-off run passed.
 .. image:: r04_final.png
    :width: 600
 
+.. image:: r04_units.png
+   :width: 600
+
+The second picture colours every standard cell by its unit and shows the
+capture, configuration and history logic between the west SRAM columns, the
+LMS, product and alignment logic beside the coefficient SRAMs, and the lanes
+filling the east, with the cancel and window logic among them and the
+pass-through stages along the north and south edges.
+
 Flow figures (the flow's own extraction):
 
 =============== ================================= =================
