@@ -78,3 +78,37 @@ and all SRAM timing on their typical-only model, so they are estimates. The
 utilization is 60.3%, a miss of the 64% target that the floor of the macro
 tiers causes. The feed points of the IR analysis rest on the assumed M8
 strap positions stated in the integration notes.
+
+Worst paths
+-----------
+
+The worst paths below come from the sign-off timing of the functional mode
+(``signoff run signoff/celle_ec.toml --only slack``) on a rebuild of this
+layout that gave the same flow figures and the same sign-off slacks. The
+shift mode has the same worst hold path and no worse setup path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack
+     - startpoint
+     - endpoint
+     - stages
+   * - setup at SS
+     - +30.5 ps
+     - ``u_capture.hist_we``
+     - ``addr_in[7]`` of the history SRAM ``u_history.g_macro[3]``
+     - clock to Q 100 ps, write-hit decode and select 178 ps, address mux
+       82 ps, four hold buffers 260 ps, setup 50 ps, uncertainty 22 ps,
+       with the SRAM clock 27 ps earlier than the launch clock
+   * - hold at FF
+     - +1.9 ps
+     - port ``pt_in[206]``
+     - ``u_passthrough.first_q[206]``
+     - input delay 0 ps after the mean clock arrival, port wire 1 ps, port
+       buffer 24 ps, wire 12 ps, against a capture clock 31 ps after the
+       mean, uncertainty 8 ps and a hold time of -3 ps
+
+Four buffers from the hold repair (``hold*`` cells) make up 260 ps of the
+worst setup path.
