@@ -59,3 +59,37 @@ the goals, and the record of the figures. The setup and hold margins of
 than the project's own port-skew script measured on the same layout (21.4 ps
 at SS), because the two count different sets of registers; the sign-off bar
 on ASAP7 is 5% of the period or 30 ps.
+
+Worst paths
+-----------
+
+The layout was rebuilt from commit 829168c, and every flow figure in the
+table above came out the same. The sign-off timing of the rebuild (``signoff
+run signoff/celle_ec.toml --only slack``) gave the same slacks as the whole
+run (``setup_slack_ns=0.008115 hold_slack_ns=0.005051``) and the worst paths
+below, in the functional mode. The shift mode has the same worst hold path
+and no worse setup path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack
+     - startpoint
+     - endpoint
+     - stages
+   * - setup at SS
+     - +8.1 ps
+     - port ``res_ready``
+     - ``u_cancel.spill_count[1]``
+     - input delay 333 ps after the mean clock arrival, ready decode 91 ps,
+       spill-count adder 134 ps, reset gate 37 ps, two hold buffers 74 ps,
+       setup 22 ps, uncertainty 22 ps, with the capture clock 18 ps before
+       the mean
+   * - hold at FF
+     - +5.1 ps
+     - port ``pt_in[8]``
+     - ``u_passthrough.first_q[8]``
+     - input delay 0 ps after the mean clock arrival, port wire 4 ps,
+       repair buffer 27 ps, wire 15 ps, against a capture clock 37 ps after
+       the mean, uncertainty 8 ps and a hold time of -5 ps
