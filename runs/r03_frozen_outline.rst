@@ -36,3 +36,42 @@ Utilization at the frozen outline is 59.9% of the 58,447 um2 core (standard
 cells, taps and macros), a miss of the 64% target. The 64% rectangle would
 need a core of about 54,700 um2, 165.4 um high, which cannot hold two tiers
 of 84 um macros and their gap.
+
+Worst paths
+-----------
+
+The layout was rebuilt from commit 86af04a. This record gives no flow
+figures to compare against, but the rebuild's utilization (59.9%) and the
+sign-off slacks of its timing (``signoff run signoff/celle_ec.toml --only
+slack``, ``setup_slack_ns=0.00653 hold_slack_ns=0.009894``) are those of the
+whole run above. The flow's own final figures of the rebuild are +5.9 ps of
+setup slack at SS and +10.1 ps of hold slack at FF. The worst paths below are
+in the functional mode, and the shift mode has the same worst hold path and
+no worse setup path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack
+     - startpoint
+     - endpoint
+     - stages
+   * - setup at SS
+     - +6.5 ps
+     - port ``pt_in[170]``
+     - ``u_passthrough.first_q[170]``
+     - input delay 407 ps after the mean clock arrival, port wire 4 ps,
+       hold buffer 74 ps, port buffer 36 ps, two more hold buffers 133 ps,
+       setup 22 ps, uncertainty 22 ps, with the capture clock 37 ps before
+       the mean
+   * - hold at FF
+     - +9.9 ps
+     - port ``pt_in[107]``
+     - ``u_passthrough.first_q[107]``
+     - input delay 0 ps after the mean clock arrival, port wire 14 ps, port
+       buffer 33 ps, wire 2 ps, against a capture clock 30 ps after the mean,
+       uncertainty 8 ps and a hold time of 0.5 ps
+
+Three buffers from the hold repair make up 207 ps of the worst setup path,
+which has no logic between the port and its register.
