@@ -23,7 +23,7 @@ if [ $$status -eq 124 ]; then echo "$(1): timed out after $(CHECK_TIMEOUT) s"; f
 [ $$status -eq 0 ] && grep -q '^PASS $(2)' $(1)
 endef
 
-.PHONY: scan-check reset-check equivalence
+.PHONY: scan-check reset-check gate-check equivalence
 
 $(GATE_SIM)/cells.v $(GATE_SIM)/netlist.v $(GATE_SIM)/scan_chains.f &: $(CHECK_NETLIST) scripts/netlist_sim
 	@mkdir -p $(GATE_SIM)
@@ -44,6 +44,17 @@ reset-check: $(GATE_SIM)/netlist.v
 	$(call sim_result,$(CHECKS)/reset_rtl.log,reset check); rtl=$$?; \
 	echo "reset check, routed netlist"; $(call reset_sim_cmd,$(CHECKS)/reset_netlist.f,$(CHECKS)/reset_netlist.log); \
 	$(call sim_result,$(CHECKS)/reset_netlist.log,reset check) && [ $$rtl -eq 0 ]
+
+# the lane clock gates on the RTL, in every run of the block's testbench
+gate-check:
+	@mkdir -p $(CHECKS)
+	{ cat tb/files.f; echo tests/gating/tb_lane_gates.sv; } > $(CHECKS)/gates.f
+	python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $(CHECKS)/gates.runs
+	@failed=0; while read -r run; do \
+	log=$(CHECKS)/gates_$$(echo "$$run" | tr -d '+' | tr ' =' ',-').log; echo "lane gates, $$run"; \
+	$(call sim_cmd,$(CHECKS)/gates.f,tb_lane_gates,$$run,$$log); \
+	$(call sim_result,$$log,lane gates) || failed=1; \
+	done < $(CHECKS)/gates.runs; [ $$failed -eq 0 ]
 
 equivalence: $(CHECK_NETLIST)
 	EQCHECK=$(EQCHECK) THREADS=$(CHECK_THREADS) tools/eqcheck_job.sh $(CHECK_NETLIST) $(CHECKS)/eqcheck $(SDC_FUNC) $(RTL)
