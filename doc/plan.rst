@@ -286,6 +286,46 @@ shift     both clocks at 100 MHz from the tester, ``scan_en`` = 1 opens
           drives the resets straight from the pins
 ========  ==============================================================
 
+Lane clock gates
+~~~~~~~~~~~~~~~~
+
+Each lane has a clock gate in front of its operand, product, sum, accumulator
+and hold registers. The gates only save power, because a register behind a closed gate holds a value
+that no later stage reads. Every lane takes the same enables from the lane
+array, so a given gate opens at the same edges in all lanes. In the last group
+of a symbol lane 0 works on subcarrier 3839 and lanes 1 to 10 are idle, but
+the idle lanes are clocked like the busy one. Their window entries are
+cleared and their estimates are not used.
+
+Outside reset and shift mode a gate passes an edge only for a tap of a group.
+The operand gate passes one edge for each tap, and the later gates follow it
+as the table gives.
+
+=============  ========================================  ================
+gate           edge at which it opens                    edges a group
+=============  ========================================  ================
+operand        the edge that loads the tap's kernel      16 or 32
+               digits into the lane
+product        one edge after the operand edge           16 or 32
+sum            two edges after the operand edge          16 or 32
+accumulate     three edges after the operand edge        16 or 32
+hold           one edge after the accumulate edge of     1
+               the group's last tap
+=============  ========================================  ================
+
+A group has 32 taps for a window with ``tau > 0`` and 16 taps for a window
+with ``tau <= 0``, which has no ``b`` half. The taps of a group fall on
+consecutive edges. Groups follow each other directly, or after a gap while the
+estimate buffer is full, and all five gates stay closed in a gap and between
+symbols. A symbol that is processed in full has ceil(3840 / 11) = 350 groups,
+so each lane's operand, product, sum and accumulate gates pass 11,200 edges
+for ``tau > 0`` and 5,600 for ``tau <= 0``, and its hold gate passes 350. A
+dropped symbol stops after the group in progress.
+
+While the core domain is in reset all five gates are open at every edge, and
+a reset ends the group in progress, so every gate is closed at the first edge
+after it. In shift mode ``scan_en`` opens them all.
+
 Scan
 ----
 
@@ -554,12 +594,26 @@ port skew                       port registers within 30 ps of the mean arrival,
                                 at SS and FF
 scan shift                      a pattern through each of the 16 chains             met
 four-state reset                no control output unknown after either reset        met
+lane clock gates                the rule of section Lane clock gates, in every run  met
+                                of the testbench on the RTL
 ==============================  ==================================================  =======
 
 The status is that of run r04: SLVT 18.2% and RVT 66.1% of the cells, port
 registers within 14.8 ps of the mean at SS and 14.1 ps at FF, 16 chains
 shifted, and no unknown control output. The utilization is 60.3% at the frozen
 outline, a miss of 64% that the floor of the macro tiers causes.
+
+No port shows a lane gate that opens more often than its rule, so neither the
+testbench nor sign-off's mutant runs can see such a fault. The lane-gate check
+therefore counts the rising edges of the gated clocks inside the RTL and
+judges each edge against the table, the group lengths and the reset rule of
+section Lane clock gates. The counts of a whole symbol are not judged, because
+a dropped symbol or a reset shortens them. The check runs apart from the
+sign-off testbench, which must also run on netlists and may not reach inside
+the design, and it passes in all ten runs on the frozen RTL. The two mutants
+that survive sign-off's draw hold the enable of one lane's accumulate gate and
+of another lane's operand gate at 1. Each fails the check when it is put into
+the RTL.
 
 Figures that rest on the typical-only SRAM models are estimates: the macro
 access times and their derated arcs, the SRAM powers and each IR-drop figure
