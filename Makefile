@@ -157,13 +157,14 @@ util: $(BUILD)/6_place.odb
 clean:
 	rm -rf $(BUILD)
 
-# continuous integration: the bench on the RTL, the flow through detailed routing and the final netlist with its
-# checks, equivalence of the routed netlist, scan shift and the four-state reset check, the early
+# continuous integration: the bench on the RTL and the lane-gate check, the flow through detailed routing and the final
+# netlist with its checks, equivalence of the routed netlist, scan shift and the four-state reset check, the early
 # sign-off on the placed layout and the floorplan check
 SIGNOFF_OUT := $(BUILD)/signoff
 ci:
 	python3 -m pytest model -q
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+	$(MAKE) gate-check
 	$(MAKE) final THREADS=$(THREADS)
 	$(MAKE) flow-check THREADS=$(THREADS)
 	$(MAKE) equivalence THREADS=$(THREADS)

@@ -60,7 +60,9 @@ utilization (r03 and r04).
   against a time-domain echo, the limit of 16 taps of leakage per symbol
   (`doc/cancellation.rst`). The specification sets no depth.
 - Two mutants survive in sign-off's draw (the power-only clock-gate enables of
-  two lanes), within the bar; no legal input shows them.
+  two lanes), within the bar; no port shows them. The lane-gate check
+  (`make gate-check`) probes the gated clocks in the RTL and fails when either
+  is put into it.
 - The IR-drop result rests on the assumed positions of the chip's M8 straps
   (`doc/integration.rst`).
 
@@ -77,7 +79,8 @@ platform of the OpenROAD flow scripts in `$FLOW_HOME`.
 | `make final` | synthesis to the routed netlist and GDS in `build/celle_ec/` |
 | `make pictures` | pictures of the placed and the final layout, plain and with the cells coloured by unit |
 | `make views` | GDS, LEF, Liberty at SS and FF, routed netlist, SPEF, SDC and the Vt-mix report |
-| `make ci` | the test command of CI: model tests, bench with mutants and coverage, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off and the floorplan check |
+| `make gate-check` | the lane clock gates against their rule (Design plan, section Lane clock gates), in every run of the bench on the RTL |
+| `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate check, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off and the floorplan check |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make scan-check`, `make reset-check`, `make equivalence`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan` | the project's own checks |
 
