@@ -10,3 +10,7 @@ pnr_cmd = $(call pnr_run,flow/$(1).tcl,$(1))
 
 # the layout tool's warning on an SDC name that matches nothing, as flow/check.tcl looks for it
 export SDC_UNMATCHED := ^\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)
+
+# the first line that the layout tool writes into a file, naming itself and its build; flow/views.tcl
+# replaces it in the hand-off views with the target and script that made them
+export WRITER_STAMP := ^(/\*|\#) generated-by: laypnr
