@@ -41,12 +41,10 @@ The function of each port is given in Interface, section Ports. The four
 upstream pins lie at x = 89.436 to 113.916 um around the residual pins. All
 south pins lie west of the SRAM tier.
 
-The ``pt_out`` pins do not stand at the same heights as the ``pt_in`` pins.
-Both buses use the same 257 heights on a 0.144 um pitch, but in a different
-bit order, and 177 of the 257 bits leave the east edge at another height than
-they enter the west edge, by up to 25.344 um. Two instances placed side by
-side in the same orientation therefore cannot be joined with straight wires,
-and the chip must route the bus between them with jogs.
+Each ``pt_out[i]`` pin stands at the height of ``pt_in[i]``, and both buses
+run in bit order from bit 0 at y = 131.340 um upward on a 0.144 um pitch.
+Two instances placed side by side in the same orientation therefore join
+with straight M4 wires.
 
 Clocks
 ------
@@ -65,19 +63,17 @@ shift mode both clocks are driven from the tester at 100 MHz.
 The mean clock arrival at the registers behind the ports is the block's
 insertion delay. The table gives it for run r06 with the extracted
 parasitics, together with the earliest and the latest of those registers
-against the mean. The ``core_clk`` rows cover the 740 registers behind the
-642 ``tx_*``, ``us_*``, ``res_*`` and ``pt_*`` ports and are those that
-``make port-skew`` prints. That script does not cover the timestamp ports, so
-the ``smp_clk`` rows were read the same way from the 37 registers behind
-``ts_*``.
+against the mean, as ``make port-skew`` prints them. The ``core_clk`` rows
+cover the 740 registers behind the 642 ``tx_*``, ``us_*``, ``res_*`` and
+``pt_*`` ports, and the ``smp_clk`` rows the 37 registers behind ``ts_*``.
 
 ============  ======  ============  ===================
 clock         corner  mean arrival  earliest, latest
 ============  ======  ============  ===================
-``core_clk``  SS      337.6 ps      -4.8 ps, +5.9 ps
-``core_clk``  FF      201.3 ps      -5.7 ps, +6.8 ps
-``smp_clk``   SS      130.2 ps      -0.6 ps, +0.7 ps
-``smp_clk``   FF      74.7 ps       -1.2 ps, +0.9 ps
+``core_clk``  SS      339.2 ps      -10.1 ps, +8.1 ps
+``core_clk``  FF      205.7 ps      -5.1 ps, +4.9 ps
+``smp_clk``   SS      119.2 ps      -1.2 ps, +0.4 ps
+``smp_clk``   FF      67.3 ps       -0.9 ps, +0.5 ps
 ============  ======  ============  ===================
 
 The limit on the port registers is 30 ps either side of the mean.
@@ -118,20 +114,21 @@ register stages have no reset and no enable, and the bus runs through either
 reset. The stage registers are scan flops in the chains, and while
 ``scan_en`` is 1 ``pt_out`` carries chain data instead of the bus.
 
-The stages stand at these places in run r06, given as the extent of the
-outlines of their 257 registers each.
+The stages stand at these places in run r06, given as the range of the
+placement origins of their 257 registers each.
 
 ======================================  ==================  ==================
 stage                                   x (um)              y (um)
 ======================================  ==================  ==================
-first (``u_passthrough.first_q``)       152.28 to 280.85    134.19 to 167.94
-second (``u_passthrough.second_q``)     207.85 to 297.76    135.00 to 167.40
+first (``u_passthrough.first_q``)       155.4 to 273.2      131.8 to 167.1
+second (``u_passthrough.second_q``)     206.0 to 302.1      133.1 to 167.1
 ======================================  ==================  ==================
 
 Both stages lie in the north-east part of the logic strip, at the height of
-the bus pins. Each ``pt_in`` bit therefore runs at least 150 um inside the
-block before its first register, and each ``pt_out`` bit at least 40 um after
-its second.
+the bus pins, where the placer balanced the three hops. Each ``pt_in`` bit
+therefore runs at least 155 um inside the block before its first register,
+and each ``pt_out`` bit at least 35 um after its second. Both port paths
+meet the 407 ps outside budgets at SS and FF in sign-off.
 
 Port timing
 -----------
@@ -194,14 +191,20 @@ every crossing of a chip M8 strap with a block M7 strap of the same net.
 The static IR-drop analysis of the block feeds each rail only at those
 crossings and takes each of them as an ideal supply. It assumes that the M8
 straps of the chip run horizontally across the block at a pitch of 40 um for
-each net, with the two nets interleaved: ``VDD`` at 10, 50, 90 and 130 um and
-``VSS`` at 30, 70, 110 and 150 um above the south edge. That gives 124 feed
-points on each net. These positions are an assumption of the block, not
-figures of the chip grid, and nothing is assumed of M9. ``scripts/ir_sources``
+each net, with the two nets 20 um apart and the ``VDD`` straps centred on the
+block's height: ``VDD`` at 4.51, 44.51, 84.51, 124.51 and 164.51 um and
+``VSS`` at 24.51, 64.51, 104.51 and 144.51 um above the south edge. That gives
+155 feed points on ``VDD`` and 124 on ``VSS``. These positions are an
+assumption of the block, not figures of the chip grid, and the chip must place
+its M8 straps at them, or the drop of the block must be analysed again at the
+crossings of the chip grid. Nothing is assumed of M9. ``scripts/ir_sources``
 writes the feed points from the routed layout, and sign-off compares them with
-the committed copy in ``signoff/celle_ec_sources.toml``. If the M8 straps of
-the chip are further apart, the drop of the block must be analysed again at
-the crossings of the chip grid.
+the committed copy in ``signoff/celle_ec_sources.toml``.
+
+With ``VDD`` straps at 10, 50, 90 and 130 um only, as the same rule placed
+from the south edge gives, the top 39 um of the block were furthest from a
+feed, and the drop on ``VDD`` read 2.97%, worst at the lanes under the north
+edge (validation run before r06).
 
 The block takes the whole 3% static drop limit (21 mV at 0.7 V) for its grid,
 from the M7 straps down to the cells and macros, because the project has a

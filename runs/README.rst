@@ -67,3 +67,14 @@ model and are estimates.
      - 0
      - 13,307
      - `r04_signoff_pass.rst <r04_signoff_pass.rst>`_
+   * - r05
+     - cf99f30
+     - global route to GDS, six floorplans
+     - flow
+     - +20.4 (attempt 6)
+     - 0
+     - +7.3 (attempt 6)
+     - 685 (attempt 6)
+     - 0 (attempt 6)
+     - 13,622 (attempt 6)
+     - `r05_outline_attempts.rst <r05_outline_attempts.rst>`_
