@@ -7,8 +7,11 @@ step: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the hazards of the
 design itself. The budgets were recomputed, and only faults that could be
 shown with a failing case are listed. Findings R1 to R16 come from the review
-of the first plan and S1 to S4 from a second review of the fixed plan. A later
-change to the architecture is reviewed in the same way before it is made.
+of the first plan and S1 to S4 from a second review of the fixed plan. F1 to
+F3 come from a review of the landed design, and P1 to P13 from a review of
+the single-tier floorplan, made from the specification's requirements and the
+changed plan alone. A later change to the architecture is reviewed in the
+same way before it is made.
 
 Bench runs are named by their ``test=`` setting. The status is that of the
 covering tests and runs.
@@ -150,7 +153,8 @@ covering tests and runs.
        the 64% rectangle and the floor, and a shortfall is reported with its
        figures.
      - placement run (runs/) at RTL freeze
-     - done: floor outline 345.24 x 172.62 um at 60.3%, a miss of 64% (r04)
+     - superseded by the single tier (r05): 338.04 x 169.02 um, a miss of the
+       die-area goal and of 64% (pending)
    * - R13
      - The pass-through bus was planned on M4 over the macros. The macros
        block M1 to M4 over their whole area and the kernel table spans the
@@ -278,3 +282,145 @@ covering tests and runs.
        nets are interleaved from 10 um, as the integration notes state.
      - sign-off ir check with the feed points of ``scripts/ir_sources``
      - passes: 1.68% on the worst rail (r04)
+   * - F1
+     - The reset exceptions in both SDCs gave as their reason that the reset
+       pins gate the ready outputs, which stopped being true when the readies
+       came to be driven from registers.
+     - low
+     - The reasons now say what the pins reach: in functional mode only the
+       asynchronous clears of the catch registers, whose release passes two
+       more stages, and in shift mode also the synchronous resets through the
+       test bypass while the tester holds the pins inactive. The corrected
+       reasons still call for the same exceptions, which stay.
+     - sign-off exceptions and constrained checks, scan shift check
+     - done (r06)
+   * - F2
+     - The run records showed no timing path, so a reader could not see what
+       limits the design.
+     - low
+     - Each whole-run record gives the worst setup path at SS and the worst
+       hold path at FF with the stages that dominate, read from sign-off's
+       timing, and runs/ has a picture of the cells by unit.
+     - runs/ (r02 to r04, r06, r07)
+     - done
+   * - F3
+     - The record check compares each whole run with ``runs/signoff.csv``,
+       which still held the figures of an older run.
+     - low
+     - The file is written by the whole run that the README quotes and is
+       committed together with the README's figures.
+     - sign-off record check
+     - done (r06)
+   * - P1
+     - The plan's sign-off status still gave the figures of the two-tier
+       layout (60.3%, port skew 14.8 ps, SLVT 18.2%), which no check had
+       measured on the single-tier floorplan.
+     - medium
+     - The status gives the figures of run r06 on the single-tier layout.
+     - r06
+     - done
+   * - P2
+     - The die-area goal of 55,780 um2 is missed by the outline of 57,136 um2,
+       and the plan's status had no row for it.
+     - medium
+     - The plan's status and ``signoff/pending`` list the die area with its
+       figure and cause, the kernel table's height.
+     - sign-off goals check
+     - open, pending (r06)
+   * - P3
+     - The plan took 165.4 um as the core height of the 64% die. That is the
+       height of a 2:1 core. A 2:1 die of 55,780 um2 with the 1.08 um inset
+       has a core of 164.9 um, 1.7 um below the kernel table.
+     - low
+     - Figures corrected. The conclusion is unchanged.
+     - none needed (arithmetic)
+     - done
+   * - P4
+     - Utilization was quoted on two bases: the target is set on the cells,
+       taps and macros at RTL freeze, which give 62.5% at the new outline,
+       while 63.3% was the routed layout.
+     - low
+     - The plan gives both and names which is which.
+     - utilization script on the routed layout
+     - done
+   * - P5
+     - The plan gave 1.3 um between the kernel table and the east core edge;
+       the table ends at 335.15 um and the edge is at 336.96 um, so the strip
+       is 1.8 um.
+     - low
+     - Figure corrected from the floorplan's placement.
+     - none needed (arithmetic)
+     - done
+   * - P6
+     - The fallback outline of 345.24 x 172.62 um is not a whole number of
+       rows and sites (631.3 rows, 6,393.3 sites).
+     - low
+     - Not changed. The fallback is the layout of r04, where the floorplan
+       snapped the core to 631 rows, and it is kept only to reproduce that
+       run.
+     - r04 rebuilt identically
+     - noted
+   * - P7
+     - ``core_clk`` now enters at the south-west corner, and the port skew of
+       about 18 ps had been measured on the two-tier layout, where the far
+       sinks were nearer.
+     - medium
+     - Port skew was measured on the single-tier layout after the tree: the
+       port registers lie within 10.1 ps of the mean at SS and 5.1 ps at FF,
+       so no hand trunk is needed.
+     - ``make port-skew``, sign-off clocks check
+     - passes (r06)
+   * - P8
+     - The new positions create long west-east paths (the first history
+       SRAM's read register to the echo product unit, configuration to the
+       kernel write register, capture to the last history channels, and the
+       reset fan-out) that the critical-path list does not name, and the
+       outline changed after RTL freeze.
+     - medium
+     - No RTL change. Every such path is timed at SS in sign-off and met, so
+       the frozen RTL needed no new stage.
+     - sign-off slack at SS
+     - passes: +14.8 ps worst (r06)
+   * - P9
+     - The pass-through middle hop can be longer than 300 um for bits whose
+       stage-1 register sits low and west.
+     - low
+     - The placer put both stages in the north-east of the logic strip, near
+       the bus pins' heights, so the long wire lies before the first stage
+       instead. Every bus path meets its budget.
+     - sign-off slack at SS and FF
+     - passes (r06)
+   * - P10
+     - The strap-free M6 band over the kernel table was not tied to the
+       ``pt_out`` pin span, and the plan named other nets that cross the
+       table although nothing lies east of it.
+     - low
+     - The plan now says that only the bus crosses the table, over the M6
+       straps' free tracks and the band. ``pt_out`` stands at the heights of
+       ``pt_in``.
+     - router DRC and sign-off routing check
+     - passes: routed with no violation (r06)
+   * - P11
+     - Each SRAM clock pin was said to be fed from the nearest register leaf,
+       which could be a leaf below another clock gate and lose an edge.
+     - medium
+     - The plan now states what the tree script does: the feed comes from the
+       nearest leaf below the same clock gate or port. Hold into the SRAM
+       pins is checked at FF in sign-off.
+     - sign-off clocks and hold checks, bench on the routed netlist
+     - passes (r06)
+   * - P12
+     - The plan's drop figures came from the two-tier layout, and the
+       voltage on which the 3% limit is counted was not stated.
+     - low
+     - The plan gives the drop of run r06 and that the analysis runs at the
+       typical corner, 0.7 V, with the workload's activity.
+     - sign-off ir check at the assumed feed points
+     - passes (r06)
+   * - P13
+     - The throughput table omitted the chosen ``LANES`` of 11.
+     - low
+     - Row added: 350 groups, 11,200 cycles, 39.0% of the symbol, one lane
+       busy in the last group.
+     - bench (``FIGURE symbol_cycles``)
+     - done
