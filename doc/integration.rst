@@ -269,7 +269,6 @@ all. The following figures rest on them and are estimates as well:
 Hand-off views
 --------------
 
-=====================  ================================================================
 view                   content
 =====================  ================================================================
 GDS                    the block layout with the standard cells merged in, and the
@@ -290,3 +289,54 @@ one corner a session. The shift-mode constraints are
 ``constraints/celle_ec_shift.sdc``. The views are not committed, and the
 figures in these notes are taken from the routed layout of run r06, not read
 back from a view.
+=======
+``make views`` builds the hand-off views from the routed database into
+``build/celle_ec/views``. The text views are committed in ``views/`` as well,
+and sign-off fails while a committed view differs from the one just built, so
+after a new layout they are copied from the build folder and committed again.
+The first line of each text view names the make target and the script that
+wrote it, and a rebuild of the same layout gives the same bytes.
+
+==============  ======================  ==================================================
+view            file                    content
+==============  ======================  ==================================================
+GDS             ``celle_ec.gds``        the block layout with the cells' layouts merged in
+                                        and the SRAMs as empty boxes, which the kit does
+                                        not draw
+LEF             ``celle_ec.lef``        outline, pins, M7 supply pins and obstructions
+Liberty, SS     ``celle_ec_ss.lib``     timing at SS (0.63 V, 100 C), for setup
+Liberty, FF     ``celle_ec_ff.lib``     timing at FF (0.77 V, 0 C), for hold
+routed netlist  ``celle_ec.v``          Verilog netlist of the routed block
+SPEF            ``celle_ec.spef``       parasitics extracted from the routed block
+SDC, func       ``celle_ec_func.sdc``   the functional constraints
+SDC, shift      ``celle_ec_shift.sdc``  the scan-shift constraints
+Vt-mix report   ``celle_ec_vtmix.rpt``  SLVT, LVT and RVT shares of the routed netlist's cells
+==============  ======================  ==================================================
+
+The GDS, the netlist and the SPEF are built only and never committed.
+
+Each Liberty view is written with its own corner alone loaded, because with
+both corners loaded the fast view would take the slow clock-to-output and hide
+hold at the chip. The views are written from the functional constraints
+without their driving cells, so that the chip's own driver of each pin, the
+clock pins included, is counted once. They time functional mode only:
+``scan_en``, ``test_mode`` and ``scan_out`` have no arcs.
+
+The setup and hold arcs of the Liberty views include the block's 5% on-chip
+variation. The clock-to-output and clock-tree arcs carry none, so the chip
+must apply its own cell derates to them as to any cell. Each pin's capacitance
+includes the wire from the pin to its port buffer as a lumped load. Where that
+wire is long, the figures of the pin differ from flat timing of the routed
+netlist by several picoseconds. The run record Views read-back gives the
+figures of the current layout, and ``make views-readback`` repeats the
+comparison for a new one.
+
+The SDC views are the sign-off constraints as the timer writes them, with
+every port budget resolved. Each port delay refers to the register clock pin
+nearest the mean clock arrival (``-reference_pin``), so the SDC views apply to
+the routed netlist with its SPEF and not to the Liberty views.
+
+The macro arcs in both Liberty views rest on the typical-only SRAM models with
+a 10% derate, so their figures are estimates. The views are built from the
+best routed database until the block is signed off, and the project README
+states the sign-off status.

@@ -12,6 +12,31 @@ gds = "build/celle_ec/9_final.gds"
 committed = "signoff/celle_ec_sources.toml"
 built = "build/celle_ec/ir_sources.toml"
 
+# the text views that chip integration receives must be those of the layout just built
+[[rebuilt]]
+committed = "views/celle_ec.lef"
+built = "build/celle_ec/views/celle_ec.lef"
+
+[[rebuilt]]
+committed = "views/celle_ec_ss.lib"
+built = "build/celle_ec/views/celle_ec_ss.lib"
+
+[[rebuilt]]
+committed = "views/celle_ec_ff.lib"
+built = "build/celle_ec/views/celle_ec_ff.lib"
+
+[[rebuilt]]
+committed = "views/celle_ec_func.sdc"
+built = "build/celle_ec/views/celle_ec_func.sdc"
+
+[[rebuilt]]
+committed = "views/celle_ec_shift.sdc"
+built = "build/celle_ec/views/celle_ec_shift.sdc"
+
+[[rebuilt]]
+committed = "views/celle_ec_vtmix.rpt"
+built = "build/celle_ec/views/celle_ec_vtmix.rpt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/celle_ec_func.sdc"]

@@ -78,7 +78,8 @@ platform of the OpenROAD flow scripts in `$FLOW_HOME`.
 |---|---|
 | `make final` | synthesis to the routed netlist and GDS in `build/celle_ec/` |
 | `make pictures` | pictures of the placed and the final layout, plain and with the cells coloured by unit |
-| `make views` | GDS, LEF, Liberty at SS and FF, routed netlist, SPEF, SDC and the Vt-mix report |
+| `make views` | GDS, LEF, Liberty at SS and FF, routed netlist, SPEF, the SDC of each mode and the Vt-mix report, with the text views committed in `views/` |
+| `make views-readback` | the LEF and Liberty views read back against the routed netlist and its flat timing |
 | `make gate-check` | the lane clock gates against their rule (Design plan, section Lane clock gates), in every run of the bench on the RTL |
 | `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate check, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off and the floorplan check |
 | `make signoff` | the whole sign-off run and the project's own checks |
