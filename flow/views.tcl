@@ -26,7 +26,7 @@ if {[info exists ::env(VIEW_MODE)]} {
     set mode $::env(VIEW_MODE)
     load_stage 9_final
     set ::clock_tree_built 1
-    read_spef $build_dir/9_final.spef
+    read_spef $views/$design.spef
     read_sdc constraints/${design}_$mode.sdc
     write_sdc -no_timestamp $views/${design}_$mode.sdc
     # the driving cell goes without the slow library's name, so that a session of either corner finds it
@@ -39,7 +39,7 @@ set corner $::env(VIEW_CORNER)
 set tag [dict get {slow ss fast ff} $corner]
 load_stage 9_final [list $corner]
 set ::clock_tree_built 1
-read_spef $build_dir/9_final.spef
+read_spef $views/$design.spef
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
