@@ -130,16 +130,20 @@ $(VIEWS)/$(DESIGN)_vtmix.rpt: $(BUILD)/9_final.odb scripts/vtmix
 	mv $@.tmp $@
 
 # the views read back as the chip reads them: their pins against the routed netlist, and the port
-# timing of each Liberty view against flat timing of the routed netlist at the same corner
+# timing of each Liberty view against flat timing of the routed netlist at the same corner. Flat timing
+# runs in OpenROAD, which sign-off times with, on the SPEF view or on READBACK_PARASITICS, a folder of
+# sign-off's SS.spef and FF.spef.
 READBACK_LIMIT ?= 5
 views-readback: views scripts/read_back_views
 	@mkdir -p $(BUILD)/reports; rm -f $(BUILD)/reports/views_readback.rpt; status=0; \
-	for corner in slow fast; do for side in netlist views; do \
-	    READBACK_CORNER=$$corner READBACK_SIDE=$$side READBACK_LIMIT=$(READBACK_LIMIT) \
-	    $(call pnr_run,scripts/read_back_views,readback_$${side}_$$corner) || status=1; \
-	    grep -h -E '^(readback|group|[a-z]+_\* |PASS|FAIL)' $(BUILD)/logs/readback_$${side}_$$corner.log \
-	        >> $(BUILD)/reports/views_readback.rpt; \
-	done; done; cat $(BUILD)/reports/views_readback.rpt; exit $$status
+	for corner in slow fast; do \
+	    READBACK_CORNER=$$corner READBACK_SIDE=netlist openroad -no_init -no_splash -threads $(THREADS) \
+	        -exit scripts/read_back_views > $(BUILD)/logs/readback_netlist_$$corner.log 2>&1 || status=1; \
+	    READBACK_CORNER=$$corner READBACK_SIDE=views READBACK_LIMIT=$(READBACK_LIMIT) \
+	        $(call pnr_run,scripts/read_back_views,readback_views_$$corner) || status=1; \
+	    grep -h -E '^(readback|group|[a-z]+_\* |PASS|FAIL)' $(BUILD)/logs/readback_netlist_$$corner.log \
+	        $(BUILD)/logs/readback_views_$$corner.log >> $(BUILD)/reports/views_readback.rpt; \
+	done; cat $(BUILD)/reports/views_readback.rpt; exit $$status
 
 .PHONY: views-readback
 
