@@ -307,7 +307,7 @@ LEF             ``celle_ec.lef``        outline, pins, M7 supply pins and obstru
 Liberty, SS     ``celle_ec_ss.lib``     timing at SS (0.63 V, 100 C), for setup
 Liberty, FF     ``celle_ec_ff.lib``     timing at FF (0.77 V, 0 C), for hold
 routed netlist  ``celle_ec.v``          Verilog netlist of the routed block
-SPEF            ``celle_ec.spef``       parasitics extracted from the routed block
+SPEF            ``celle_ec.spef``       parasitics of the routed block, as sign-off extracts them
 SDC, func       ``celle_ec_func.sdc``   the functional constraints
 SDC, shift      ``celle_ec_shift.sdc``  the scan-shift constraints
 Vt-mix report   ``celle_ec_vtmix.rpt``  SLVT, LVT and RVT shares of the routed netlist's cells
@@ -322,14 +322,18 @@ without their driving cells, so that the chip's own driver of each pin, the
 clock pins included, is counted once. They time functional mode only:
 ``scan_en``, ``test_mode`` and ``scan_out`` have no arcs.
 
-The setup and hold arcs of the Liberty views include the block's 5% on-chip
-variation. The clock-to-output and clock-tree arcs carry none, so the chip
-must apply its own cell derates to them as to any cell. Each pin's capacitance
-includes the wire from the pin to its port buffer as a lumped load. Where that
-wire is long, the figures of the pin differ from flat timing of the routed
-netlist by several picoseconds. The run record Views read-back gives the
-figures of the current layout, and ``make views-readback`` repeats the
-comparison for a new one.
+The Liberty views are written on the SPEF view, which is extracted by OpenROAD
+with the kit's via resistances, so that they rest on the same parasitics as
+sign-off. The setup and hold arcs include the block's 5% on-chip variation.
+The clock-to-output and clock-tree arcs carry none, so the chip must apply its
+own cell derates to them as to any cell.
+
+Each pin's capacitance includes the wire from the pin to its port buffer as a
+lumped load. Where that wire is long, the view asks for more setup and less
+hold at the pin than flat timing of the routed netlist does, and the chip's
+hold margin at such pins must cover that difference. The run record Views
+read-back gives the figures of the current layout, and ``make views-readback``
+repeats the comparison for a new one.
 
 The SDC views are the sign-off constraints as the timer writes them, with
 every port budget resolved. Each port delay refers to the register clock pin
