@@ -78,3 +78,6 @@ model and are estimates.
      - 0 (attempt 6)
      - 13,622 (attempt 6)
      - `r05_outline_attempts.rst <r05_outline_attempts.rst>`_
+
+The hand-off views of the r04 layout and their read-back against sign-off's
+port timing are recorded in `views_readback.rst <views_readback.rst>`_.

@@ -1,0 +1,176 @@
+Views read-back
+===============
+
+``make views BUILD=build/celle_ec THREADS=4`` ran with the view scripts of
+commit 2f775b5 on the routed layout of r04, whose stage inputs equal those of
+commit d8af095, so no stage before the views was run again. The text views were then read back as the chip reads them with
+``make views-readback``, and their port timing was compared with sign-off's at
+the same corner. A sign-off slack run on the same layout
+(``signoff run signoff/celle_ec.toml --only slack``) passed 42 of 42 items in
+1,006 s, with setup at +30.5 ps and hold at +1.9 ps as in r04.
+
+Views
+-----
+
+``make views`` took 2 min 27 s from an empty views folder, of which the
+extraction of the SPEF view took about 1 min 40 s. A second build from an empty
+folder took 2 min 11 s and gave the six text views byte for byte again.
+
+==================  ======================  ==========  ==========================================
+view                file                    size        read back
+==================  ======================  ==========  ==========================================
+LEF                 ``celle_ec.lef``        116 kB      717 signal pins, M7 supply pins
+Liberty, SS         ``celle_ec_ss.lib``     1.82 MB     717 pins, 402 setup and 400 hold arcs
+Liberty, FF         ``celle_ec_ff.lib``     1.80 MB     717 pins, 402 setup and 400 hold arcs
+SDC, func           ``celle_ec_func.sdc``   297 kB      read on the routed netlist, no unmatched name
+SDC, shift          ``celle_ec_shift.sdc``  297 kB      not read back
+Vt-mix report       ``celle_ec_vtmix.rpt``  166 B       SLVT 18.2%, LVT 15.7%, RVT 66.1%, PASS
+routed netlist      ``celle_ec.v``          11.4 MB     29 ports, 717 bits
+SPEF                ``celle_ec.spef``       145 MB      equal to sign-off's SS.spef but for its date
+GDS                 ``celle_ec.gds``        155 MB      not read back
+==================  ======================  ==========  ==========================================
+
+The LEF and both Liberty views were read in a fresh session each around a top
+that wires every port of the block to a top port of its own name. Their pin
+names and directions equal the 717 port bits of the routed netlist. OpenROAD
+reads the LEF and both Liberty views as well.
+
+Port figures
+------------
+
+Sign-off reports slack by endpoint and no port arrivals, so its figures were
+taken from flat timing of the routed netlist in OpenROAD, the timer that
+sign-off runs, on sign-off's own ``SS.spef`` and ``FF.spef`` and with the
+functional SDC view. Each port's delay was set to zero against its clock at the
+clock port and the clock uncertainty to zero, so that each figure is counted
+from the clock edge at the clock port: the setup and hold that an input needs,
+and the latest and earliest clock to output. The Liberty side is timed the
+same way with the SDC's driving cells, loads and derates at the top. With the
+functional SDC as sign-off reads it, this flat timing gave every output port
+sign-off's slack, offset by one constant for each corner and check (2.4 to
+5.3 ps) that comes from another choice of reference register. With the SDC
+view the offset is 0.4 ps at SS and 1.3 to 1.4 ps at FF.
+
+Worst figure of each group, and the largest difference at a single port, at SS
+(``celle_ec_ss.lib``):
+
+=======  ==================  =======  ========  ==========  =========================
+group    figure              view     sign-off  difference  largest at a port
+=======  ==================  =======  ========  ==========  =========================
+tx_*     setup               21.4     15.4      +6.0        +6.0 ``tx_data[32]``
+tx_*     hold                211.4    210.8     +0.6        -4.9 ``tx_data[32]``
+tx_*     clock to out, max   623.1    622.4     +0.7        +0.7 ``tx_ready``
+tx_*     clock to out, min   525.5    525.8     -0.3        -0.3 ``tx_ready``
+us_*     setup               -1.1     -1.7      +0.5        +1.9 ``us_data[24]``
+us_*     hold                224.6    224.7     -0.2        +15.4 ``us_data[31]``
+us_*     clock to out, max   557.2    556.8     +0.4        +0.4 ``us_ready``
+us_*     clock to out, min   463.9    464.1     -0.2        -0.2 ``us_ready``
+res_*    setup               -16.3    -16.9     +0.6        +0.6 ``res_ready``
+res_*    hold                215.8    210.5     +5.3        +5.3 ``res_ready``
+res_*    clock to out, max   529.9    529.6     +0.3        +0.6 ``res_data[14]``
+res_*    clock to out, min   419.0    419.3     -0.3        -0.3 ``res_data[14]``
+pt_*     setup               -79.2    -82.0     +2.8        +10.3 ``pt_in[124]``
+pt_*     hold                258.2    258.8     -0.6        -10.8 ``pt_in[124]``
+pt_*     clock to out, max   562.6    562.1     +0.5        +0.6 ``pt_out[92]``
+pt_*     clock to out, min   392.3    392.4     -0.2        -0.6 ``pt_out[232]``
+ts_*     setup               79.4     80.5      -1.1        -1.2 ``ts_time[15]``
+ts_*     hold                63.0     61.6      +1.4        +1.4 ``ts_tag[1]``
+=======  ==================  =======  ========  ==========  =========================
+
+At FF (``celle_ec_ff.lib``):
+
+=======  ==================  =======  ========  ==========  =========================
+group    figure              view     sign-off  difference  largest at a port
+=======  ==================  =======  ========  ==========  =========================
+tx_*     setup               4.7      4.3       +0.4        +5.0 ``tx_valid``
+tx_*     hold                144.9    144.7     +0.2        -4.4 ``tx_data[32]``
+tx_*     clock to out, max   356.6    356.2     +0.4        +0.4 ``tx_ready``
+tx_*     clock to out, min   305.1    305.1     -0.0        -0.0 ``tx_ready``
+us_*     setup               -18.5    -18.5     +0.0        +1.3 ``us_data[24]``
+us_*     hold                144.4    144.3     +0.1        +7.8 ``us_data[31]``
+us_*     clock to out, max   305.0    304.8     +0.2        +0.2 ``us_ready``
+us_*     clock to out, min   262.5    262.5     -0.0        -0.0 ``us_ready``
+res_*    setup               -25.5    -26.4     +0.9        +0.9 ``res_ready``
+res_*    hold                138.5    136.2     +2.3        +2.3 ``res_ready``
+res_*    clock to out, max   290.2    290.0     +0.1        +0.2 ``res_data[15]``
+res_*    clock to out, min   235.2    235.4     -0.1        -0.1 ``res_data[2]``
+pt_*     setup               -46.6    -50.8     +4.1        +8.1 ``pt_in[124]``
+pt_*     hold                157.0    157.0     -0.0        -7.1 ``pt_in[124]``
+pt_*     clock to out, max   333.2    333.1     +0.1        +0.5 ``pt_out[92]``
+pt_*     clock to out, min   230.9    231.0     -0.1        -0.2 ``pt_out[83]``
+ts_*     setup               19.4     20.5      -1.1        -1.1 ``ts_time[2]``
+ts_*     hold                43.2     41.9      +1.3        +1.3 ``ts_valid``
+=======  ==================  =======  ========  ==========  =========================
+
+Figures are in ps. A positive difference in setup or hold, or a negative one in
+clock to output, means that the view is pessimistic.
+
+Causes and fixes
+----------------
+
+The first read, against flat timing on the same extraction, gave the latest
+clock to output of every group 25 to 29 ps early at SS and 14 to 17 ps at FF,
+and the earliest 12 to 28 ps late. The Liberty views' clock-to-output and
+clock-tree arcs carry no on-chip variation, while their setup and hold arcs
+carry the block's 5%. With the SDC's derates applied at the top, as the chip
+applies its own, every clock to output agreed within 1 ps. The integration
+notes now say so.
+
+The Liberty views were first written on the flow's own extraction, which
+differs from sign-off's. Sign-off extracts with OpenROAD and the kit's via
+resistances, and its clock tree came out 2 to 3 ps later and one net of the
+``pt_out[250]`` path 12% heavier (16.7 fF against 14.8 fF). The SPEF view is
+now extracted as sign-off extracts it, and the Liberty views are written on it.
+
+=========================  =================================  ===============
+worst group difference     Liberty on the flow's extraction   on the SPEF view
+=========================  =================================  ===============
+SS, ``tx_*`` setup         +12.5                              +6.0
+SS, ``res_*`` setup        +7.3                               +0.6
+SS, ``us_*`` setup         +6.2                               +0.5
+SS, ``res_*`` hold         -0.7                               +5.3
+SS, ``pt_*`` clock to out  -6.7                               +0.5
+FF, ``pt_*`` clock to out  -11.1                              +0.1
+FF, ``res_*`` setup        +5.2                               +0.9
+=========================  =================================  ===============
+
+Two causes remain, and neither was fixed here.
+
+- Each pin's capacitance holds the wire to its port buffer as a lumped load.
+  91 pins have 15 fF or more there, 86 of them ``pt_in`` and ``pt_out``
+  bits. At such an input the view asks for more setup and less hold than flat
+  timing, by up to 10.3 and 10.8 ps at ``pt_in[124]`` (25 fF), and by 6.0 ps
+  of setup at ``tx_data[32]`` (17 fF). 44 of the 79 ports that differ by more
+  than 5 ps at SS, and 27 of the 59 at FF, are of this kind. This is the only
+  cause that makes a view optimistic, in hold.
+- The early delays of ``AO32x1`` and ``AO22x1`` with a falling output are
+  shorter in the layout tool that writes the views than in OpenROAD, by 15 ps
+  (``_102669_`` on the ``us_data[31]`` path) and 5 ps (``_079145_`` on the
+  ``res_ready`` path) at SS on the same slew and load. The views therefore ask
+  for up to 15.4 ps more hold at ``us_data`` bits and 5.3 ps more at
+  ``res_ready``, which is pessimistic. It was traced on ``us_data[31]`` and
+  ``res_ready`` only. The other ``us_data`` bits (31 at SS, 32 at FF) show
+  the same pattern.
+
+The fix of the extraction also took away an error that had hidden the second
+cause at ``res_ready``, whose hold moved from -0.7 to +5.3 ps.
+
+Verdict
+-------
+
+``make views-readback`` fails at both corners against its bar of 5 ps. The
+misses are the group figures ``tx_*`` setup (+6.0 ps) and ``res_*`` hold
+(+5.3 ps) at SS, and single ports: 79 at SS and 59 at FF, the long-wire inputs,
+the ``us_data`` bits and ``res_ready`` above, and at SS the setup of
+``tx_type[0]``, ``tx_data[43]`` and ``tx_data[47]``, pessimistic by 5.4 to
+6.0 ps, which was not traced. Every clock to output agrees within 0.7 ps. The only optimistic difference is
+hold at long-wire inputs, 10.8 ps at most at SS and 7.1 ps at FF.
+
+Not checked: the shift-mode SDC view was not read back, and the Liberty views
+hold functional mode only, so the scan ports, ``scan_en``, ``test_mode`` and
+the reset inputs were not compared. The LEF was checked for pin names and
+directions, not for pin shapes or obstructions against the GDS, and the GDS was
+not read. The views were built with 4 threads only, while ``make signoff``
+defaults to 8. The ``rebuilt`` check of the whole sign-off run has not run on
+these views. Which of the two timers' early AO delays is right was not checked
+against the kit's tables.
