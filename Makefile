@@ -135,7 +135,7 @@ $(VIEWS)/$(DESIGN)_vtmix.rpt: $(BUILD)/9_final.odb scripts/vtmix
 # sign-off's SS.spef and FF.spef.
 READBACK_LIMIT ?= 5
 views-readback: views scripts/read_back_views
-	@mkdir -p $(BUILD)/reports; rm -f $(BUILD)/reports/views_readback.rpt; status=0; \
+	@mkdir -p $(BUILD)/reports; rm -f $(BUILD)/reports/views_readback.rpt $(BUILD)/readback/*.txt; status=0; \
 	for corner in slow fast; do \
 	    READBACK_CORNER=$$corner READBACK_SIDE=netlist openroad -no_init -no_splash -threads $(THREADS) \
 	        -exit scripts/read_back_views > $(BUILD)/logs/readback_netlist_$$corner.log 2>&1 || status=1; \
