@@ -171,6 +171,6 @@ hold functional mode only, so the scan ports, ``scan_en``, ``test_mode`` and
 the reset inputs were not compared. The LEF was checked for pin names and
 directions, not for pin shapes or obstructions against the GDS, and the GDS was
 not read. The views were built with 4 threads only, while ``make signoff``
-defaults to 8. The ``rebuilt`` check of the whole sign-off run has not run on
-these views. Which of the two timers' early AO delays is right was not checked
+defaults to 8. The ``rebuilt`` check passed 7 of 7 items when run alone
+(``--only rebuilt``), but has not yet run within a whole sign-off run. Which of the two timers' early AO delays is right was not checked
 against the kit's tables.
