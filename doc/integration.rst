@@ -269,27 +269,6 @@ all. The following figures rest on them and are estimates as well:
 Hand-off views
 --------------
 
-view                   content
-=====================  ================================================================
-GDS                    the block layout with the standard cells merged in, and the
-                       SRAMs as empty boxes, because the kit has no drawn view of them
-LEF                    outline, pins, M7 supply pins and obstructions
-Liberty, SS            timing at SS (0.63 V, 100 C) in functional mode, for setup
-Liberty, FF            timing at FF (0.77 V, 0 C) in functional mode, for hold
-routed netlist         Verilog netlist of the routed block
-SPEF                   parasitics extracted from the routed block
-SDC                    the functional-mode constraints, without the driving cells
-Vt-mix report          SLVT, LVT and RVT shares of the routed netlist's cells
-=====================  ================================================================
-
-``make views`` builds the views from the routed database into
-``build/celle_ec/views``, and ``make signoff`` builds them before the
-sign-off run. The Liberty views are written with the extracted parasitics,
-one corner a session. The shift-mode constraints are
-``constraints/celle_ec_shift.sdc``. The views are not committed, and the
-figures in these notes are taken from the routed layout of run r06, not read
-back from a view.
-=======
 ``make views`` builds the hand-off views from the routed database into
 ``build/celle_ec/views``. The text views are committed in ``views/`` as well,
 and sign-off fails while a committed view differs from the one just built, so
@@ -307,7 +286,8 @@ LEF             ``celle_ec.lef``        outline, pins, M7 supply pins and obstru
 Liberty, SS     ``celle_ec_ss.lib``     timing at SS (0.63 V, 100 C), for setup
 Liberty, FF     ``celle_ec_ff.lib``     timing at FF (0.77 V, 0 C), for hold
 routed netlist  ``celle_ec.v``          Verilog netlist of the routed block
-SPEF            ``celle_ec.spef``       parasitics of the routed block, as sign-off extracts them
+SPEF            ``celle_ec.spef``       parasitics of the routed block, extracted as
+                                        sign-off extracts them
 SDC, func       ``celle_ec_func.sdc``   the functional constraints
 SDC, shift      ``celle_ec_shift.sdc``  the scan-shift constraints
 Vt-mix report   ``celle_ec_vtmix.rpt``  SLVT, LVT and RVT shares of the routed netlist's cells
