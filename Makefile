@@ -202,11 +202,13 @@ ci:
 
 .PHONY: ci
 
-# the whole sign-off and the project's own checks; every one runs, and any failure fails the target
-OWN_CHECKS := scan-check reset-check port-skew vtmix util check-floorplan equivalence
+# the whole sign-off and the project's own checks; every one runs, and any failure fails the target.
+# SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, for the run that the README quotes.
+OWN_CHECKS := scan-check reset-check gate-check port-skew vtmix util check-floorplan equivalence
+SIGNOFF_ARGS ?=
 signoff: final views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/whole || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) CHECK_DEF=$(BUILD)/9_final.def || status=1; done; \
 	exit $$status
 
