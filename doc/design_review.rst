@@ -366,10 +366,12 @@ covering tests and runs.
        sinks were nearer.
      - medium
      - Port skew was measured on the single-tier layout after the tree: the
-       port registers lie within 10.1 ps of the mean at SS and 5.1 ps at FF,
-       so no hand trunk is needed.
+       registers behind the ports lie within 10.1 ps of the mean at SS and
+       5.1 ps at FF, so no hand trunk was built. Sign-off's own item also
+       counts the read registers of the last history SRAM and reads 35.5 ps
+       at SS, inside its bar of 37 ps but above the plan's 30 ps.
      - ``make port-skew``, sign-off clocks check
-     - passes (r06)
+     - passes (r06), sign-off's wider set above 30 ps
    * - P8
      - The new positions create long west-east paths (the first history
        SRAM's read register to the echo product unit, configuration to the

@@ -162,12 +162,14 @@ on-chip variation and hold at SS and FF (0.77 V, 0 C). Setup uncertainty is
 22 ps on ``core_clk`` and 150 ps on ``smp_clk``, and hold uncertainty is 8 ps
 on both.
 
-The worst hold slack of the block at FF in run r06 is |HOLD|. The views count
-the clock latency inside the block, and the hold checks at its ports include
-its clock tree. A hold margin of at least 6 ps at each block port is advised in
-the timing of the chip, because flat timing across a hierarchy has been seen 4
-to 6 ps worse for hold than the block timed alone on this kit. No flat timing
-of a chip with this block has been run.
+The worst hold slack inside the block at FF in run r06 is +16.5 ps. The views
+count the clock latency inside the block, and the hold checks at its ports
+include its clock tree. A hold margin of at least 6 ps at each block port is
+advised in the timing of the chip, because flat timing across a hierarchy has
+been seen 4 to 6 ps worse for hold than the block timed alone on this kit, and
+of at least 8 ps at the ``pt_in`` pins, where the Liberty views ask up to
+7.8 ps less hold than flat timing of the routed netlist (run record Views
+read-back). No flat timing of a chip with this block has been run.
 
 Power grid
 ----------
@@ -208,7 +210,7 @@ edge (validation run before r06).
 
 The block takes the whole 3% static drop limit (21 mV at 0.7 V) for its grid,
 from the M7 straps down to the cells and macros, because the project has a
-single level. Its drop in run r06 is |IR|. The drop of the chip grid above M7
+single level. Its drop in run r06 is 1.37%. The drop of the chip grid above M7
 adds to it and is the integrator's budget.
 
 Layers

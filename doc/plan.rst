@@ -477,16 +477,20 @@ also land on the macros' M4 supply pins, M6 horizontal straps, and M7 vertical
 straps that carry the block's supply pins. Each net has an M5 and an M6 strap
 every 5.4 um and an M7 strap every 10.8 um. At half that density the drop
 reached 4.4% on the M7 straps (r02) and 4.1% at the ends of the macro columns
-(r03), fed only where the chip's M8 straps cross the M7 straps. The M6 straps leave out the
-pass-through band over the kernel column. The chip grid on M8 and M9 lands on
-the M7 straps.
+(r03) on the two-tier layout, fed only where the chip's M8 straps cross the
+M7 straps. The M6 straps leave out the pass-through band over the kernel
+column. The chip grid on M8 and M9 lands on the M7 straps.
 
 The static drop limit is 3% of the supply on each rail, 21 mV at the typical
 0.7 V. The macros are counted at 1.5 mW for each 256x128 and 2.5 mW for the
 2048x39 (estimates), 22.0 mW or about 31 mA in total, and the logic with the
-activity of the workload run. The analysis feeds each rail at the crossings of
-the chip's M8 straps with the block's M7 straps, at the pitch stated in
-Integration notes, section Power grid.
+activity of the workload run. Sign-off's analysis runs at the typical corner
+(0.7 V) and feeds each rail at the crossings of the chip's M8 straps with the
+block's M7 straps, at the pitch and positions stated in Integration notes,
+section Power grid. On the single-tier layout the drop is 1.37% (r06). With
+the assumed straps placed from the south edge instead of centred, the top
+39 um of the block had no ``VDD`` feed and the drop read 2.97% there, at the
+lanes under the north edge.
 
 The whole 3% is spent inside the block. The specification gives 3% as the
 block's own target, and the project has a single level, so there is nothing
@@ -577,9 +581,11 @@ The level ``celle_ec`` is signed off by the installed ``signoff`` command in
 the modes ``func`` and ``shift`` at the SS, TT and FF corners. Its locked
 limits hold the clocks, the port budgets, the IR-drop limit, the routing
 layers, the cell ceiling and the goals on ``symbol_cycles x lanes``,
-``residual_latency`` and the pass-through latency. The die area joins them at
-RTL freeze. With a single level, the flat timing is the sign-off timing
-itself.
+``residual_latency``, the pass-through latency and the die area of the 64%
+outline (at most 55,780 um2). With a single level, the flat timing is the
+sign-off timing itself. The die-area goal is missed by the outline of
+57,136 um2 for the reason given in section Floorplan, and stands in
+``signoff/pending``.
 
 Scripts in the project cover the targets that the command does not
 measure.
@@ -598,10 +604,14 @@ lane clock gates                the rule of section Lane clock gates, in every r
                                 of the testbench on the RTL
 ==============================  ==================================================  =======
 
-The status is that of run r04: SLVT 18.2% and RVT 66.1% of the cells, port
-registers within 14.8 ps of the mean at SS and 14.1 ps at FF, 16 chains
-shifted, and no unknown control output. The utilization is 60.3% at the frozen
-outline, a miss of 64% that the floor of the macro tiers causes.
+The status is that of run r06 on the single-tier layout: SLVT 5.5% and RVT
+72.3% of the cells, port registers within 10.1 ps of the mean at SS and 5.1 ps
+at FF, 16 chains shifted, no unknown control output, and the lane gates as
+specified. The utilization is 62.5% at the freeze area and 63.7% in the
+routed layout, a miss of 64% that the height of the kernel table causes.
+Sign-off's own port-skew item counts 755 registers, among them the read
+registers of the last history SRAM, and reads 35.5 ps at SS against its bar
+of 37 ps.
 
 No port shows a lane gate that opens more often than its rule, so neither the
 testbench nor sign-off's mutant runs can see such a fault. The lane-gate check

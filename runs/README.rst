@@ -78,6 +78,17 @@ model and are estimates.
      - 0 (attempt 6)
      - 13,622 (attempt 6)
      - `r05_outline_attempts.rst <r05_outline_attempts.rst>`_
+   * - r06
+     - af732ac
+     - clean checkout, GDS, whole sign-off, SIGNOFF OPEN
+     - sign-off
+     - +14.8
+     - 0
+     - +16.5
+     - 550
+     - 0
+     - 13,831
+     - `r06_clean_checkout.rst <r06_clean_checkout.rst>`_
 
 The hand-off views of the r04 layout and their read-back against sign-off's
 port timing are recorded in `views_readback.rst <views_readback.rst>`_.

@@ -174,3 +174,51 @@ not read. The views were built with 4 threads only, while ``make signoff``
 defaults to 8. The ``rebuilt`` check passed 7 of 7 items when run alone
 (``--only rebuilt``), but has not yet run within a whole sign-off run. Which of the two timers' early AO delays is right was not checked
 against the kit's tables.
+
+Single-tier layout
+------------------
+
+The views were built again with ``make views THREADS=8`` (1 min 59 s) on the
+routed single-tier layout that run r06 rebuilt from a clean checkout, where
+sign-off's rebuilt check found the committed text views and the built ones
+equal. ``make views-readback THREADS=4`` then read them back on the
+parasitics of sign-off's own extraction of that layout (3 min 43 s). The LEF
+and both Liberty views again have 717 pins whose names and directions equal
+the routed netlist's ports. The check fails at both corners against its 5 ps
+limit.
+
+Worst figure of each group at SS, in ps, and the largest difference at a
+single port, the view minus flat timing:
+
+=======  ==================  =======  ========  ==========  ===============================
+group    figure              view     flat      difference  largest at a port
+=======  ==================  =======  ========  ==========  ===============================
+tx_*     setup               33.3     29.4      +3.9        +4.3 ``tx_data[44]``
+tx_*     hold                225.8    225.7     +0.2        +0.9 ``tx_data[3]``
+tx_*     clock to out, max   644.9    644.3     +0.6
+us_*     setup               -3.1     -3.4      +0.3        +17.8 ``us_data[15]``
+us_*     hold                250.9    250.9     -0.1        +19.4 ``us_data[28]``
+us_*     clock to out, max   591.6    591.2     +0.4
+res_*    setup               -31.1    -31.2     +0.1        +0.1 ``res_ready``
+res_*    hold                228.0    227.6     +0.4        +0.4 ``res_ready``
+res_*    clock to out, max   625.9    625.4     +0.5        +0.7 ``res_data[9]``
+pt_*     setup               -104.6   -111.6    +7.0        +9.6 ``pt_in[31]``
+pt_*     hold                280.3    284.7     -4.4        -7.8 ``pt_in[31]``
+pt_*     clock to out, max   588.8    588.5     +0.2        +0.6 ``pt_out[0]``
+ts_*     setup               71.2     72.4      -1.2        -1.2 ``ts_time[15]``
+ts_*     hold                45.2     44.6      +0.6        +1.5 ``ts_time[15]``
+=======  ==================  =======  ========  ==========  ===============================
+
+At FF the worst figure of every group agrees within 3.8 ps (``pt_*`` setup)
+and -2.6 ps (``pt_*`` hold), and single ports differ by up to 10.0 ps
+(``us_data[27]`` hold). Clock to output agrees within 0.6 ps at both corners.
+
+The causes are those found on the r04 layout. Each ``pt_in`` pin now has a
+longer wire before its port buffer, because both bus stages stand in the
+north-east of the logic strip, and the lumped pin capacitance of the view
+moves setup by up to +9.6 ps and hold by up to -7.8 ps at SS against flat
+timing. The hold difference lies on the unsafe side, so the chip should keep
+at least 8 ps of hold margin at the ``pt_in`` pins when it times the block
+from its Liberty view (Integration notes, section Port timing). The larger
+differences at ``us_data`` bits lie on the safe side and come from the early
+delays of AO cells, as before.

@@ -7,72 +7,93 @@ response and a 32-tap leakage kernel chosen by the window offset, and returns
 each upstream subcarrier with that estimate subtracted. Sounding symbols train
 the echo response by LMS. The block is hardened flat as `celle_ec` on ASAP7
 with a 1.35 GHz core clock, 11 projection lanes and 14 SRAM macros, in an
-outline of 345.24 x 172.62 um.
+outline of 338.04 x 169.02 um.
 
-![layout](runs/r04_final.png)
+**The design is not signed off.** The whole sign-off run gives
+**SIGNOFF OPEN** (run r06, commit af732ac): every check passes except the
+specification's goal on the die area, which no floorplan can reach because
+the 64% die's core is lower than the upright kernel table. That miss and the
+utilization miss that follows from it stand in `signoff/pending`.
 
-## Status
-
-The whole sign-off run of the routed layout gives **SIGNOFF PASS** (run r04,
-commit 496f25d), and the project's own checks pass on the same layout, with
-the Vt mix met. One target of the plan is missed: the utilization is 60.3%
-against 64%, because the smallest 2:1 outline that holds the two tiers of
-SRAMs is larger than the 64% rectangle. That miss stands in
-`signoff/pending`. Figures that involve the SRAMs rest on their typical-only
-timing model and the specification's estimated SRAM powers, so they are
-estimates.
+![layout, cells coloured by unit](runs/r06_units.png)
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 22 ps uncertainty | setup slack >= 0 | +30.5 ps | r04, 496f25d |
-| hold at SS, TT and FF | >= 0 | +1.9 ps (FF) | r04, 496f25d |
-| lane cycles a symbol (`symbol_cycles` x `lanes`) | <= 126,600 | 11,240 x 11 = 123,640 | r04, 496f25d |
-| residual latency | <= 4 cycles | 3 | r04, 496f25d |
-| pass-through latency | exactly 2 | 2 | r04, 496f25d |
-| synthesized cells | <= 1.5 x 170,000 | 70,359 | r04, 496f25d |
-| placed instances | about 85,000 | 83,433 at placement | r01, 9291856 |
-| static IR drop, fed at the assumed M8 crossings | <= 3% per rail | 1.68% | r04, 496f25d |
-| Vt mix of the routed netlist | SLVT <= 35%, RVT >= 30% | SLVT 18.2%, RVT 66.1% | r04, 496f25d |
-| port skew | within 30 ps of the mean | 14.8 ps (own script), 17.2 ps (sign-off) | r04, 496f25d |
-| clock-pin slew at TT | <= 60 ps | 26.0 ps | r04, 496f25d |
-| utilization at the frozen outline | 64% | 60.3% (miss) | r04, 496f25d |
-| DRC, LVS, routing | clean | clean | r04, 496f25d |
-| scan shift, four-state reset, equivalence | pass | pass | r04, 496f25d |
-| power of the workload | | 121.5 mW (estimate) | r04, 496f25d |
+| core clock at SS, 5% OCV, 22 ps uncertainty | setup slack >= 0 | +14.8 ps | r06, af732ac |
+| hold at SS, TT and FF | >= 0 | +16.5 ps | r06, af732ac |
+| lane cycles a symbol (`symbol_cycles` x `lanes`) | <= 126,600 | 11,240 x 11 = 123,640 | r06, af732ac |
+| residual latency | <= 4 cycles | 3 | r06, af732ac |
+| pass-through latency | exactly 2 | 2 | r06, af732ac |
+| synthesized cells | <= 170,000 | 70,359 | r06, af732ac |
+| placed instances | about 85,000 | 90,832 | r06, af732ac |
+| static IR drop, fed at the assumed M8 crossings | <= 3% per rail | 1.37% | r06, af732ac |
+| Vt mix of the routed netlist | SLVT <= 35%, RVT >= 30% | SLVT 5.5%, RVT 72.3% | r06, af732ac |
+| port registers against the mean clock arrival | within 30 ps | 10.1 ps (own script), 35.5 ps in sign-off's wider set (bar 37 ps) | r06, af732ac |
+| clock-pin slew at TT | <= 60 ps | 21.5 ps | r06, af732ac |
+| die area | <= 55,780 um2 | 57,136 um2 (miss) | r06, af732ac |
+| utilization | 64% | 62.5% at the freeze area, 63.7% routed (miss) | r06, af732ac |
+| DRC, LVS, routing | clean | clean | r06, af732ac |
+| scan shift, four-state reset, lane gates, equivalence | pass | pass | r06, af732ac |
+| power of the workload | | 122.1 mW (estimate) | r06, af732ac |
 
-The design is flat, so the sign-off timing is also the flat timing.
+The design is flat, so the sign-off timing is also the flat timing. Figures
+that involve the SRAMs rest on their typical-only timing model and the
+specification's estimated SRAM powers, so they are estimates.
 
-### RTL freeze
+## Status
 
-The RTL is frozen at commit c2f50cf. After freeze an RTL change needs a reason
-from a report, a review finding or a failing test. At freeze the standard
-cells, taps and macros cover about 35,000 um2. The 2:1 rectangle at 64%
-utilization would have a core of about 54,700 um2 and 165.4 um of height
-(a die of about 332.9 x 167.5 um), which cannot hold two tiers of 84 um
-macros and their 2.16 um gap. The outline is therefore the smallest one that
-does: 631 rows of core (170.37 um) and a die of 345.24 x 172.62 um, at 60.3%
-utilization (r03 and r04).
+Signed off by the run r06: function (bench, coverage, mutants, gate-level
+simulation, equivalence), crossings, timing in both modes at SS, TT and FF,
+clocks, electrical rules, power, IR drop, DRC, LVS, routing, the locked
+limits, the committed hand-off views and IR feed points, and the goals on
+throughput and latency. The project's own checks pass on the same layout.
+
+Not signed off, as listed in `signoff/pending`:
+
+| item | figure | cause |
+|---|---|---|
+| die area (`celle_ec:goals:die_area_um2`) | 57,136 um2 against at most 55,780 um2 | The 2:1 die of 64% utilization has a core 164.9 um high, lower than the 166.6 um kernel table. The smallest 2:1 die that holds the table is 338.04 x 169.02 um (run r05). |
+| utilization (project row) | 62.5% at the cells, taps and macros of RTL freeze, 63.7% routed, against 64% | the same |
+
+Six floorplans were placed and routed at the smallest outline before one
+closed (run r05, Design plan, section Floorplan). The two-tier floorplan of
+run r04 (345.24 x 172.62 um, SIGNOFF PASS under the earlier limits) stays in
+the floorplan script as the fallback.
 
 ### Open points
 
-- Hold at FF has 1.9 ps of margin.
+- Two mutants survive in sign-off's draw (the power-only enables of one lane's
+  accumulate gate and another lane's operand gate), within the bar. No port
+  shows them. The lane-gate check (`make gate-check`) probes the gated clocks
+  inside the RTL and fails on both, but sign-off's bench may not reach inside
+  the design, so it does not count there.
 - A window that spans two downstream symbols is cancelled by only 15 to 17 dB
   against a time-domain echo, the limit of 16 taps of leakage per symbol
   (`doc/cancellation.rst`). The specification sets no depth.
-- Two mutants survive in sign-off's draw (the power-only clock-gate enables of
-  two lanes), within the bar; no port shows them. The lane-gate check
-  (`make gate-check`) probes the gated clocks in the RTL and fails when either
-  is put into it.
-- The IR-drop result rests on the assumed positions of the chip's M8 straps
-  (`doc/integration.rst`).
+- The IR-drop result rests on the assumed positions of the chip's M8 straps,
+  which the chip must match (`doc/integration.rst`).
+- The views read back within 1 ps on clock-to-output, but ports with a long
+  wire between pin and port buffer differ from flat timing by up to about
+  11 ps, on the safe side for setup and not for hold (`runs/views_readback.rst`).
+
+## Release 1.0
+
+Release 1.0 is built from the layout of commit af732ac. From a clean
+checkout of that commit with an empty build folder, `make signoff` ran every
+stage, the hand-off views, the whole sign-off run and the project's own
+checks in 55 minutes, with the verdict **SIGNOFF OPEN** and every own check
+passing (run r06). The views are built with `make views` into
+`build/celle_ec/views/`: GDS, LEF, Liberty at SS and FF, the routed netlist,
+SPEF, the SDC of each mode and the Vt-mix report. The text views are committed
+in `views/`, and every whole sign-off run holds them equal to the build.
 
 ## Building
 
-The project needs the installed sign-off command `signoff`, the synthesis,
-place-and-route, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD and KLayout for pictures and the GDS merge,
-Verilator, Python 3 with NumPy, pytest and the KLayout module, and the ASAP7
-platform of the OpenROAD flow scripts in `$FLOW_HOME`.
+The project needs the installed sign-off command `signoff`, which is the
+project's sign-off, and the synthesis, place-and-route, simulation and
+equivalence tools named in `tools/README.rst`, with OpenROAD and KLayout for
+the SPEF view, pictures and the GDS merge, Verilator, Python 3 with NumPy and
+pytest, and the ASAP7 platform of the OpenROAD flow scripts in `$FLOW_HOME`.
 
 | command | result |
 |---|---|
@@ -82,7 +103,7 @@ platform of the OpenROAD flow scripts in `$FLOW_HOME`.
 | `make views-readback` | the LEF and Liberty views read back against the routed netlist and its flat timing |
 | `make gate-check` | the lane clock gates against their rule (Design plan, section Lane clock gates), in every run of the bench on the RTL |
 | `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate check, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off and the floorplan check |
-| `make signoff` | the whole sign-off run and the project's own checks |
+| `make signoff` | every stage, the views, the whole sign-off run and the project's own checks |
 | `make scan-check`, `make reset-check`, `make equivalence`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan` | the project's own checks |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
@@ -95,5 +116,5 @@ committed files. Stages rebuild when the content of their inputs changes.
 - `doc/integration.rst`: notes for chip integration
 - `doc/cancellation.rst`: cancellation depth against a time-domain reference
 - `doc/design_review.rst`: the review table
-- `runs/`: run records, and `runs/signoff.csv`, the figures of the last
-  whole sign-off run
+- `runs/`: run records, and `runs/signoff.csv`, the figures of the whole
+  sign-off run that this README quotes
