@@ -542,7 +542,11 @@ A reduction of both real products of a component in one stage is estimated at
 about 720 ps in LVT, which is why the merge is moved into the third stage. The
 kernel tap is registered at the table and again in one copy for each group of
 three or four lanes, so no net drives all lanes. Long paths found at placement
-are fixed in the RTL before the outline is frozen.
+are fixed in the RTL before the RTL is frozen. The single-tier outline came
+after RTL freeze and lengthened some west-east paths (the first history
+SRAM's read register to the echo product unit, configuration to the kernel
+write register, capture to the last history channels), and each of them
+meets its setup at SS without a new stage (r06).
 
 At most 35% of the standard cells may be SLVT and at least 30% must be RVT,
 with setup and hold met. The count covers all cells of the routed netlist

@@ -7,25 +7,24 @@ response and a 32-tap leakage kernel chosen by the window offset, and returns
 each upstream subcarrier with that estimate subtracted. Sounding symbols train
 the echo response by LMS. The block is hardened flat as `celle_ec` on ASAP7
 with a 1.35 GHz core clock, 11 projection lanes and 14 SRAM macros, in an
-outline of 338.04 x 169.02 um.
-
-**The design is not signed off.** The whole sign-off run gives
-**SIGNOFF OPEN** (run r06, commit af732ac): every check passes except the
-specification's goal on the die area, which no floorplan can reach because
-the 64% die's core is lower than the upright kernel table. That miss and the
-utilization miss that follows from it stand in `signoff/pending`.
+outline of 338.04 x 169.02 um. **The design is not signed off:** the whole
+sign-off run gives **SIGNOFF OPEN** (run r06, commit af732ac), because every
+check passes except the specification's goal on the die area, which no
+floorplan can reach while the 64% die's core is lower than the upright kernel
+table. That miss and the utilization miss that follows from it stand in
+`signoff/pending`.
 
 ![layout, cells coloured by unit](runs/r06_units.png)
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, 5% OCV, 22 ps uncertainty | setup slack >= 0 | +14.8 ps | r06, af732ac |
-| hold at SS, TT and FF | >= 0 | +16.5 ps | r06, af732ac |
+| hold at SS, TT and FF | >= 0 | +16.5 ps (FF) | r06, af732ac |
 | lane cycles a symbol (`symbol_cycles` x `lanes`) | <= 126,600 | 11,240 x 11 = 123,640 | r06, af732ac |
 | residual latency | <= 4 cycles | 3 | r06, af732ac |
 | pass-through latency | exactly 2 | 2 | r06, af732ac |
 | synthesized cells | <= 170,000 | 70,359 | r06, af732ac |
-| placed instances | about 85,000 | 90,832 | r06, af732ac |
+| placed instances | about 85,000 | 90,832 cells without taps and fillers | r06, af732ac |
 | static IR drop, fed at the assumed M8 crossings | <= 3% per rail | 1.37% | r06, af732ac |
 | Vt mix of the routed netlist | SLVT <= 35%, RVT >= 30% | SLVT 5.5%, RVT 72.3% | r06, af732ac |
 | port registers against the mean clock arrival | within 30 ps | 10.1 ps (own script), 35.5 ps in sign-off's wider set (bar 37 ps) | r06, af732ac |
@@ -72,9 +71,14 @@ the floorplan script as the fallback.
   (`doc/cancellation.rst`). The specification sets no depth.
 - The IR-drop result rests on the assumed positions of the chip's M8 straps,
   which the chip must match (`doc/integration.rst`).
-- The views read back within 1 ps on clock-to-output, but ports with a long
-  wire between pin and port buffer differ from flat timing by up to about
-  11 ps, on the safe side for setup and not for hold (`runs/views_readback.rst`).
+- The Liberty views agree with flat timing of the routed netlist within 1 ps on
+  clock-to-output. At the `pt_in` pins, whose wire to the port buffer is long,
+  they ask up to 9.6 ps more setup and 7.8 ps less hold at SS, so the chip
+  should keep 8 ps of hold margin there (`runs/views_readback.rst`,
+  `doc/integration.rst`). The read-back check, with its 5 ps limit, fails.
+- Sign-off's port-skew item, which also counts the read registers of the last
+  history SRAM, reads 35.5 ps at SS: inside its bar of 37 ps, but above the
+  plan's 30 ps. The registers directly behind the ports lie within 10.1 ps.
 
 ## Release 1.0
 
