@@ -89,6 +89,17 @@ model and are estimates.
      - 0
      - 13,831
      - `r06_clean_checkout.rst <r06_clean_checkout.rst>`_
+   * - r07
+     - 0570511
+     - release run on the layout of r06, SIGNOFF FAIL (die area)
+     - sign-off
+     - +14.8
+     - 0
+     - +16.5
+     - 550
+     - 0
+     - 13,831
+     - `r07_release.rst <r07_release.rst>`_
 
 The hand-off views of the r04 layout and their read-back against sign-off's
 port timing are recorded in `views_readback.rst <views_readback.rst>`_.

@@ -86,7 +86,11 @@ Release 1.0 is built from the layout of commit af732ac. From a clean
 checkout of that commit with an empty build folder, `make signoff` ran every
 stage, the hand-off views, the whole sign-off run and the project's own
 checks in 55 minutes, with the verdict **SIGNOFF OPEN** and every own check
-passing (run r06). The views are built with `make views` into
+passing (run r06). In the same checkout, moved to commit 0570511 (documents
+and `runs/signoff.csv` only), `signoff run signoff/celle_ec.toml --release`
+gave **SIGNOFF FAIL**, because the release bars allow nothing open and the
+die-area goal fails; every other check passed (run r07). The tag `v1.0` marks
+the commit that records both runs. The views are built with `make views` into
 `build/celle_ec/views/`: GDS, LEF, Liberty at SS and FF, the routed netlist,
 SPEF, the SDC of each mode and the Vt-mix report. The text views are committed
 in `views/`, and every whole sign-off run holds them equal to the build.
