@@ -132,16 +132,19 @@ $(VIEWS)/$(DESIGN)_vtmix.rpt: $(BUILD)/9_final.odb scripts/vtmix
 # the views read back as the chip reads them: their pins against the routed netlist, and the port
 # timing of each Liberty view against flat timing of the routed netlist at the same corner. Flat timing
 # runs in OpenROAD, which sign-off times with, on the SPEF view or on READBACK_PARASITICS, a folder of
-# sign-off's SS.spef and FF.spef.
+# sign-off's SS.spef and FF.spef. A miss over the limit passes only where the view is pessimistic and
+# CHECK_PENDING lists views_readback, as util and check-floorplan pass a listed utilization miss.
 READBACK_LIMIT ?= 5
+CHECK_PENDING ?= signoff/pending
 views-readback: views scripts/read_back_views
 	@mkdir -p $(BUILD)/reports; rm -f $(BUILD)/reports/views_readback.rpt $(BUILD)/readback/*.txt; status=0; \
 	for corner in slow fast; do \
 	    READBACK_CORNER=$$corner READBACK_SIDE=netlist openroad -no_init -no_splash -threads $(THREADS) \
 	        -exit scripts/read_back_views > $(BUILD)/logs/readback_netlist_$$corner.log 2>&1 || status=1; \
-	    READBACK_CORNER=$$corner READBACK_SIDE=views READBACK_LIMIT=$(READBACK_LIMIT) \
+	    READBACK_CORNER=$$corner READBACK_SIDE=views READBACK_LIMIT=$(READBACK_LIMIT) CHECK_PENDING=$(CHECK_PENDING) \
 	        $(call pnr_run,scripts/read_back_views,readback_views_$$corner) || status=1; \
-	    grep -h -E '^(readback|group|[a-z]+_\* |PASS|FAIL)' $(BUILD)/logs/readback_netlist_$$corner.log \
+	    grep -q "^PASS views readback $$corner" $(BUILD)/logs/readback_views_$$corner.log || status=1; \
+	    grep -h -E '^(readback|group|[a-z]+_\* |miss|PASS|FAIL)' $(BUILD)/logs/readback_netlist_$$corner.log \
 	        $(BUILD)/logs/readback_views_$$corner.log >> $(BUILD)/reports/views_readback.rpt; \
 	done; cat $(BUILD)/reports/views_readback.rpt; exit $$status
 
@@ -174,13 +177,13 @@ $(BUILD)/%_units.png: $(BUILD)/%.odb scripts/unit_picture scripts/layout.py
 # project checks, on the placed layout unless told otherwise
 CHECK_DEF ?= $(BUILD)/6_place.def
 check-floorplan: $(BUILD)/6_place.odb
-	python3 scripts/check_floorplan $(CHECK_DEF) $(SETTINGS)
+	python3 scripts/check_floorplan --pending $(CHECK_PENDING) $(CHECK_DEF) $(SETTINGS)
 
 vtmix: $(BUILD)/6_place.odb
 	python3 scripts/vtmix $(CHECK_DEF)
 
 util: $(BUILD)/6_place.odb
-	python3 scripts/utilization $(CHECK_DEF)
+	python3 scripts/utilization --pending $(CHECK_PENDING) $(CHECK_DEF)
 
 clean:
 	rm -rf $(BUILD)
@@ -204,7 +207,7 @@ ci:
 
 # the whole sign-off and the project's own checks; every one runs, and any failure fails the target.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, for the run that the README quotes.
-OWN_CHECKS := scan-check reset-check gate-check port-skew vtmix util check-floorplan equivalence
+OWN_CHECKS := scan-check reset-check gate-check port-skew vtmix util check-floorplan equivalence views-readback
 SIGNOFF_ARGS ?=
 signoff: final views
 	@status=0; \

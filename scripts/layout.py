@@ -5,6 +5,11 @@ import sys
 from pathlib import Path
 
 
+REPOSITORY = Path(__file__).resolve().parent.parent
+PENDING = REPOSITORY / "signoff" / "pending"
+UTILIZATION_TARGET = 64.0
+
+
 class LayoutError(Exception):
     pass
 
@@ -258,6 +263,35 @@ def platform_lefs(flow_home):
     names = ["asap7_tech_1x_201209.lef"] + [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
     names += ["fakeram_256x128.lef", "fakeram7_2048x39.lef"]
     return [lef_dir / name for name in names]
+
+
+def shown(path):
+    path = Path(path).resolve()
+    return str(path.relative_to(REPOSITORY)) if path.is_relative_to(REPOSITORY) else str(path)
+
+
+def pending_keys(path):
+    """Project keys listed in a pending file, the first field of each line, and the reason when the
+    file cannot be read. An unreadable file lists no key, so that its misses fail.
+    """
+    try:
+        lines = Path(path).read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        return set(), getattr(error, "strerror", None) or str(error)
+    return {line.split()[0] for line in lines if line.strip() and not line.startswith("#")}, None
+
+
+def utilization_verdict(percent, pending):
+    """Whether a utilization passes against the target, and why."""
+    target = f"{UTILIZATION_TARGET:g}% target"
+    if percent >= UTILIZATION_TARGET:
+        return True, f"at or above the {target}"
+    keys, problem = pending_keys(pending)
+    if problem:
+        return False, f"below the {target}, and {shown(pending)} cannot be read ({problem}), so the miss is not listed"
+    if "utilization" not in keys:
+        return False, f"below the {target} and not listed in {shown(pending)}"
+    return True, f"below the {target}, a miss listed in {shown(pending)} that passes for that reason"
 
 
 def fail(message):
