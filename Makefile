@@ -37,9 +37,9 @@ $(eval $(call stamp,floorplan,flow/floorplan.tcl $(SETTINGS) $(BUILD)/1_synth.v)
 $(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(SETTINGS) $(BUILD)/2_floorplan.odb))
 $(eval $(call stamp,tap,flow/tap.tcl $(SETTINGS) $(BUILD)/3_scan_swap.odb))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(SETTINGS) $(BUILD)/4_tap.odb))
-$(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/5_pdn.odb))
+$(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/pass_through.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/5_pdn.odb))
 $(eval $(call stamp,cts,flow/cts.tcl flow/port_registers.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/6_place.odb))
-$(eval $(call stamp,route,flow/route.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/7_cts.odb))
+$(eval $(call stamp,route,flow/route.tcl flow/pass_through.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/7_cts.odb))
 $(eval $(call stamp,final,flow/final.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/8_route.odb))
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth

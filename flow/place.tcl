@@ -9,6 +9,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # clock wires go on M5, which the stock estimate would take at 51 ohm/um
 set_wire_rc -clock -layer M5
 
+# pass-through stages, beside their pins
+source flow/pass_through.tcl
+place_pass_registers
+
 # first placement, for the chain order only
 global_placement -density $place_density -skip_initial_place
 source flow/scan_stitch.tcl
@@ -32,9 +36,12 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+place_pass_buffers
+
 global_placement -density $place_density -timing_driven -routability_driven -incremental
 estimate_parasitics -placement
 repair_design
+release_pass_cells
 detailed_placement
 
 # setup repair, the one step that may bring in SLVT

@@ -57,6 +57,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 puts "route: global route overflow after repair [report_overflow $congestion]"
 
+# the pass-through middle hop on its global routes
+source flow/pass_through.tcl
+report_pass_wires $build_dir/reports/8_pass_through_global.rpt global_route
+
 # antennas, where the rules ask for them
 set antennas [check_antennas -report_file $build_dir/reports/8_antenna_global.rpt]
 if {$antennas > 0} {
@@ -92,5 +96,6 @@ close $channel
 puts "route: drc violations $violations"
 set antennas [check_antennas -report_file $build_dir/reports/8_antenna.rpt]
 puts "route: antenna violations $antennas"
+report_pass_wires $build_dir/reports/8_pass_through.rpt detailed_route
 
 save_stage 8_route

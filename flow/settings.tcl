@@ -131,6 +131,13 @@ set m7_width 0.544
 set m7_pitch 10.8
 set kernel_free_tracks 450
 
+# pass-through stages, beside the pt_in pins and west of the kernel table
+set pass_first_pattern {^u_passthrough\.first_q\[([0-9]+)\]}
+set pass_second_pattern {^u_passthrough\.second_q\[([0-9]+)\]}
+set pass_first_x 1.0
+set pass_second_gap 8.0
+set pass_reach 20.0
+
 # scan
 set scan_chains 16
 set smp_chain 15
