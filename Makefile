@@ -38,7 +38,7 @@ $(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(SETTINGS) $(BUILD)/2_floorpla
 $(eval $(call stamp,tap,flow/tap.tcl $(SETTINGS) $(BUILD)/3_scan_swap.odb))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(SETTINGS) $(BUILD)/4_tap.odb))
 $(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/pass_through.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/5_pdn.odb))
-$(eval $(call stamp,cts,flow/cts.tcl flow/port_registers.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/6_place.odb))
+$(eval $(call stamp,cts,flow/cts.tcl flow/port_registers.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/6_place.odb))
 $(eval $(call stamp,route,flow/route.tcl flow/pass_through.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/7_cts.odb))
 $(eval $(call stamp,final,flow/final.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/8_route.odb))
 
@@ -156,6 +156,14 @@ SKEW_LIMIT ?= 30
 port-skew: $(BUILD)/$(SKEW_STAGE).odb
 	SKEW_STAGE=$(SKEW_STAGE) SKEW_LIMIT=$(SKEW_LIMIT) $(call pnr_run,scripts/port_skew,port_skew); status=$$?; \
 	grep -E '^(port_skew:|corner |slow |fast |PASS |FAIL )' $(BUILD)/logs/port_skew.log | tee $(BUILD)/reports/port_skew.rpt; exit $$status
+
+# cells that hold repair put in, by what they protect
+hold-buffers: $(BUILD)/9_final.odb scripts/hold_buffers
+	@mkdir -p $(BUILD)/reports
+	$(call pnr_run,scripts/hold_buffers,hold_buffers); status=$$?; \
+	grep -E '^(hold_buffers|  )' $(BUILD)/logs/hold_buffers.log | tee $(BUILD)/reports/hold_buffers.rpt; exit $$status
+
+.PHONY: hold-buffers
 
 # CI's gate on the routed layout, where misses listed in signoff/pending pass
 flow-check: $(BUILD)/8_route.odb

@@ -190,6 +190,12 @@ if {$spread_after > $spread_before} {
     puts "cts: moves taken back"
 }
 
+# the chains again, in the order of the clock leaves, so that most links join flops of one leaf and
+# need no hold buffer
+source flow/scan_stitch.tcl
+stitch_chains 1
+estimate_parasitics -placement
+
 report_clock_skew -corner slow
 report_clock_skew -corner fast
 lassign [clock_slew_report $clock_slew_limit] worst pin over pins
@@ -202,12 +208,12 @@ set_dont_use $dont_use_cells
 unset_dont_use $hold_buffers
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 
 # hold cells can be left driving long wires into the SRAM pins, so slew is mended after them, and
 # hold again where the mending took delay away
 repair_design -slew_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -16,6 +16,7 @@ place_pass_registers
 # first placement, for the chain order only
 global_placement -density $place_density -skip_initial_place
 source flow/scan_stitch.tcl
+stitch_chains 0
 
 # a buffer at every port but the clocks, after the chains so that scan_out gets one behind its gate
 buffer_ports -buffer_cell $port_buffer

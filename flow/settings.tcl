@@ -143,12 +143,16 @@ set scan_chains 16
 set smp_chain 15
 set sync_pattern {*u_sync*stage1_q*}
 set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_band_height 20.0
+set scan_end_choice 200
 
 # placement
 set place_density 0.68
 set port_buffer BUFx2_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQx4* CKINVDC*}
-set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Hold repair leaves out the two fastest delay cells. At FF an HB1xp67 gives 13 ps in 0.22 um of row
+# and an HB4xp67 36 ps in 0.38 um, so each repair takes fewer cells.
+set hold_buffers {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # SLVT is free only inside setup repair
 set slvt_cells {*_ASAP7_75t_SL}
 
@@ -188,10 +192,11 @@ proc clock_slew_report {limit} {
 
 # repair
 set setup_margin 10
-# Hold is repaired on estimated wires. On this design the extracted hold at FF after detailed routing
-# came out 12 to 17 ps below the repaired figure, and sign-off's differed from the flow's by up to
-# 4.5 ps (r02 to r04). A margin of 25 ps keeps that gap in hand at sign-off.
-set hold_margin 25
+# Hold is repaired after the tree only where it fails, and to the margin on the global routes, so that
+# each hold cell goes in once. On this layout the flow's extracted hold at FF came out within 0.3 ps of
+# the repaired figure, and sign-off read 2.8 ps less than the flow (run r08), so 10 ps leaves about 7.
+set cts_hold_margin 0
+set hold_margin 10
 set slew_margin 20
 
 # final
