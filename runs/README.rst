@@ -100,6 +100,17 @@ model and are estimates.
      - 0
      - 13,831
      - `r07_release.rst <r07_release.rst>`_
+   * - r08
+     - 928b3b4
+     - GDS, eleven layouts of hold repair and pass-through placement
+     - flow
+     - +28.3 (attempt K)
+     - 0
+     - +9.5 (attempt K)
+     - 716 (attempt K)
+     - 0 (all)
+     - 13,301 (attempt K)
+     - `r08_hold_and_pass_through.rst <r08_hold_and_pass_through.rst>`_
 
 The hand-off views of the r04 layout and their read-back against sign-off's
 port timing are recorded in `views_readback.rst <views_readback.rst>`_.

@@ -57,7 +57,7 @@ model = ["tb/models/fakeram7_2048x39.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement and again after the clock tree"
 
 [[crossing]]
 scheme = "reset"
