@@ -10,7 +10,8 @@ shown with a failing case are listed. Findings R1 to R16 come from the review
 of the first plan and S1 to S4 from a second review of the fixed plan. F1 to
 F3 come from a review of the landed design, and P1 to P13 from a review of
 the single-tier floorplan, made from the specification's requirements and the
-changed plan alone. A later change to the architecture is reviewed in the
+changed plan alone. G1 to G6 come from a reading of the routed database of
+release 1.0 and of the project's checks. A later change to the architecture is reviewed in the
 same way before it is made.
 
 Bench runs are named by their ``test=`` setting. The status is that of the
@@ -425,4 +426,62 @@ covering tests and runs.
      - Row added: 350 groups, 11,200 cycles, 39.0% of the symbol, one lane
        busy in the last group.
      - bench (``FIGURE symbol_cycles``)
+     - done
+   * - G1
+     - The routed layout of release 1.0 held 12,144 cells put in by hold
+       repair, 13% of its cells, about 10,250 of them on scan links. The
+       chains were stitched by location before the tree, and hold was
+       repaired to 25 ps twice.
+     - medium
+     - The chains are stitched again after the tree, leaf by leaf, and hold
+       is repaired after the tree only where it fails and to 10 ps on the
+       global routes, the margin read against sign-off. Hold repair leaves
+       out HB1xp67 and HB2xp67. The remaining classes are given in run r08.
+     - ``make hold-buffers``, sign-off slack check
+     - done (r08, r09): 2,102 cells
+   * - G2
+     - Both pass-through stages stood in the north-east of the logic strip,
+       so each ``pt_in`` bit ran 155 um or more to its first register, and
+       the integration notes said that the placer balanced the hops.
+     - medium
+     - The floorplan script places the first stage beside the ``pt_in`` pins
+       in the west region and the second 8 um west of the kernel table, with
+       the port buffers beside them. The integration notes give the new
+       places.
+     - floorplan check (pass-through items, which fail on the r06 layout)
+     - done (r08, r09)
+   * - G3
+     - The README named a tag ``v1.0`` that the landed repository does not
+       carry.
+     - low
+     - The README gives a release table of version, commit, run and verdict.
+     - README
+     - done
+   * - G4
+     - ``make util`` always exited 0, and the floorplan check's utilization
+       item passed for any core area, while utilization was a listed miss.
+     - medium
+     - Both compare with the 64% target and pass a miss only where
+       ``signoff/pending`` lists ``utilization``, and say so. Each was seen
+       to fail on the r06 layout without the row.
+     - ``make util``, floorplan check
+     - done (r08)
+   * - G5
+     - ``make views-readback`` failed and was not among ``make signoff``'s own
+       checks.
+     - medium
+     - It is one of them. An optimistic miss always fails. A pessimistic miss
+       passes only under the project key ``views_readback`` in
+       ``signoff/pending``, which lists the ``us_data`` hold figures and
+       their cause.
+     - ``make views-readback``
+     - done (r08, r09), pessimistic ``us_data`` misses pending
+   * - G6
+     - The integration notes said that flat timing across a hierarchy had been
+       seen 4 to 6 ps worse for hold on this kit, which no run of this project
+       showed.
+     - low
+     - The sentence is removed, and the notes give the margins that the runs
+       show.
+     - integration notes
      - done

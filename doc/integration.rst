@@ -14,7 +14,7 @@ rows of 0.27 um. The thirteen 256x128 SRAMs stand in one tier along the south
 edge from x = 27.76 um, and the 2048x39 kernel table stands at the east end,
 at x = 314.82 to 335.15 um and y = 1.20 to 167.80 um. Positions in these notes
 are in um from the die's south-west corner, and the figures of the layout are
-those of run r06.
+those of run r09 (release 1.1).
 
 Pins
 ----
@@ -61,7 +61,7 @@ between them is assumed. All crossings between them are inside the block. In
 shift mode both clocks are driven from the tester at 100 MHz.
 
 The mean clock arrival at the registers behind the ports is the block's
-insertion delay. The table gives it for run r06 with the extracted
+insertion delay. The table gives it for run r09 with the extracted
 parasitics, together with the earliest and the latest of those registers
 against the mean, as ``make port-skew`` prints them. The ``core_clk`` rows
 cover the 740 registers behind the 642 ``tx_*``, ``us_*``, ``res_*`` and
@@ -70,10 +70,10 @@ cover the 740 registers behind the 642 ``tx_*``, ``us_*``, ``res_*`` and
 ============  ======  ============  ===================
 clock         corner  mean arrival  earliest, latest
 ============  ======  ============  ===================
-``core_clk``  SS      339.2 ps      -10.1 ps, +8.1 ps
-``core_clk``  FF      205.7 ps      -5.1 ps, +4.9 ps
-``smp_clk``   SS      119.2 ps      -1.2 ps, +0.4 ps
-``smp_clk``   FF      67.3 ps       -0.9 ps, +0.5 ps
+``core_clk``  SS      354.4 ps      -6.5 ps, +5.5 ps
+``core_clk``  FF      215.9 ps      -4.1 ps, +3.1 ps
+``smp_clk``   SS      128.4 ps      -1.4 ps, +1.4 ps
+``smp_clk``   FF      72.4 ps       -1.2 ps, +1.3 ps
 ============  ======  ============  ===================
 
 The limit on the port registers is 30 ps either side of the mean.
@@ -114,21 +114,22 @@ register stages have no reset and no enable, and the bus runs through either
 reset. The stage registers are scan flops in the chains, and while
 ``scan_en`` is 1 ``pt_out`` carries chain data instead of the bus.
 
-The stages stand at these places in run r06, given as the range of the
+The stages stand at these places in run r09, given as the range of the
 placement origins of their 257 registers each.
 
 ======================================  ==================  ==================
 stage                                   x (um)              y (um)
 ======================================  ==================  ==================
-first (``u_passthrough.first_q``)       155.4 to 273.2      131.8 to 167.1
-second (``u_passthrough.second_q``)     206.0 to 302.1      133.1 to 167.1
+first (``u_passthrough.first_q``)       1.5 to 7.5          131.2 to 167.7
+second (``u_passthrough.second_q``)     302.5 to 307.3      131.0 to 167.7
 ======================================  ==================  ==================
 
-Both stages lie in the north-east part of the logic strip, at the height of
-the bus pins, where the placer balanced the three hops. Each ``pt_in`` bit
-therefore runs at least 155 um inside the block before its first register,
-and each ``pt_out`` bit at least 35 um after its second. Both port paths
-meet the 407 ps outside budgets at SS and FF in sign-off.
+The first stage lies in the west region beside the ``pt_in`` pins, each
+register on the row of its pin, and every ``pt_in`` buffer within 6.6 um of
+its pin (1.2 to 6.5 um of wire). The second stage lies west of the kernel
+table at the heights of the ``pt_out`` pins, so each ``pt_out`` bit runs 25
+to 32 um from its buffer across the table to its pin, 78% of it on M6. The middle hop carries the bus across the
+die in one cycle, on M4 and M6, with about four buffers and inverters a bit.
 
 Port timing
 -----------
@@ -162,14 +163,12 @@ on-chip variation and hold at SS and FF (0.77 V, 0 C). Setup uncertainty is
 22 ps on ``core_clk`` and 150 ps on ``smp_clk``, and hold uncertainty is 8 ps
 on both.
 
-The worst hold slack inside the block at FF in run r06 is +16.5 ps. The views
+The worst hold slack inside the block at FF in run r09 is +9.5 ps. The views
 count the clock latency inside the block, and the hold checks at its ports
-include its clock tree. A hold margin of at least 6 ps at each block port is
-advised in the timing of the chip, because flat timing across a hierarchy has
-been seen 4 to 6 ps worse for hold than the block timed alone on this kit, and
-of at least 8 ps at the ``pt_in`` pins, where the Liberty views ask up to
-7.8 ps less hold than flat timing of the routed netlist (run record Views
-read-back). No flat timing of a chip with this block has been run.
+include its clock tree. At every port the views agree with flat timing of the
+routed netlist within 5 ps, except for hold at the ``us_data`` pins, where
+they ask more (section Views). No flat timing of a chip with this block has
+been run, so these notes derive no further hold margin for the block's ports.
 
 Power grid
 ----------
@@ -210,7 +209,7 @@ edge (validation run before r06).
 
 The block takes the whole 3% static drop limit (21 mV at 0.7 V) for its grid,
 from the M7 straps down to the cells and macros, because the project has a
-single level. Its drop in run r06 is 1.37%. The drop of the chip grid above M7
+single level. Its drop in run r09 is 1.43% on ``VSS`` and 1.27% on ``VDD``. The drop of the chip grid above M7
 adds to it and is the integrator's budget.
 
 Layers
@@ -311,11 +310,15 @@ The clock-to-output and clock-tree arcs carry none, so the chip must apply its
 own cell derates to them as to any cell.
 
 Each pin's capacitance includes the wire from the pin to its port buffer as a
-lumped load. Where that wire is long, the view asks for more setup and less
-hold at the pin than flat timing of the routed netlist does, and the chip's
-hold margin at such pins must cover that difference. The run record Views
-read-back gives the figures of the current layout, and ``make views-readback``
-repeats the comparison for a new one.
+lumped load. Every port buffer but those of ``pt_out`` stands within a few um
+of its pin, and at every ``pt_in`` and ``pt_out`` pin the views agree with
+flat timing of the routed netlist within 0.6 ps at SS and FF (run r09). The
+views ask up to 17.2 ps (SS) and 8.9 ps (FF) more hold at the ``us_data`` pins
+than flat timing does, because the layout tool that writes them takes shorter
+early delays for the AO cells on those paths. That difference is on the safe
+side, so a chip timed with the views may add hold delay at ``us_data`` that
+flat timing would not need. The run record Views read-back gives the figures,
+and ``make views-readback`` repeats the comparison for a new layout.
 
 The SDC views are the sign-off constraints as the timer writes them, with
 every port budget resolved. Each port delay refers to the register clock pin

@@ -333,7 +333,19 @@ The design is fully scanned in 16 chains. Chains 0 to 14 hold the ``core_clk``
 registers and chain 15 the ``smp_clk`` registers, so no chain mixes clocks and
 no lockup latch is needed. No chain ends on the first stage of a
 synchronizer. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the
-``core_clk`` registers are spread evenly over chains 0 to 14.
+``core_clk`` registers are spread evenly over chains 0 to 14 (1,075 each, with
+416 in chain 15).
+
+Each chain takes a vertical strip of registers, climbs its west half and comes
+back down its east half, so that both ends lie near the south pins. The chains
+are stitched once after the first global placement and again once the clock
+tree stands. The second time, the registers of each clock leaf follow each
+other, the leaves of one parent net stay together, and within each 20 um band
+of the strip the leaves run from the latest clock arrival to the earliest. A
+link between two leaves then launches no earlier than it captures, and a link
+within a leaf needs no hold cell. The two ends of each chain are port
+registers, so each end is the register nearest the mean clock arrival at SS
+and FF among the 200 nearest it in the chain.
 
 Floorplan
 ---------
@@ -393,7 +405,7 @@ macro. It is not to scale.
 
                   north pins: us_* in, res_* out (along the whole edge)
     +---------+------------------------------------------------------+--+---+
-    |         | lanes and their shift chain, window, cancel           |  |   |
+    |         | lanes, shift chain, window, cancel, bus stage 2 east  |  |   |
     | W       | LMS along the tier, product near the kernel table     |ch|<K |
     |         +--+---+--+---+---+--+---+-- - --+---+--+---+---+--+---+  |   |
     |         |<H0|H1>|ch|<H2|H3>|ch|<H4|  ...  |C0>|ch|<C1|C2>|ch|<C3|  |   |
@@ -445,7 +457,11 @@ Pass-through
 
 The first bus stage sits in the west region and the second in the strip near
 the east end, so the middle hop has a full cycle for about 300 um of buffered
-wire. ``pt_out`` leaves on M4 at the east edge, past the kernel table, which
+wire. The floorplan script puts each first-stage register on the row of its
+``pt_in`` pin, from 1 um east of the core's edge, and each second-stage
+register 8 um west of the kernel table at the height of its ``pt_out`` pin,
+with the port buffers beside them. The placer may not move them until
+detailed placement, which moves them only to legal sites. ``pt_out`` leaves on M4 at the east edge, past the kernel table, which
 blocks M1 to M4 over its whole area. Nothing else lies east of the table, so
 the bus bits are the only nets that cross it, on M6. The M6 straps over the
 table leave most tracks free, and a band of about 450 tracks (28.8 um at the
@@ -487,7 +503,7 @@ The static drop limit is 3% of the supply on each rail, 21 mV at the typical
 activity of the workload run. Sign-off's analysis runs at the typical corner
 (0.7 V) and feeds each rail at the crossings of the chip's M8 straps with the
 block's M7 straps, at the pitch and positions stated in Integration notes,
-section Power grid. On the single-tier layout the drop is 1.37% (r06). With
+section Power grid. On the single-tier layout the drop is 1.43% (r09). With
 the assumed straps placed from the south edge instead of centred, the top
 39 um of the block had no ``VDD`` feed and the drop read 2.97% there, at the
 lanes under the north edge.
@@ -546,7 +562,7 @@ are fixed in the RTL before the RTL is frozen. The single-tier outline came
 after RTL freeze and lengthened some west-east paths (the first history
 SRAM's read register to the echo product unit, configuration to the kernel
 write register, capture to the last history channels), and each of them
-meets its setup at SS without a new stage (r06).
+meets its setup at SS without a new stage (r06, r09).
 
 At most 35% of the standard cells may be SLVT and at least 30% must be RVT,
 with setup and hold met. The count covers all cells of the routed netlist
@@ -608,14 +624,13 @@ lane clock gates                the rule of section Lane clock gates, in every r
                                 of the testbench on the RTL
 ==============================  ==================================================  =======
 
-The status is that of run r06 on the single-tier layout: SLVT 5.5% and RVT
-72.3% of the cells, port registers within 10.1 ps of the mean at SS and 5.1 ps
-at FF, 16 chains shifted, no unknown control output, and the lane gates as
-specified. The utilization is 62.5% at the freeze area and 63.7% in the
-routed layout, a miss of 64% that the height of the kernel table causes.
-Sign-off's own port-skew item counts 755 registers, among them the read
-registers of the last history SRAM, and reads 35.5 ps at SS against its bar
-of 37 ps.
+The status is that of run r09 (release 1.1): SLVT 5.7% and RVT 71.2% of the
+cells, port registers within 6.5 ps of the mean at SS and 4.1 ps at FF, 16
+chains shifted, no unknown control output, and the lane gates as specified.
+The utilization is 62.5% at the freeze area and 62.8% in the routed layout, a
+miss of 64% that the height of the kernel table causes. Sign-off's own
+port-skew item counts 755 registers, among them the ends of the scan chains,
+and reads 12.3 ps at SS against its bar of 37 ps.
 
 No port shows a lane gate that opens more often than its rule, so neither the
 testbench nor sign-off's mutant runs can see such a fault. The lane-gate check

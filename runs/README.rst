@@ -111,6 +111,18 @@ model and are estimates.
      - 0 (all)
      - 13,301 (attempt K)
      - `r08_hold_and_pass_through.rst <r08_hold_and_pass_through.rst>`_
+   * - r09
+     - 3213503
+     - clean checkout, GDS, whole sign-off, SIGNOFF OPEN (release 1.1)
+     - sign-off
+     - +32.6
+     - 0
+     - +9.5
+     - 716
+     - 0
+     - 13,301
+     - `r09_clean_checkout.rst <r09_clean_checkout.rst>`_
 
-The hand-off views of the r04 layout and their read-back against sign-off's
-port timing are recorded in `views_readback.rst <views_readback.rst>`_.
+The hand-off views and their read-back against flat timing of the routed
+netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the
+layouts of r04, r06 and release 1.1.

@@ -151,6 +151,33 @@ hop on global routes, from ``reports/8_pass_through_global.rpt``::
 M4 and M6 across the logic strip, with 3.8 buffers and inverters a bit over
 about 300 um, and its setup is met at SS.
 
+Own checks on the r06 layout
+----------------------------
+
+``make util`` and the floorplan check's utilization item now compare with the
+64% target and pass a miss only where ``signoff/pending`` lists the key
+``utilization``. On the routed layout of r06, once with ``signoff/pending``
+and once with a copy without that row (``CHECK_PENDING``)::
+
+    PASS utilization: 63.7%, below the 64% target, a miss listed in signoff/pending that passes for that reason
+    FAIL utilization: 63.7%, below the 64% target and not listed in .../pending_without_utilization
+    PASS utilization: 63.7% of 56045 um2, below the 64% target, a miss listed in signoff/pending that passes for that reason
+    FAIL utilization: 63.7% of 56045 um2, below the 64% target and not listed in .../pending_without_utilization
+
+The two failing runs exited with status 1, and a missing pending file fails
+too. ``make views-readback`` now classes each miss over 5 ps as pessimistic or
+optimistic and is one of ``make signoff``'s own checks. On the views of r06 it
+failed at both corners::
+
+    FAIL views readback slow: 37 optimistic and 100 pessimistic misses over 5 ps
+    FAIL views readback fast: 7 optimistic and 53 pessimistic misses over 5 ps
+
+The optimistic misses were the hold of ``pt_in`` bits with long wires to
+their buffers (up to 7.8 ps at SS), and they fail whatever
+``signoff/pending`` lists. On the views of attempt K the only misses are the
+hold of the 32 ``us_data`` bits, pessimistic by up to 17.2 ps at SS and 8.9 ps
+at FF, and every ``pt_in`` and ``pt_out`` pin agrees within 0.6 ps.
+
 Not checked
 -----------
 

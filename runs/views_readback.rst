@@ -102,8 +102,9 @@ ts_*     setup               19.4     20.5      -1.1        -1.1 ``ts_time[2]``
 ts_*     hold                43.2     41.9      +1.3        +1.3 ``ts_valid``
 =======  ==================  =======  ========  ==========  =========================
 
-Figures are in ps. A positive difference in setup or hold, or a negative one in
-clock to output, means that the view is pessimistic.
+Figures are in ps. A positive difference in setup, hold or the latest clock
+to output, or a negative one in the earliest clock to output, means that the
+view is pessimistic.
 
 Causes and fixes
 ----------------
@@ -222,3 +223,50 @@ at least 8 ps of hold margin at the ``pt_in`` pins when it times the block
 from its Liberty view (Integration notes, section Port timing). The larger
 differences at ``us_data`` bits lie on the safe side and come from the early
 delays of AO cells, as before.
+
+Release 1.1 layout
+------------------
+
+With the pass-through stages beside their pins (run r08, attempt K, which run
+r09 rebuilt from a clean checkout with the same netlist and views), ``make
+views-readback THREADS=8`` read the committed views back on the SPEF view.
+The LEF and both Liberty views have 717 pins whose names and directions equal
+the routed netlist's ports. The check now classes each miss over its 5 ps
+limit as pessimistic or optimistic, and is one of ``make signoff``'s own
+checks.
+
+=======  ==================  =======  ========  ==========  ===============================
+group    figure              view     flat      difference  largest at a port
+=======  ==================  =======  ========  ==========  ===============================
+tx_*     setup               -34.9    -39.5     +4.6        +4.8 ``tx_data[43]``
+tx_*     hold                267.7    267.8     -0.1        +0.9 ``tx_data[47]``
+tx_*     clock to out, max   617.8    617.3     +0.6        +0.6 ``tx_ready``
+us_*     setup               -45.3    -45.9     +0.7        +4.9 ``us_data[31]``
+us_*     hold                279.0    279.2     -0.1        +17.2 ``us_data[31]``
+us_*     clock to out, max   640.7    640.1     +0.6        +0.6 ``us_ready``
+res_*    setup               -52.2    -52.5     +0.3        +0.3 ``res_ready``
+res_*    hold                285.9    285.4     +0.6        +0.6 ``res_ready``
+res_*    clock to out, max   638.6    638.0     +0.6        +0.9 ``res_data[11]``
+pt_*     setup               -108.5   -108.5    -0.1        -0.1 ``pt_in[145]``
+pt_*     hold                252.2    252.0     +0.1        +0.1 ``pt_in[145]``
+pt_*     clock to out, max   555.4    555.1     +0.3        +0.6 ``pt_out[250]``
+ts_*     setup               25.0     26.9      -1.9        -2.3 ``ts_time[8]``
+ts_*     hold                80.6     78.1      +2.5        +2.8 ``ts_time[0]``
+=======  ==================  =======  ========  ==========  ===============================
+
+The table is at SS. At FF every group's worst figure agrees within 2.5 ps,
+and the largest single difference is +8.9 ps of hold at ``us_data[31]``.
+Every ``pt_in`` and ``pt_out`` pin agrees within 0.6 ps at both corners, since
+each ``pt_in`` buffer now stands within 6.6 um of its pin. The only misses are
+the hold of the 32 ``us_data`` bits, +10.2 to +17.2 ps at SS and +7.9 to
++8.9 ps at FF, all pessimistic::
+
+    PASS views readback slow: 0 optimistic and 32 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
+    PASS views readback fast: 0 optimistic and 32 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
+
+They pass because ``signoff/pending`` lists ``views_readback`` with these
+figures. Their path is the one traced on the r04 layout: ``us_data[31]``
+reaches ``u_cancel.a_y[31]`` through its port buffer and ``AO32x1``
+``_102669_``, whose early delay the layout tool that writes the views takes
+shorter than OpenROAD. Which of the two timers is right was again not checked
+against the kit's tables.
