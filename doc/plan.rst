@@ -460,8 +460,10 @@ the east end, so the middle hop has a full cycle for about 300 um of buffered
 wire. The floorplan script puts each first-stage register on the row of its
 ``pt_in`` pin, from 1 um east of the core's edge, and each second-stage
 register 8 um west of the kernel table at the height of its ``pt_out`` pin,
-with the port buffers beside them. The placer may not move them until
-detailed placement, which moves them only to legal sites. ``pt_out`` leaves on M4 at the east edge, past the kernel table, which
+with the port buffers beside them. The ``pt_out`` buffers stand beside the
+second stage and not at their pins, because no cell may stand east of the
+kernel table. The placer may not move these cells until detailed placement,
+which moves them only to legal sites. ``pt_out`` leaves on M4 at the east edge, past the kernel table, which
 blocks M1 to M4 over its whole area. Nothing else lies east of the table, so
 the bus bits are the only nets that cross it, on M6. The M6 straps over the
 table leave most tracks free, and a band of about 450 tracks (28.8 um at the
