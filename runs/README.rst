@@ -122,6 +122,17 @@ model and are estimates.
      - 0
      - 13,301
      - `r09_clean_checkout.rst <r09_clean_checkout.rst>`_
+   * - r10
+     - cb7f35a
+     - release run on the layout of r09, SIGNOFF FAIL (die area)
+     - sign-off
+     - +32.6
+     - 0
+     - +9.5
+     - 716
+     - 0
+     - 13,301
+     - `r10_release.rst <r10_release.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the

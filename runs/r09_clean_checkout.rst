@@ -83,7 +83,9 @@ figure did not count it. Now the middle hop carries the same distance inside
 the block. Within the rest, the 10,000 fewer hold cells saved 0.49 mW, and the
 clock buffers and gates drew 0.44 mW more (1,403 cells against 1,372) and the lanes
 0.27 mW more. The figures come from the per-instance table of the power
-check of r06 and r09.
+check of r06 and r09. Power recovery (``repair_timing -recover_power 100``
+after the hold repair on the global routes) was tried once on this layout
+and changed no cell, because every move it tried was taken back.
 
 Worst paths
 -----------

@@ -8,8 +8,9 @@ each upstream subcarrier with that estimate subtracted. Sounding symbols train
 the echo response by LMS. The block is hardened flat as `celle_ec` on ASAP7
 with a 1.35 GHz core clock, 11 projection lanes and 14 SRAM macros, in an
 outline of 338.04 x 169.02 um. **The design is not signed off:** release 1.1
-(commit 3213503) gives **SIGNOFF OPEN** in the whole sign-off run (run r09),
-because every check passes except the specification's goal on the die area,
+(commit 3213503) gives **SIGNOFF OPEN** in the whole sign-off run (run r09)
+and **SIGNOFF FAIL** under the release bars (run r10), because every check
+passes except the specification's goal on the die area,
 which no floorplan can reach while the 64% die's core is lower than the
 upright kernel table. That miss, the utilization miss that follows from it
 and a pessimistic miss of the views read-back stand in `signoff/pending`.
@@ -45,23 +46,26 @@ specification's estimated SRAM powers, so they are estimates.
 | version | commit | runs | verdict |
 |---|---|---|---|
 | 1.0 | af732ac | r06 (`make signoff` from a clean checkout), r07 (`--release`) | SIGNOFF OPEN; SIGNOFF FAIL under the release bars, on the die-area goal alone |
-| 1.1 | 3213503 | r09 (`make signoff` from a clean checkout) | SIGNOFF OPEN |
+| 1.1 | 3213503 | r09 (`make signoff` from a clean checkout), r10 (`--release`) | SIGNOFF OPEN; SIGNOFF FAIL under the release bars, on the die-area goal alone |
 
 Release 1.1 changes the layout scripts only, on the RTL, testbench and bench
 data of 1.0: the pass-through stages stand beside their pins and the kernel
 table, the scan chains are stitched again after the clock tree, and hold is
 repaired once on the global routes (run r08). Later commits hold records and
-documents only. The views are built with `make views` into
+documents only. The release run (r10) on the build of r09 passed every check
+but the die-area goal, the lock of the specification's limits and testbench
+included. The views are built with `make views` into
 `build/celle_ec/views/`: GDS, LEF, Liberty at SS and FF, the routed netlist,
 SPEF, the SDC of each mode and the Vt-mix report. The text views are committed
 in `views/`, and every whole sign-off run holds them equal to the build.
 
 ## Status
 
-Signed off by the run r09: function (bench, coverage, mutants, gate-level
-simulation, equivalence), crossings, timing in both modes at SS, TT and FF,
-clocks, electrical rules, power, IR drop, DRC, LVS, routing, the committed
-hand-off views and IR feed points, and the goals on throughput and latency.
+Signed off by the runs r09 and r10: function (bench, coverage, mutants,
+gate-level simulation, equivalence), crossings, timing in both modes at SS, TT
+and FF, clocks, electrical rules, power, IR drop, DRC, LVS, routing, the locked
+limits and testbench, the committed hand-off views and IR feed points, and the
+goals on throughput and latency.
 The project's own checks pass on the same layout, two of them by a listed
 miss.
 
