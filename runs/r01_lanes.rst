@@ -8,13 +8,13 @@ lane and nothing else changed.
 Synthesis of the same RTL at three lane counts gave about 3,300 cells a
 lane:
 
-====== ================ ==========
-lanes  synthesized cells registers
-====== ================ ==========
-11     65,928           15,682
-12     70,622           16,382
-13     72,533           17,116
-====== ================ ==========
+====== ================== ==========
+lanes  synthesized cells  registers
+====== ================== ==========
+11     65,928             15,682
+12     70,622             16,382
+13     72,533             17,116
+====== ================== ==========
 
 The flow was then run to placement at 11 and 12 lanes on the RTL of commit
 9291856, with 9,489 taps in both:

@@ -43,26 +43,126 @@ Hold cells are counted by ``make hold-buffers`` after the tree and in the
 routed layout. Cells exclude taps and fillers. Slack is the flow's own, setup
 at SS and hold at FF, after detailed routing.
 
-=======  =========================================  ===========  ======  ======  ========  ========  =====  =====
-attempt  change against the attempt before           hold cells   hold    cells   std area  overflow  setup  hold
-                                                     (tree)       cells           (um2)               (ps)   (ps)
-=======  =========================================  ===========  ======  ======  ========  ========  =====  =====
-r06      release 1.0                                 11,359       12,599  90,832  13,831    550       +15.8  +10.2
-A        stages placed, chains by leaf, margin 25    8,386        (not routed)
-B        margin 15                                   2,574        4,334   82,787  13,400    630       +13.1  +12.7
-C        margin 10                                   2,250        4,122   82,599  13,386    484       +14.0  +10.3
-D        0 after the tree, 10 on global routes       1,937        4,117   82,443  13,369    582       +26.7  +9.2
-E        0 and 5                                     1,937        4,087   82,415  13,367    502       +24.9  +7.5
-F        D, chains by arrival in 20 um bands,        1,130        2,311   80,912  13,297    604       +25.0  +9.9
-         without HB1 and HB2
-G        F with HB1 and HB2                          1,919        4,014   82,270  13,356    632       +25.1  +2.2
-H        F, leaves grouped by parent net             1,010        2,194   80,811  13,286    544       +19.3  +10.2
-I        H with 10 after the tree                    1,004        2,110   80,778  13,284    660       +31.8  +7.1
-J        H, chain ends nearest the mean, 32 flops    (not read)   2,040   80,554  13,261    593       +31.2  +10.2
-         at FF
-K        H, chain ends nearest the mean at SS and    (not read)   2,102   80,827  13,301    716       +28.3  +9.5
-         FF, 200 flops
-=======  =========================================  ===========  ======  ======  ========  ========  =====  =====
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change against the attempt before
+     - hold cells (tree)
+     - hold cells
+     - cells
+     - std area (um2)
+     - overflow
+     - setup (ps)
+     - hold (ps)
+   * - r06
+     - release 1.0
+     - 11,359
+     - 12,599
+     - 90,832
+     - 13,831
+     - 550
+     - +15.8
+     - +10.2
+   * - A
+     - stages placed, chains by leaf, margin 25
+     - 8,386
+     - not routed
+     -
+     -
+     -
+     -
+     -
+   * - B
+     - margin 15
+     - 2,574
+     - 4,334
+     - 82,787
+     - 13,400
+     - 630
+     - +13.1
+     - +12.7
+   * - C
+     - margin 10
+     - 2,250
+     - 4,122
+     - 82,599
+     - 13,386
+     - 484
+     - +14.0
+     - +10.3
+   * - D
+     - 0 after the tree, 10 on global routes
+     - 1,937
+     - 4,117
+     - 82,443
+     - 13,369
+     - 582
+     - +26.7
+     - +9.2
+   * - E
+     - 0 and 5
+     - 1,937
+     - 4,087
+     - 82,415
+     - 13,367
+     - 502
+     - +24.9
+     - +7.5
+   * - F
+     - D, chains by arrival in 20 um bands, without HB1 and HB2
+     - 1,130
+     - 2,311
+     - 80,912
+     - 13,297
+     - 604
+     - +25.0
+     - +9.9
+   * - G
+     - F with HB1 and HB2
+     - 1,919
+     - 4,014
+     - 82,270
+     - 13,356
+     - 632
+     - +25.1
+     - +2.2
+   * - H
+     - F, leaves grouped by parent net
+     - 1,010
+     - 2,194
+     - 80,811
+     - 13,286
+     - 544
+     - +19.3
+     - +10.2
+   * - I
+     - H with 10 after the tree
+     - 1,004
+     - 2,110
+     - 80,778
+     - 13,284
+     - 660
+     - +31.8
+     - +7.1
+   * - J
+     - H, chain ends nearest the mean at FF, from 32 flops
+     - not read
+     - 2,040
+     - 80,554
+     - 13,261
+     - 593
+     - +31.2
+     - +10.2
+   * - K
+     - H, chain ends nearest the mean at SS and FF, from 200 flops
+     - not read
+     - 2,102
+     - 80,827
+     - 13,301
+     - 716
+     - +28.3
+     - +9.5
 
 The count for r06 here includes the delay cells that the repair left under
 other names (port buffers resized to HB1xp67), so it is 12,599 against the
