@@ -46,10 +46,12 @@ reset-check: $(GATE_SIM)/netlist.v
 	$(call sim_result,$(CHECKS)/reset_netlist.log,reset check) && [ $$rtl -eq 0 ]
 
 # the lane clock gates on the RTL, in every run of the block's testbench
+BENCH_FILES ?= tb/files.f
+DESIGN_JSON ?= design.json
 gate-check:
 	@mkdir -p $(CHECKS)
-	{ cat tb/files.f; echo tests/gating/tb_lane_gates.sv; } > $(CHECKS)/gates.f
-	python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $(CHECKS)/gates.runs
+	{ cat $(BENCH_FILES); echo tests/gating/tb_lane_gates.sv; } > $(CHECKS)/gates.f
+	python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"], sep="\n")' > $(CHECKS)/gates.runs
 	@failed=0; while read -r run; do \
 	log=$(CHECKS)/gates_$$(echo "$$run" | tr -d '+' | tr ' =' ',-').log; echo "lane gates, $$run"; \
 	$(call sim_cmd,$(CHECKS)/gates.f,tb_lane_gates,$$run,$$log); \

@@ -1,11 +1,12 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 
-# synthesis: netlist, threads, constraints, then the sources
-synth_cmd = $(GATESYN) tools/synth.tcl $(1) $(THREADS) $(2) $(3) > $(BUILD)/logs/synth.log 2>&1
+# synthesis: netlist, threads, constraints, then the sources, and the log if not the build's own
+synth_cmd = $(GATESYN) tools/synth.tcl $(1) $(THREADS) $(2) $(3) > $(if $(4),$(4),$(BUILD)/logs/synth.log) 2>&1
 
 # a layout script and the name of its log, and a layout stage by name
-pnr_run = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -log $(BUILD)/logs/$(2).log -exit $(1) > /dev/null
+pnr_run = $(call pnr_run_log,$(1),$(BUILD)/logs/$(2).log)
+pnr_run_log = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -log $(2) -exit $(1) > /dev/null
 pnr_cmd = $(call pnr_run,flow/$(1).tcl,$(1))
 
 # the layout tool's warning on an SDC name that matches nothing, as flow/check.tcl looks for it
