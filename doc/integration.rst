@@ -106,6 +106,24 @@ descriptor come after the reset. Upstream symbols without a descriptor pass
 uncancelled and flagged, so a reset of the timestamp side does not stall the
 upstream stream. Reset in test mode is described under Scan.
 
+Coefficient hold
+----------------
+
+From release 1.2 an ``LMS_STEP`` field of 15 holds its subcarrier group. On a
+sounding symbol the group's coefficients keep their values and its residuals
+carry ``res_flags`` bit 1 = 0, while the other groups adapt at their own
+steps. The controller can thus keep a group whose sounding residuals are
+corrupted by narrowband ingress out of training. Interface, section LMS
+update, gives the rule.
+
+Under release 1.1 a field of 15 was legal and gave the smallest step, with
+the update divided by 2^26 (``rnd(..., 26)``). A controller that used step 15
+under release 1.1 sees the new behaviour: the group no longer adapts, and its
+residuals show ``res_flags`` bit 1 = 0. The smallest step that still adapts is
+now 14 (``rnd(..., 25)``). Steps 0 to 14, ``LMS_EN``, the reset value
+0x44444444 and every port, register address, memory and clock are as in
+release 1.1.
+
 Pass-through
 ------------
 

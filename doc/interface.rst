@@ -287,7 +287,8 @@ listed are accepted and ignored. The registers cannot be read back.
      - 0x44444444
      - for g = 0..7, bits 4j+3..4j hold the step ``m`` of subcarrier group
        ``8g + j``; group ``G`` covers subcarriers ``64G`` to ``64G + 63``.
-       Groups 60 to 63 do not exist and their fields are ignored.
+       Groups 60 to 63 do not exist and their fields are ignored. From
+       release 1.2 a step of 15 holds its group (see LMS update).
 
 The kernel table is a memory and keeps its contents through reset; it must be
 written after power-up before symbols are cancelled. A register write acts
@@ -383,7 +384,8 @@ before subcarrier 3839 ends the previous symbol early, and its remaining
 estimates are dropped.
 
 ``res_flags`` bit 1 is 1 when the residual's subcarrier also updated its echo
-response (see LMS update).
+response (see LMS update). From release 1.2 it is 0 for every subcarrier of a
+group whose step is 15.
 
 ``us_ready`` is 0 while the estimate of the next subcarrier of a cancelled
 symbol is not yet made, while the residual output cannot take another beat,
@@ -437,7 +439,31 @@ updates the echo response::
     H[k] = sat16(H[k] + D)
 
 where ``m`` is the step of group ``k >> 6``. That residual has ``res_flags``
-bit 1 = 1. A symbol that is not cancelled never updates ``H``. The estimates of
+bit 1 = 1.
+
+From release 1.2 a step of 15 holds its group, so that a group whose
+residuals carry narrowband ingress can be kept out of training while the
+other groups adapt. On a sounding symbol, ``H[k]`` of every subcarrier of a
+held group keeps its value, and the residual of that subcarrier has
+``res_flags`` bit 1 = 0. The residual itself is formed as for any cancelled
+subcarrier. Steps 0 to 14 are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - ``m``
+     - release 1.1
+     - release 1.2
+   * - 0 to 14
+     - update with ``rnd(..., 11 + m)``, bit 1 = 1
+     - update with ``rnd(..., 11 + m)``, bit 1 = 1
+   * - 15
+     - update with ``rnd(..., 26)``, bit 1 = 1
+     - no update, ``H[k]`` kept, bit 1 = 0
+
+While ``LMS_EN`` is 0 no subcarrier updates, and bit 1 is 0, in both
+releases. A symbol that is not cancelled never updates ``H``. The estimates of
 an upstream symbol use ``H`` as updated by every earlier upstream symbol, so the
 core starts the estimates of the next symbol only after the last update of a
 sounding symbol is written.

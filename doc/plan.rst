@@ -37,7 +37,8 @@ The block works in six steps.
   rounds and saturates.
 - On a sounding symbol, which the node transmits aligned to the upstream grid,
   the LMS update corrects each coefficient ``H[k]`` with a power-of-two step
-  chosen per group of 64 subcarriers.
+  chosen per group of 64 subcarriers. From release 1.2 the step value 15
+  holds its group, whose coefficients then keep their values.
 
 Configuration writes arrive in-band on the transmit stream and set the
 registers and the kernel table.
