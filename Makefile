@@ -32,6 +32,9 @@ $(BUILD)/stamps/$(1): $(2) FORCE
 	if [ ! -f $$@ ] || [ "$$$$(cat $$@)" != "$$$$sum" ]; then echo $$$$sum > $$@; fi
 endef
 
+# A build whose layout comes from another stage (the ECO's) gives LAYOUT_GIVEN=1, and its database
+# is then a plain input of the views and checks below.
+ifndef LAYOUT_GIVEN
 $(eval $(call stamp,synth,tools/synth.tcl $(SDC_FUNC) $(RTL)))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl $(SETTINGS) $(BUILD)/1_synth.v))
 $(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(SETTINGS) $(BUILD)/2_floorplan.odb))
@@ -69,6 +72,7 @@ $(BUILD)/8_route.odb: $(BUILD)/stamps/route
 
 $(BUILD)/9_final.odb: $(BUILD)/stamps/final
 	$(call pnr_cmd,final)
+endif
 
 # the final DEF is streamed through the kit's layer map and merged with the cells' own GDS, and the
 # fakeram macros stay empty boxes because they have no drawn view
@@ -166,8 +170,9 @@ hold-buffers: $(BUILD)/9_final.odb scripts/hold_buffers
 .PHONY: hold-buffers
 
 # CI's gate on the routed layout, where misses listed in signoff/pending pass
-flow-check: $(BUILD)/8_route.odb
-	$(call pnr_run,flow/check.tcl,flow_check); status=$$?; cat $(BUILD)/reports/flow_check.rpt; exit $$status
+FLOW_CHECK_STAGE ?= 8_route
+flow-check: $(BUILD)/$(FLOW_CHECK_STAGE).odb
+	CHECK_STAGE=$(FLOW_CHECK_STAGE) $(call pnr_run,flow/check.tcl,flow_check); status=$$?; cat $(BUILD)/reports/flow_check.rpt; exit $$status
 
 # feed points of the IR-drop analysis, compared by sign-off with the committed copy
 $(BUILD)/ir_sources.toml: $(BUILD)/9_final.odb scripts/ir_sources
@@ -184,13 +189,14 @@ $(BUILD)/%_units.png: $(BUILD)/%.odb scripts/unit_picture scripts/layout.py
 
 # project checks, on the placed layout unless told otherwise
 CHECK_DEF ?= $(BUILD)/6_place.def
-check-floorplan: $(BUILD)/6_place.odb
+CHECK_LAYOUT ?= $(BUILD)/6_place.odb
+check-floorplan: $(CHECK_LAYOUT)
 	python3 scripts/check_floorplan --pending $(CHECK_PENDING) $(CHECK_DEF) $(SETTINGS)
 
-vtmix: $(BUILD)/6_place.odb
+vtmix: $(CHECK_LAYOUT)
 	python3 scripts/vtmix $(CHECK_DEF)
 
-util: $(BUILD)/6_place.odb
+util: $(CHECK_LAYOUT)
 	python3 scripts/utilization --pending $(CHECK_PENDING) $(CHECK_DEF)
 
 clean:
@@ -198,7 +204,8 @@ clean:
 
 # continuous integration: the bench on the RTL and the lane-gate check, the flow through detailed routing and the final
 # netlist with its checks, equivalence of the routed netlist, scan shift and the four-state reset check, the early
-# sign-off on the placed layout and the floorplan check
+# sign-off on the placed layout and the floorplan check; then the ECO's patched copy, its bench, the ECO on the
+# routed layout, and equivalence and scan shift of its netlist
 SIGNOFF_OUT := $(BUILD)/signoff
 ci:
 	python3 -m pytest model -q
@@ -210,6 +217,11 @@ ci:
 	$(MAKE) scan-check reset-check THREADS=$(THREADS)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_place.def --out $(SIGNOFF_OUT)/early
 	$(MAKE) check-floorplan THREADS=$(THREADS)
+	$(MAKE) eco-src
+	cd $(ECO_SRC) && python3 -m pytest model -q -p no:cacheprovider
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(ECO_OUT)/function
+	$(MAKE) eco ECO_PARASITICS=$(FLOW_PARASITICS) THREADS=$(THREADS)
+	$(ECO_MAKE) flow-check equivalence scan-check FLOW_CHECK_STAGE=9_final THREADS=$(THREADS)
 
 .PHONY: ci
 
@@ -221,8 +233,111 @@ signoff: final views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) CHECK_DEF=$(BUILD)/9_final.def || status=1; done; \
+	$(MAKE) eco-views THREADS=$(THREADS) ECO_PARASITICS=$(SIGNOFF_OUT)/whole/parasitics || status=1; \
+	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS) --out $(ECO_OUT)/whole || status=1; \
+	$(MAKE) eco-checks THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 .PHONY: signoff
+
+
+# release 1.2: the first functional ECO, made on the routed database of release 1.1. The RTL,
+# model, case generator and testbench changes are patches in eco/, applied to a copy under the
+# ECO's build folder; the repository's own trees stay as they were at 1.1.
+ECO_NAME := $(DESIGN)_eco1
+ECO_BUILD ?= build/$(ECO_NAME)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch
+ECO_RUNS := +test=hold
+ECO_TREES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/*.v tests/*/*.sv tests/cases/*.hex model/*.py))
+
+define eco_stamp
+$(ECO_BUILD)/stamps/$(1): $(2) FORCE
+	@mkdir -p $$(@D) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@sum=$$$$( (echo $(2); cat $(2)) | sha256sum | cut -d' ' -f1); \
+	if [ ! -f $$@ ] || [ "$$$$(cat $$@)" != "$$$$sum" ]; then echo $$$$sum > $$@; fi
+endef
+
+$(eval $(call eco_stamp,src,$(ECO_PATCHES) scripts/eco_design design.json $(ECO_TREES)))
+
+# the copy, patched without fuzz, its bench data made again by its own generator, and its design
+# description
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/stamps/src
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -F0 --batch --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(ECO_SRC) && python3 model/make_cases.py > ../logs/cases.log 2>&1
+	sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/tb/files.f > $(ECO_SRC)/files.f
+	python3 scripts/eco_design design.json $(ECO_SRC) $(ECO_RUNS) > $@.tmp
+	mv $@.tmp $@
+
+# the patched RTL, synthesized with the project's script and the same file order as the release
+ECO_RTL = $$(ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort)
+ifndef LAYOUT_GIVEN
+$(eval $(call eco_stamp,synth,tools/synth.tcl $(SDC_FUNC) $(ECO_BUILD)/stamps/src))
+$(ECO_BUILD)/stamps/synth: $(ECO_SRC)/design.json
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/synth
+	$(call synth_cmd,$@.tmp,$(SDC_FUNC),$(ECO_RTL),$(ECO_BUILD)/logs/synth.log)
+	mv $@.tmp $@
+
+# the patch: the changed registers' cones of the new netlist, copied into the routed netlist of the
+# release, and the gates that it leaves dead
+ECO_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(KIT)/lib/NLDM/asap7sc7p5t_$(group))) \
+	$(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram7_2048x39.lib
+$(eval $(call eco_stamp,patch,scripts/eco_patch $(BUILD)/9_final.v $(ECO_BUILD)/1_synth.v))
+$(ECO_BUILD)/stamps/patch: $(BUILD)/9_final.odb $(ECO_BUILD)/1_synth.v
+
+$(ECO_BUILD)/eco_edits.tcl: $(ECO_BUILD)/stamps/patch
+	python3 scripts/eco_patch $(addprefix --lib ,$(ECO_LIBS)) --routed $(BUILD)/9_final.v --synth $(ECO_BUILD)/1_synth.v \
+	    --prefix eco1 --inserted 'scan_out*' --edits $@.tmp --report $(ECO_BUILD)/reports/eco_patch.rpt \
+	    > $(ECO_BUILD)/logs/eco_patch.log 2>&1
+	mv $@.tmp $@
+
+# Sign-off's parasitics of the released layout, which the ECO starts from. make signoff takes those of
+# its whole run; CI, which runs no sign-off of the layout, starts from the flow's own extraction.
+SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics/parasitics
+FLOW_PARASITICS := $(BUILD)/flow_parasitics
+ECO_PARASITICS ?= $(SIGNOFF_PARASITICS)
+$(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef &: $(BUILD)/9_final.gds
+	signoff run signoff/$(DESIGN).toml --only parasitics --out $(SIGNOFF_OUT)/parasitics > $(BUILD)/logs/parasitics.log 2>&1 \
+	    || { tail -n 5 $(BUILD)/logs/parasitics.log; exit 1; }
+	test -s $(SIGNOFF_PARASITICS)/SS.spef && test -s $(SIGNOFF_PARASITICS)/FF.spef
+
+$(FLOW_PARASITICS)/SS.spef $(FLOW_PARASITICS)/FF.spef &: $(BUILD)/9_final.odb
+	mkdir -p $(FLOW_PARASITICS)
+	cp $(BUILD)/9_final.spef $(FLOW_PARASITICS)/SS.spef
+	cp $(BUILD)/9_final.spef $(FLOW_PARASITICS)/FF.spef
+
+# the ECO on a copy of the routed database: the new cells placed with every start cell locked,
+# the changed nets routed again, then fill
+$(eval $(call eco_stamp,eco,flow/eco.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/9_final.odb $(ECO_BUILD)/eco_edits.tcl \
+	$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef))
+$(ECO_BUILD)/stamps/eco: $(ECO_BUILD)/eco_edits.tcl $(ECO_PARASITICS)/SS.spef
+
+$(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/stamps/eco
+	ECO_BUILD=$(ECO_BUILD) ECO_EDITS=$(ECO_BUILD)/eco_edits.tcl ECO_PARASITICS=$(ECO_PARASITICS) ECO_PREFIX=eco1 \
+	    $(call pnr_run_log,flow/eco.tcl,$(ECO_BUILD)/logs/eco.log)
+	@grep '^eco:' $(ECO_BUILD)/logs/eco.log
+endif
+
+# the ECO's layout, hand-off views and own checks come from this Makefile run on its build folder
+ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) LAYOUT_GIVEN=1 RTL="$(ECO_RTL)" BENCH_FILES=$(ECO_SRC)/files.f \
+	DESIGN_JSON=$(ECO_SRC)/design.json CHECK_LAYOUT=$(ECO_BUILD)/9_final.odb CHECK_DEF=$(ECO_BUILD)/9_final.def
+.PHONY: eco eco-views eco-checks
+eco: $(ECO_BUILD)/9_final.odb
+	$(ECO_MAKE) $(ECO_BUILD)/9_final.gds $(ECO_BUILD)/ir_sources.toml
+
+eco-views: eco
+	$(ECO_MAKE) views
+
+eco-checks:
+	@status=0; for check in $(OWN_CHECKS); do $(ECO_MAKE) $$check || status=1; done; exit $$status
+
+ECO_OUT := $(ECO_BUILD)/signoff
 
 include tools/checks.mk
