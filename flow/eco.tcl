@@ -133,6 +133,20 @@ foreach name [dict keys $touched] {
 }
 puts "eco: cells added [llength $new_cells], removed [llength $removed_cells], nets with other pins [dict size $touched], nets dropped $dropped_nets"
 
+# every changed net keeps exactly one driver
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    set drivers [llength [$net getBTerms]]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            incr drivers
+        }
+    }
+    if {$drivers != 1} {
+        error "eco: net $name has $drivers drivers after the edits"
+    }
+}
+
 # Each new cell starts at the mean of the cells that it connects to, new ones by their last
 # place, so that a chain of new cells settles between its ends.
 proc cell_center {inst} {

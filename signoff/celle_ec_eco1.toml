@@ -85,32 +85,32 @@ reason = "a descriptor word is written before the write pointer moves, and the c
 [frozen]
 start = "build/celle_ec/9_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the 165 gates of release 1.1 that formed the group step of b_shift and the update enable b_lms, which the patch replaces with the new netlist's cones and leaves without loads; make eco lists them in build/celle_ec_eco1/reports/eco_cells.rpt"
+reason = "the 148 gates of release 1.1 that formed the group step of b_shift and the update enable b_lms, which the patch replaces with the new netlist's cones and leaves without loads; make eco lists them in build/celle_ec_eco1/reports/eco_cells.rpt"
 except = [
-    "_099806_", "_099807_", "_099808_", "_099809_", "_099810_", "_099811_", "_099812_", "_099813_", "_099814_",
-    "_099815_", "_099816_", "_099817_", "_099818_", "_099819_", "_099820_", "_099821_", "_099822_", "_099823_",
-    "_099824_", "_099825_", "_099826_", "_099827_", "_099828_", "_099829_", "_099830_", "_099831_", "_099832_",
-    "_099833_", "_099834_", "_099835_", "_099836_", "_099837_", "_099838_", "_099839_", "_099840_", "_099841_",
-    "_099842_", "_099843_", "_099844_", "_099845_", "_101992_", "_114825_", "_114826_", "_114827_", "_114828_",
-    "_114829_", "_114830_", "_114831_", "_114832_", "_114833_", "_114834_", "_114835_", "_114836_", "_114837_",
-    "_114838_", "_114839_", "_114840_", "_114841_", "_114842_", "_114843_", "_114844_", "_114845_", "_114846_",
-    "_114847_", "_114848_", "_114849_", "_114850_", "_114851_", "_114852_", "_114853_", "_114854_", "_114855_",
-    "_114856_", "_114857_", "_114858_", "_114859_", "_114870_", "_114871_", "_114872_", "_114873_", "_114874_",
-    "_114875_", "_114876_", "_114877_", "_114878_", "_114879_", "_114880_", "_114881_", "_114882_", "_114883_",
-    "_114884_", "_114885_", "_114886_", "_114887_", "_114888_", "_114889_", "_114890_", "_114891_", "_114892_",
-    "_114893_", "_114894_", "_114895_", "_114896_", "_114897_", "_114898_", "_114899_", "_114900_", "_114901_",
-    "_114902_", "_114903_", "_114904_", "_114905_", "_114906_", "_114907_", "_114908_", "_114909_", "_114910_",
-    "_114911_", "_114912_", "_114913_", "_114914_", "_114915_", "_114916_", "_114917_", "_114918_", "_114919_",
-    "_114920_", "_114921_", "_114922_", "_114923_", "_114924_", "_114925_", "_114926_", "_114927_", "_114928_",
-    "_114929_", "_114930_", "_114931_", "_114932_", "_114933_", "_114934_", "_114935_", "_114936_", "_114937_",
-    "_114938_", "_114939_", "_114940_", "_114941_", "_114942_", "_114943_", "_114944_", "_114945_", "_114946_",
-    "_114947_", "_114948_", "_116776_", "_116777_", "_129197_", "_129232_", "_129233_", "_129234_", "_129235_",
-    "_129236_", "_129348_", "rebuffer1000",
+    "_099808_", "_099810_", "_099812_", "_099814_", "_099816_", "_099817_", "_099818_", "_099819_", "_099825_",
+    "_099827_", "_099828_", "_099829_", "_099830_", "_099831_", "_099832_", "_099833_", "_099834_", "_099835_",
+    "_099836_", "_099837_", "_099838_", "_099839_", "_099840_", "_099841_", "_099842_", "_099843_", "_099845_",
+    "_101992_", "_114825_", "_114826_", "_114827_", "_114828_", "_114829_", "_114830_", "_114831_", "_114832_",
+    "_114833_", "_114834_", "_114835_", "_114836_", "_114837_", "_114838_", "_114840_", "_114841_", "_114842_",
+    "_114843_", "_114844_", "_114845_", "_114846_", "_114847_", "_114848_", "_114849_", "_114850_", "_114851_",
+    "_114852_", "_114853_", "_114854_", "_114855_", "_114856_", "_114857_", "_114858_", "_114859_", "_114870_",
+    "_114871_", "_114872_", "_114873_", "_114874_", "_114875_", "_114876_", "_114877_", "_114878_", "_114879_",
+    "_114880_", "_114881_", "_114882_", "_114883_", "_114884_", "_114885_", "_114886_", "_114887_", "_114888_",
+    "_114889_", "_114890_", "_114891_", "_114892_", "_114893_", "_114894_", "_114895_", "_114896_", "_114897_",
+    "_114898_", "_114899_", "_114901_", "_114902_", "_114903_", "_114904_", "_114905_", "_114906_", "_114907_",
+    "_114908_", "_114909_", "_114910_", "_114911_", "_114912_", "_114913_", "_114914_", "_114915_", "_114916_",
+    "_114917_", "_114918_", "_114919_", "_114920_", "_114921_", "_114922_", "_114923_", "_114924_", "_114925_",
+    "_114926_", "_114927_", "_114928_", "_114929_", "_114930_", "_114932_", "_114933_", "_114934_", "_114935_",
+    "_114936_", "_114937_", "_114938_", "_114939_", "_114940_", "_114941_", "_114942_", "_114943_", "_114944_",
+    "_114945_", "_114946_", "_114947_", "_114948_", "_116777_", "_129197_", "_129232_", "_129233_", "_129234_",
+    "_129235_", "_129236_", "_129348_", "rebuffer1000",
 ]
 
-# the ECO's own bounds, from its first trial (run r11): 157 cells added (156 of the patch and a hold
-# buffer), 165 removed, none resized or moved, 604 nets routed again (433 whose pins changed and 171
-# neighbours that the router moved)
+# The ECO's own bounds, from its trial on the layout of release 1.1 (run r11): 156 cells added, 148
+# removed, none resized or moved, and 583 nets routed again, 424 of them because their pins changed and
+# the rest moved by the router to make way. Repair may add a buffer or a hold cell on some of the new
+# nets and the router moves a varying number of neighbours, so the bounds allow a fifth more cells, a
+# tenth more removed gates (their count follows from the two netlists alone) and half as many nets again.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -121,12 +121,12 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 190
 
 [[goal]]
 figure = "cells_removed"
-max = 180
+max = 165
 
 [[goal]]
 figure = "nets_rerouted"
-max = 900
+max = 875
