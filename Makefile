@@ -275,7 +275,7 @@ $(ECO_SRC)/design.json: $(ECO_BUILD)/stamps/src
 	mv $@.tmp $@
 
 # the patched RTL, synthesized with the project's script and the same file order as the release
-ECO_RTL = $$(ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort)
+ECO_RTL = $$(ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')
 ifndef LAYOUT_GIVEN
 $(eval $(call eco_stamp,synth,tools/synth.tcl $(SDC_FUNC) $(ECO_BUILD)/stamps/src))
 $(ECO_BUILD)/stamps/synth: $(ECO_SRC)/design.json
@@ -334,6 +334,13 @@ eco: $(ECO_BUILD)/9_final.odb
 
 eco-views: eco
 	$(ECO_MAKE) views
+
+# the ECO's new cells in their region, with the places of the gates that it removed
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/eco_cells.png
+$(ECO_BUILD)/eco_cells.png: $(ECO_BUILD)/9_final.odb scripts/eco_picture scripts/layout.py
+	$(PYTHON_EXE) scripts/eco_picture $(BUILD)/9_final.def $(ECO_BUILD)/9_final.def 'eco1_cell_*' $@ \
+	    > $(ECO_BUILD)/logs/eco_picture.log 2>&1
 
 eco-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(ECO_MAKE) $$check || status=1; done; exit $$status
