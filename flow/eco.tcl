@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 set_wire_rc -clock -layer M5
 
-# the start, timed on sign-off's parasitics of the released layout
+# the start, timed on the parasitics of the released layout: sign-off's, or in CI the flow's own
 foreach {corner tag} {slow SS fast FF} {
     read_spef -corner $corner $eco_parasitics/$tag.spef
 }
@@ -22,7 +22,7 @@ proc timing_line {stage} {
         [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
         [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]
 }
-puts [timing_line "start on sign-off parasitics"]
+puts [timing_line "start on $eco_parasitics"]
 
 set block [ord::get_db_block]
 set start_status [dict create]
