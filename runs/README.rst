@@ -133,6 +133,17 @@ model and are estimates.
      - 0
      - 13,301
      - `r10_release.rst <r10_release.rst>`_
+   * - r11
+     - 0a9c85b
+     - ECO on the layout of release 1.1, whole sign-off of ``celle_ec_eco1``, SIGNOFF OPEN
+     - sign-off
+     - +31.8
+     - 0
+     - +9.5
+     - none added (1.1's 716 kept)
+     - 0
+     - 13,302
+     - `r11_eco.rst <r11_eco.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the
