@@ -14,7 +14,9 @@ rows of 0.27 um. The thirteen 256x128 SRAMs stand in one tier along the south
 edge from x = 27.76 um, and the 2048x39 kernel table stands at the east end,
 at x = 314.82 to 335.15 um and y = 1.20 to 167.80 um. Positions in these notes
 are in um from the die's south-west corner, and the figures of the layout are
-those of run r09 (release 1.1).
+those of run r09 (release 1.1). Release 1.2 changes 156 cells in that
+layout by an ECO and moves none (run r11), so the figures hold for it too
+unless a section says otherwise.
 
 Pins
 ----
@@ -289,7 +291,11 @@ Hand-off views
 --------------
 
 ``make views`` builds the hand-off views from the routed database into
-``build/celle_ec/views``. The text views are committed in ``views/`` as well,
+``build/celle_ec/views``. Release 1.2 has views of its own, which
+``make eco-views`` builds from the ECO's database into
+``build/celle_ec_eco1/views`` and which are committed in ``views/eco1/``. Its
+LEF equals that of release 1.1, and its Liberty figures differ from 1.1's by
+0.8 ps at most (run r11). The text views are committed in ``views/`` as well,
 and sign-off fails while a committed view differs from the one just built, so
 after a new layout they are copied from the build folder and committed again.
 The first line of each text view names the make target and the script that

@@ -119,8 +119,47 @@ a scratch copy with a higher report limit. ``lms`` fails there too, with 784
 errors.
 
 The regenerated cases equal the locked ones but for ``lms_res.hex``, where
-784 of 31,324 residuals differ (``scripts/compare_cases``), all in the held
-groups 15, 31 and 47 but one:
+784 of 31,324 residuals differ, all in the held groups 15, 31 and 47 but one.
+``scripts/compare_cases tests/cases build/celle_ec_eco1/src/tests/cases lms``
+lists them::
+
+    lms_steps.hex: same (129 words)
+    lms_tx.hex: same (9743 words)
+    lms_us.hex: same (31325 words)
+    lms_res.hex: 784 of 31324 residuals differ
+    symbol 1 (tag 5, first beat 0)
+      group 15 (k 960 to 1023): 64 flags only (flags 2 to 0); residuals 960 to 1023
+      group 31 (k 1984 to 2047): 64 flags only (flags 2 to 0); residuals 1984 to 2047
+      group 47 (k 3008 to 3071): 64 flags only (flags 2 to 0); residuals 3008 to 3071
+    symbol 2 (tag 6, first beat 3840)
+      group 15 (k 960 to 1023): 24 data only (largest change 2); residuals 4800 to 4853
+      group 47 (k 3008 to 3071): 11 data only (largest change 1); residuals 6850 to 6911
+    symbol 3 (tag 7, first beat 7680)
+      group 15 (k 960 to 1023): 35 flags only (flags 2 to 0), 29 flags and data (flags 2 to 0; largest change 2); residuals 8640 to 8703
+      group 31 (k 1984 to 2047): 64 flags only (flags 2 to 0); residuals 9664 to 9727
+      group 47 (k 3008 to 3071): 53 flags only (flags 2 to 0), 11 flags and data (flags 2 to 0; largest change 1); residuals 10688 to 10751
+    symbol 4 (tag 8, first beat 11520)
+      group 15 (k 960 to 1023): 34 data only (largest change 2); residuals 12480 to 12537
+      group 47 (k 3008 to 3071): 13 data only (largest change 1); residuals 14530 to 14591
+    symbol 5 (tag 9, first beat 15360)
+      group 15 (k 960 to 1023): 30 data only (largest change 2); residuals 16320 to 16378
+      group 47 (k 3008 to 3071): 11 data only (largest change 1); residuals 18373 to 18431
+    symbol 6 (tag 10, first beat 19200)
+      group 15 (k 960 to 1023): 34 data only (largest change 2); residuals 20160 to 20217
+      group 47 (k 3008 to 3071): 14 data only (largest change 1); residuals 22210 to 22271
+      group 48 (k 3072 to 3135): 1 data only (largest change 1); residuals 22274 to 22274
+    symbol 7 (tag 11, first beat 23040)
+      group 15 (k 960 to 1023): 25 data only (largest change 2); residuals 24000 to 24058
+      group 47 (k 3008 to 3071): 11 data only (largest change 1); residuals 26050 to 26111
+    symbol 12 (tag 0, first beat 27388)
+      group 15 (k 960 to 1023): 36 flags only (flags 2 to 0), 28 flags and data (flags 2 to 0; largest change 2); residuals 28348 to 28411
+      group 31 (k 1984 to 2047): 64 flags only (flags 2 to 0); residuals 29372 to 29435
+      group 47 (k 3008 to 3071): 55 flags only (flags 2 to 0), 9 flags and data (flags 2 to 0; largest change 1); residuals 30396 to 30459
+    by class: 499 flags only, 208 data only, 77 flags and data
+
+Symbols 1, 3 and 12 are sounding; symbol 2 is not, symbol 4 runs with
+``LMS_EN`` = 0, and symbols 5 to 7 read ``H`` at other offsets. The partial
+symbols 8 to 11 and 13 end before group 15. The classes:
 
 =============== ===== ==========================================================
 class           count where and why
