@@ -144,6 +144,17 @@ model and are estimates.
      - 0
      - 13,302
      - `r11_eco.rst <r11_eco.rst>`_
+   * - r12
+     - 91c1e77
+     - clean checkout, both levels: GDS, the ECO, whole sign-off of ``celle_ec`` and ``celle_ec_eco1``, SIGNOFF OPEN for both (release 1.2)
+     - sign-off
+     - +32.6 / +31.8
+     - 0
+     - +9.5 / +9.5
+     - 716
+     - 0
+     - 13,301 / 13,302
+     - `r12_clean_checkout.rst <r12_clean_checkout.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the

@@ -7,11 +7,14 @@ response and a 32-tap leakage kernel chosen by the window offset, and returns
 each upstream subcarrier with that estimate subtracted. Sounding symbols train
 the echo response by LMS. The block is hardened flat as `celle_ec` on ASAP7
 with a 1.35 GHz core clock, 11 projection lanes and 14 SRAM macros, in an
-outline of 338.04 x 169.02 um. **The design is not signed off:** release 1.1
-(commit 3213503) gives **SIGNOFF OPEN** in the whole sign-off run (run r09)
-and **SIGNOFF FAIL** under the release bars (run r10), because every check
-passes except the specification's goal on the die area,
-which no floorplan can reach while the 64% die's core is lower than the
+outline of 338.04 x 169.02 um. Release 1.2 (commit 91c1e77) adds a hold of
+the coefficients of any subcarrier group whose LMS step is 15, made as the
+block's first functional ECO on the routed layout of release 1.1 (commit
+3213503). **The design is not signed off:** each release gives **SIGNOFF
+OPEN** in its whole sign-off run (runs r09 and r11, and both again from a
+clean checkout in run r12) and 1.1 **SIGNOFF FAIL** under the release bars
+(run r10), because every check passes except the specification's goal on the die
+area, which no floorplan can reach while the 64% die's core is lower than the
 upright kernel table. That miss, the utilization miss that follows from it
 and a pessimistic miss of the views read-back stand in `signoff/pending`.
 
@@ -47,6 +50,7 @@ specification's estimated SRAM powers, so they are estimates.
 |---|---|---|---|
 | 1.0 | af732ac | r06 (`make signoff` from a clean checkout), r07 (`--release`) | SIGNOFF OPEN; SIGNOFF FAIL under the release bars, on the die-area goal alone |
 | 1.1 | 3213503 | r09 (`make signoff` from a clean checkout), r10 (`--release`) | SIGNOFF OPEN; SIGNOFF FAIL under the release bars, on the die-area goal alone |
+| 1.2 | 91c1e77 | r11 (the ECO and its whole sign-off), r12 (`make signoff` from a clean checkout, both levels) | SIGNOFF OPEN for `celle_ec_eco1` and for `celle_ec`, on the die-area goal alone |
 
 Release 1.1 changes the layout scripts only, on the RTL, testbench and bench
 data of 1.0: the pass-through stages stand beside their pins and the kernel
@@ -59,9 +63,55 @@ included. The views are built with `make views` into
 SPEF, the SDC of each mode and the Vt-mix report. The text views are committed
 in `views/`, and every whole sign-off run holds them equal to the build.
 
+## Release 1.2: coefficient hold by ECO
+
+An `LMS_STEP` field of 15 now holds its group: on a sounding symbol the
+group's coefficients keep their values and its residuals carry `res_flags`
+bit 1 = 0, while the other groups adapt (Interface, section LMS update). A
+controller that used step 15 as the smallest step under 1.1 sees the new
+behaviour (`doc/integration.rst`, section Coefficient hold).
+
+The change is an ECO on the routed database of release 1.1, whose RTL,
+testbench, bench data and layout scripts stay as they were, so `make` still
+rebuilds the 1.1 layout. `eco/` holds the patches of the RTL, the model, the
+case generator and the testbench. `make eco-src` applies them to a copy in
+`build/celle_ec_eco1/src/` and regenerates the cases there, and the 1.2 bench
+adds the run `hold`. `make eco` synthesizes the patched copy, finds the
+registers whose inputs change and copies their cones of the new netlist into
+the routed netlist (`scripts/eco_patch`), and runs `flow/eco.tcl` on a copy of
+`build/celle_ec/9_final.odb`, timed on sign-off's parasitics: the new cells
+are placed with every start cell locked, the changed nets are routed again,
+and the rows are filled. `signoff/celle_ec_eco1.toml` holds the ports, pins,
+pin order, outline, clock tree and placement of 1.1, and bounds the cells
+moved, resized, added and removed and the nets routed again.
+
+| figure (whole sign-off) | release 1.1 (r09, r12) | release 1.2 (r11, r12) |
+|---|---|---|
+| start cells moved, resized | | 0, 0 |
+| cells added, removed; nets routed again | | 156, 148; 583 (bounds 190, 165; 875) |
+| setup slack at SS | +32.6 ps | +31.8 ps |
+| hold slack at SS, TT, FF | +24.4, +15.0, +9.5 ps | +24.4, +15.0, +9.5 ps |
+| IR drop (VSS) | 1.43% | 1.43% |
+| SLVT, RVT | 5.7%, 71.2% | 5.7%, 71.1% |
+| port skew, sign-off (func, SS) | 12.3 ps | 12.3 ps |
+| DRC, LVS | clean | clean |
+| bench, gate-level simulation, equivalence, scan shift, four-state reset | pass (10 runs) | pass (11 runs, `hold` among them) |
+| verdict | SIGNOFF OPEN (die area) | SIGNOFF OPEN (die area) |
+
+From a clean checkout of commit 91c1e77, `make signoff` rebuilt the 1.1
+layout byte for byte as at commit 3213503, made the ECO on it with the same
+result as r11, and ran both sign-off configurations and every own check on
+both layouts in 113 minutes (run r12). The release bars were not run on 1.2.
+
+CI applies the patches, runs the 1.2 bench and model tests, and runs the ECO
+on the routed layout that CI itself builds, with the flow's own parasitics in
+place of sign-off's, followed by the flow check, equivalence and scan shift of
+the ECO's netlist. `make signoff` runs the ECO on sign-off's parasitics.
+
 ## Status
 
-Signed off by the runs r09 and r10: function (bench, coverage, mutants,
+Release 1.1 is signed off by the runs r09 and r10, and release 1.2 by run
+r11, in: function (bench, coverage, mutants,
 gate-level simulation, equivalence), crossings, timing in both modes at SS, TT
 and FF, clocks, electrical rules, power, IR drop, DRC, LVS, routing, the locked
 limits and testbench, the committed hand-off views and IR feed points, and the
@@ -106,6 +156,20 @@ the floorplan script as the fallback.
 - Global-route overflow over the adjusted capacity is 716 tracks, against 550
   in release 1.0, all in the channels of the SRAM tier. Detailed routing is
   clean.
+- Release 1.2: a beat of a held group still counts toward the room in the LMS
+  queue that gates `us_ready`, so a held group does not shorten a sounding
+  symbol. This is on the safe side and changes no result.
+- Release 1.2: a step of 15 written while a sounding symbol is running is not
+  tested. The interface asks for register writes between symbols.
+- Release 1.2: the ECO also replaces the group-step registers `b_shift`,
+  whose RTL is unchanged, because the new synthesis fills the undefined group
+  codes 60 to 63 differently and sign-off compares the routed netlist with
+  that synthesis (run r11).
+- Release 1.2: `scripts/eco_patch` matches nets of the two netlists by random
+  simulation, and only the equivalence proofs that follow (sign-off's and
+  `make equivalence`) show that the patch is right. CI runs the ECO on the
+  flow's parasitics, not on sign-off's. A `make eco` without a whole sign-off
+  run first runs sign-off's extraction alone, about 16 minutes.
 
 ## Building
 
@@ -122,8 +186,13 @@ pytest, and the ASAP7 platform of the OpenROAD flow scripts in `$FLOW_HOME`.
 | `make views` | GDS, LEF, Liberty at SS and FF, routed netlist, SPEF, the SDC of each mode and the Vt-mix report, with the text views committed in `views/` |
 | `make views-readback` | the LEF and Liberty views read back against the routed netlist and its flat timing |
 | `make gate-check` | the lane clock gates against their rule (Design plan, section Lane clock gates), in every run of the bench on the RTL |
-| `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate check, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off and the floorplan check |
-| `make signoff` | every stage, the views, the whole sign-off run and the project's own checks |
+| `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate check, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off and the floorplan check, then the ECO's patched sources, bench and layout with its flow check, equivalence and scan shift |
+| `make signoff` | every stage, the views, the whole sign-off run and the project's own checks, for release 1.1 and then for the ECO of release 1.2 |
+| `make eco-src` | the patched copy of the sources in `build/celle_ec_eco1/src/`, with its cases and design description |
+| `make eco` | the ECO: the patched RTL synthesized, the patch worked out, and the ECO's routed database, netlist, DEF, SPEF and GDS in `build/celle_ec_eco1/` |
+| `make eco-views` | the ECO's hand-off views, with the text views committed in `views/eco1/` |
+| `make eco-checks` | the project's own checks on the ECO's layout |
+| `make eco-picture` | the region of the ECO's new cells, with the places of the removed gates |
 | `make scan-check`, `make reset-check`, `make equivalence`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan`, `make views-readback` | the project's own checks |
 | `make hold-buffers` | the cells that hold repair put in, by what they protect |
 
