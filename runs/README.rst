@@ -155,6 +155,17 @@ model and are estimates.
      - 0
      - 13,301 / 13,302
      - `r12_clean_checkout.rst <r12_clean_checkout.rst>`_
+   * - r13
+     - 6d5dfab
+     - release run of ``celle_ec_eco1`` on the layouts of r12, SIGNOFF FAIL (die area)
+     - sign-off
+     - +31.8
+     - 0
+     - +9.5
+     - 716
+     - 0
+     - 13,302
+     - `r13_release.rst <r13_release.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the

@@ -12,8 +12,8 @@ the coefficients of any subcarrier group whose LMS step is 15, made as the
 block's first functional ECO on the routed layout of release 1.1 (commit
 3213503). **The design is not signed off:** each release gives **SIGNOFF
 OPEN** in its whole sign-off run (runs r09 and r11, and both again from a
-clean checkout in run r12) and 1.1 **SIGNOFF FAIL** under the release bars
-(run r10), because every check passes except the specification's goal on the die
+clean checkout in run r12) and **SIGNOFF FAIL** under the release bars (runs
+r10 and r13), because every check passes except the specification's goal on the die
 area, which no floorplan can reach while the 64% die's core is lower than the
 upright kernel table. That miss, the utilization miss that follows from it
 and a pessimistic miss of the views read-back stand in `signoff/pending`.
@@ -50,7 +50,7 @@ specification's estimated SRAM powers, so they are estimates.
 |---|---|---|---|
 | 1.0 | af732ac | r06 (`make signoff` from a clean checkout), r07 (`--release`) | SIGNOFF OPEN; SIGNOFF FAIL under the release bars, on the die-area goal alone |
 | 1.1 | 3213503 | r09 (`make signoff` from a clean checkout), r10 (`--release`) | SIGNOFF OPEN; SIGNOFF FAIL under the release bars, on the die-area goal alone |
-| 1.2 | 91c1e77 | r11 (the ECO and its whole sign-off), r12 (`make signoff` from a clean checkout, both levels) | SIGNOFF OPEN for `celle_ec_eco1` and for `celle_ec`, on the die-area goal alone |
+| 1.2 | 91c1e77 | r11 (the ECO and its whole sign-off), r12 (`make signoff` from a clean checkout, both levels), r13 (`--release` of `celle_ec_eco1`) | SIGNOFF OPEN for `celle_ec_eco1` and for `celle_ec`; SIGNOFF FAIL under the release bars, on the die-area goal alone |
 
 Release 1.1 changes the layout scripts only, on the RTL, testbench and bench
 data of 1.0: the pass-through stages stand beside their pins and the kernel
@@ -101,7 +101,9 @@ moved, resized, added and removed and the nets routed again.
 From a clean checkout of commit 91c1e77, `make signoff` rebuilt the 1.1
 layout byte for byte as at commit 3213503, made the ECO on it with the same
 result as r11, and ran both sign-off configurations and every own check on
-both layouts in 113 minutes (run r12). The release bars were not run on 1.2.
+both layouts in 113 minutes (run r12). Under the release bars the ECO's
+configuration passed 30 checks, the record of its figures among them, and
+failed on the die-area goal alone (run r13).
 
 CI applies the patches, runs the 1.2 bench and model tests, and runs the ECO
 on the routed layout that CI itself builds, with the flow's own parasitics in
