@@ -202,53 +202,63 @@ util: $(CHECK_LAYOUT)
 clean:
 	rm -rf $(BUILD)
 
-# continuous integration: the bench on the RTL and the lane-gate check, the flow through detailed routing and the final
-# netlist with its checks, equivalence of the routed netlist, scan shift and the four-state reset check, the early
-# sign-off on the placed layout and the floorplan check; then the ECO's patched copy, its bench, the ECO on the
-# routed layout, and equivalence and scan shift of its netlist
+# a sounding symbol with beats after subcarrier 3839, on the RTL with its assertions. The bench reads its
+# case from tests/cases under the folder that it runs in, so the case is written there.
+TAIL := $(CURDIR)/$(BUILD)/checks/tail
+MODEL_DIR ?= model
+tail-check:
+	@rm -rf $(TAIL) && mkdir -p $(TAIL)/tests/cases
+	python3 $(MODEL_DIR)/make_cases.py --out $(TAIL)/tests/cases tail > $(TAIL)/cases.log 2>&1
+	{ sed 's|^|$(CURDIR)/|' $(BENCH_FILES); echo $(CURDIR)/tests/tail/tb_sounding_tail.sv; } > $(TAIL)/tail.f
+	@cd $(TAIL) && $(call sim_cmd,tail.f,tb_sounding_tail,+test=tail,tail.log); \
+	$(call sim_result,tail.log,sounding tail)
+
+.PHONY: tail-check
+
+# continuous integration: model tests, the bench on the RTL with mutants and coverage, the lane-gate and
+# sounding-tail checks, the flow through detailed routing and the final netlist with its checks, equivalence
+# of the routed netlist, scan shift and the four-state reset check, the early sign-off on the placed layout
+# and the floorplan check
 SIGNOFF_OUT := $(BUILD)/signoff
 ci:
 	python3 -m pytest model -q
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 	$(MAKE) gate-check
+	$(MAKE) tail-check
 	$(MAKE) final THREADS=$(THREADS)
 	$(MAKE) flow-check THREADS=$(THREADS)
 	$(MAKE) equivalence THREADS=$(THREADS)
 	$(MAKE) scan-check reset-check THREADS=$(THREADS)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_place.def --out $(SIGNOFF_OUT)/early
 	$(MAKE) check-floorplan THREADS=$(THREADS)
-	$(MAKE) eco-src
-	cd $(ECO_SRC) && python3 -m pytest model -q -p no:cacheprovider
-	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(ECO_OUT)/function
-	$(MAKE) eco ECO_PARASITICS=$(FLOW_PARASITICS) THREADS=$(THREADS)
-	$(ECO_MAKE) flow-check equivalence scan-check FLOW_CHECK_STAGE=9_final THREADS=$(THREADS)
 
 .PHONY: ci
 
 # the whole sign-off and the project's own checks; every one runs, and any failure fails the target.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, for the run that the README quotes.
-OWN_CHECKS := scan-check reset-check gate-check port-skew vtmix util check-floorplan equivalence views-readback
+OWN_CHECKS := scan-check reset-check gate-check tail-check port-skew vtmix util check-floorplan equivalence \
+	views-readback
 SIGNOFF_ARGS ?=
 signoff: final views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) CHECK_DEF=$(BUILD)/9_final.def || status=1; done; \
-	$(MAKE) eco-views THREADS=$(THREADS) ECO_PARASITICS=$(SIGNOFF_OUT)/whole/parasitics || status=1; \
-	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS) --out $(ECO_OUT)/whole || status=1; \
-	$(MAKE) eco-checks THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 .PHONY: signoff
 
 
-# release 1.2: the first functional ECO, made on the routed database of release 1.1. The RTL,
-# model, case generator and testbench changes are patches in eco/, applied to a copy under the
-# ECO's build folder; the repository's own trees stay as they were at 1.1.
-ECO_NAME := $(DESIGN)_eco1
+# Functional ECO on a routed database. Nothing runs these targets by default. An ECO names its patches
+# (ECO_PATCHES, applied in order to a copy of the sources), its start database and netlist, and the bench
+# runs that it adds. Its sign-off configuration is its own, named after ECO_NAME.
+ECO_NAME ?= $(DESIGN)_eco
+ECO_PREFIX ?= eco
 ECO_BUILD ?= build/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch
-ECO_RUNS := +test=hold
+ECO_PATCHES ?=
+ECO_RUNS ?=
+ECO_START ?= $(BUILD)/9_final.odb
+ECO_START_NETLIST ?= $(basename $(ECO_START)).v
 ECO_TREES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/*.v tests/*/*.sv tests/cases/*.hex model/*.py))
 
 define eco_stamp
@@ -260,15 +270,17 @@ endef
 
 $(eval $(call eco_stamp,src,$(ECO_PATCHES) scripts/eco_design design.json $(ECO_TREES)))
 
-# the copy, patched without fuzz, its bench data made again by its own generator, and its design
-# description
+# The copy is patched without fuzz, and with --forward, because in batch mode GNU patch takes a patch
+# that is already in the sources for a reversed one and takes it out again with exit status 0.
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/design.json
 
 $(ECO_SRC)/design.json: $(ECO_BUILD)/stamps/src
+	@test -n "$(strip $(ECO_PATCHES))" || { echo "eco-src: ECO_PATCHES names no patch"; exit 1; }
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb tests model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -F0 --batch --no-backup-if-mismatch < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 -F0 --forward --batch --no-backup-if-mismatch < $$patch || exit 1; done
 	cd $(ECO_SRC) && python3 model/make_cases.py > ../logs/cases.log 2>&1
 	sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/tb/files.f > $(ECO_SRC)/files.f
 	python3 scripts/eco_design design.json $(ECO_SRC) $(ECO_RUNS) > $@.tmp
@@ -284,50 +296,50 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/synth
 	$(call synth_cmd,$@.tmp,$(SDC_FUNC),$(ECO_RTL),$(ECO_BUILD)/logs/synth.log)
 	mv $@.tmp $@
 
-# the patch: the changed registers' cones of the new netlist, copied into the routed netlist of the
-# release, and the gates that it leaves dead
+# the patch: the changed registers' cones of the new netlist, copied into the start netlist, and the
+# gates that it leaves dead
 ECO_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(KIT)/lib/NLDM/asap7sc7p5t_$(group))) \
 	$(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram7_2048x39.lib
-$(eval $(call eco_stamp,patch,scripts/eco_patch $(BUILD)/9_final.v $(ECO_BUILD)/1_synth.v))
-$(ECO_BUILD)/stamps/patch: $(BUILD)/9_final.odb $(ECO_BUILD)/1_synth.v
+$(eval $(call eco_stamp,patch,scripts/eco_patch $(ECO_START_NETLIST) $(ECO_BUILD)/1_synth.v))
+$(ECO_BUILD)/stamps/patch: $(ECO_START) $(ECO_BUILD)/1_synth.v
 
 $(ECO_BUILD)/eco_edits.tcl: $(ECO_BUILD)/stamps/patch
-	python3 scripts/eco_patch $(addprefix --lib ,$(ECO_LIBS)) --routed $(BUILD)/9_final.v --synth $(ECO_BUILD)/1_synth.v \
-	    --prefix eco1 --inserted 'scan_out*' --edits $@.tmp --report $(ECO_BUILD)/reports/eco_patch.rpt \
+	python3 scripts/eco_patch $(addprefix --lib ,$(ECO_LIBS)) --routed $(ECO_START_NETLIST) --synth $(ECO_BUILD)/1_synth.v \
+	    --prefix $(ECO_PREFIX) --inserted 'scan_out*' --edits $@.tmp --report $(ECO_BUILD)/reports/eco_patch.rpt \
 	    > $(ECO_BUILD)/logs/eco_patch.log 2>&1
 	mv $@.tmp $@
 
-# Sign-off's parasitics of the released layout, which the ECO starts from. make signoff takes those of
-# its whole run; CI, which runs no sign-off of the layout, starts from the flow's own extraction.
+# Sign-off's parasitics of the released layout, which the ECO starts from. Without a whole sign-off run
+# these come from sign-off's extraction alone. ECO_PARASITICS=$(FLOW_PARASITICS) takes the flow's own.
 SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics/parasitics
-FLOW_PARASITICS := $(BUILD)/flow_parasitics
+FLOW_PARASITICS := $(ECO_BUILD)/flow_parasitics
 ECO_PARASITICS ?= $(SIGNOFF_PARASITICS)
 $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef &: $(BUILD)/9_final.gds
 	signoff run signoff/$(DESIGN).toml --only parasitics --out $(SIGNOFF_OUT)/parasitics > $(BUILD)/logs/parasitics.log 2>&1 \
 	    || { tail -n 5 $(BUILD)/logs/parasitics.log; exit 1; }
 	test -s $(SIGNOFF_PARASITICS)/SS.spef && test -s $(SIGNOFF_PARASITICS)/FF.spef
 
-$(FLOW_PARASITICS)/SS.spef $(FLOW_PARASITICS)/FF.spef &: $(BUILD)/9_final.odb
+$(FLOW_PARASITICS)/SS.spef $(FLOW_PARASITICS)/FF.spef &: $(ECO_START)
 	mkdir -p $(FLOW_PARASITICS)
-	cp $(BUILD)/9_final.spef $(FLOW_PARASITICS)/SS.spef
-	cp $(BUILD)/9_final.spef $(FLOW_PARASITICS)/FF.spef
+	cp $(basename $(ECO_START)).spef $(FLOW_PARASITICS)/SS.spef
+	cp $(basename $(ECO_START)).spef $(FLOW_PARASITICS)/FF.spef
 
-# the ECO on a copy of the routed database: the new cells placed with every start cell locked,
-# the changed nets routed again, then fill
-$(eval $(call eco_stamp,eco,flow/eco.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/9_final.odb $(ECO_BUILD)/eco_edits.tcl \
+# the ECO on the start database: the new cells placed with every start cell locked, the changed nets
+# routed again, then fill
+$(eval $(call eco_stamp,eco,flow/eco.tcl $(SETTINGS) $(SDC_FUNC) $(ECO_START) $(ECO_BUILD)/eco_edits.tcl \
 	$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef))
 $(ECO_BUILD)/stamps/eco: $(ECO_BUILD)/eco_edits.tcl $(ECO_PARASITICS)/SS.spef
 
 $(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/stamps/eco
-	ECO_BUILD=$(ECO_BUILD) ECO_EDITS=$(ECO_BUILD)/eco_edits.tcl ECO_PARASITICS=$(ECO_PARASITICS) ECO_PREFIX=eco1 \
-	    $(call pnr_run_log,flow/eco.tcl,$(ECO_BUILD)/logs/eco.log)
+	ECO_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_BUILD)/eco_edits.tcl ECO_PARASITICS=$(ECO_PARASITICS) \
+	    ECO_PREFIX=$(ECO_PREFIX) $(call pnr_run_log,flow/eco.tcl,$(ECO_BUILD)/logs/eco.log)
 	@grep '^eco:' $(ECO_BUILD)/logs/eco.log
 endif
 
 # the ECO's layout, hand-off views and own checks come from this Makefile run on its build folder
 ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) LAYOUT_GIVEN=1 RTL="$(ECO_RTL)" BENCH_FILES=$(ECO_SRC)/files.f \
-	DESIGN_JSON=$(ECO_SRC)/design.json CHECK_LAYOUT=$(ECO_BUILD)/9_final.odb CHECK_DEF=$(ECO_BUILD)/9_final.def
+	DESIGN_JSON=$(ECO_SRC)/design.json MODEL_DIR=$(ECO_SRC)/model CHECK_LAYOUT=$(ECO_BUILD)/9_final.odb CHECK_DEF=$(ECO_BUILD)/9_final.def
 .PHONY: eco eco-views eco-checks
 eco: $(ECO_BUILD)/9_final.odb
 	$(ECO_MAKE) $(ECO_BUILD)/9_final.gds $(ECO_BUILD)/ir_sources.toml
@@ -339,12 +351,10 @@ eco-views: eco
 .PHONY: eco-picture
 eco-picture: $(ECO_BUILD)/eco_cells.png
 $(ECO_BUILD)/eco_cells.png: $(ECO_BUILD)/9_final.odb scripts/eco_picture scripts/layout.py
-	$(PYTHON_EXE) scripts/eco_picture $(BUILD)/9_final.def $(ECO_BUILD)/9_final.def 'eco1_cell_*' $@ \
+	$(PYTHON_EXE) scripts/eco_picture $(basename $(ECO_START)).def $(ECO_BUILD)/9_final.def '$(ECO_PREFIX)_cell_*' $@ \
 	    > $(ECO_BUILD)/logs/eco_picture.log 2>&1
 
 eco-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(ECO_MAKE) $$check || status=1; done; exit $$status
-
-ECO_OUT := $(ECO_BUILD)/signoff
 
 include tools/checks.mk

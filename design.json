@@ -76,7 +76,8 @@
       "+test=core_reset",
       "+test=smp_reset",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2"
+      "+test=stalls +seed=2",
+      "+test=hold"
     ]
   },
   "spec": "doc/interface.rst",

@@ -485,3 +485,51 @@ covering tests and runs.
        show.
      - integration notes
      - done
+   * - J3
+     - ``lms_step[4*a_k[11:6] +: 4]`` in the cancel unit reads past the 240
+       bits of ``LMS_STEP`` for the group codes 60 to 63. Every beat after
+       subcarrier 3839 carries code 60, because its ``k`` stays at 3840.
+       Simulation gives X there, and two syntheses filled the codes
+       differently, which pulled ``b_shift[3:0]`` into the ECO of release 1.2
+       (run r11).
+     - low
+     - The field is read with the missing groups at step 0, which changes no
+       output. An assertion in the RTL, which synthesis does not read, fails
+       a simulation in which a beat after subcarrier 3839 reaches the LMS
+       update.
+     - bench (11 runs), ``make tail-check``, which fails on a copy without
+       the subcarrier gate (run r14)
+     - done
+   * - K3
+     - Folding the ECO's patches into the sources without retiring the ECO
+       makes ``make eco-src`` apply patches that the sources already hold.
+       GNU patch in batch mode takes each for a reversed patch, takes it out
+       and exits 0, so the ECO's copy goes back to the function of release
+       1.1 with no error.
+     - high
+     - The fold and the retirement of the ECO's patches, configuration,
+       views and steps are one change. The ECO target applies each patch
+       with ``--forward``, so a patch that the sources hold stops it.
+     - CI of that change, run on the release commit, and the ``--forward``
+       trial of run r14
+     - done
+   * - K4
+     - Once the ECO's steps go, the locked hold case ``hold_*.hex`` would be
+       run by nothing, and a lost hold would pass every check.
+     - medium
+     - ``+test=hold`` is one of the bench runs in ``design.json``, which
+       bench, gate-level simulation, coverage, mutants and the lane-gate
+       check all read.
+     - the ``hold`` run in bench, gate-level simulation and mutants of the
+       whole sign-off of release 1.3
+     - done
+   * - K5
+     - An assertion on the subcarrier gate of the LMS update added to the
+       testbench would make ``tb/`` differ from its locked copy, and the lock
+       check would fail.
+     - medium
+     - The assertion stands in the RTL, and a short simulation of the
+       project's own (``tests/tail``) sends the beats that it guards.
+     - the assertion's failing run on a copy without the subcarrier gate
+       (run r14)
+     - done

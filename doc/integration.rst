@@ -291,11 +291,10 @@ Hand-off views
 --------------
 
 ``make views`` builds the hand-off views from the routed database into
-``build/celle_ec/views``. Release 1.2 has views of its own, which
-``make eco-views`` builds from the ECO's database into
-``build/celle_ec_eco1/views`` and which are committed in ``views/eco1/``. Its
-LEF equals that of release 1.1, and its Liberty figures differ from 1.1's by
-0.8 ps at most (run r11). The text views are committed in ``views/`` as well,
+``build/celle_ec/views``. The views of release 1.2 came from the ECO's
+database, with the LEF of release 1.1 and Liberty figures within 0.8 ps of
+1.1's (run r11). From release 1.3 the hold is in the sources, and the views
+come from the release layout alone. The text views are committed in ``views/`` as well,
 and sign-off fails while a committed view differs from the one just built, so
 after a new layout they are copied from the build folder and committed again.
 The first line of each text view names the make target and the script that

@@ -287,8 +287,10 @@ listed are accepted and ignored. The registers cannot be read back.
      - 0x44444444
      - for g = 0..7, bits 4j+3..4j hold the step ``m`` of subcarrier group
        ``8g + j``; group ``G`` covers subcarriers ``64G`` to ``64G + 63``.
-       Groups 60 to 63 do not exist and their fields are ignored. From
-       release 1.2 a step of 15 holds its group (see LMS update).
+       Groups 60 to 63 do not exist and their fields are ignored. Beats after
+       subcarrier 3839 count as group 60 and take step 0, which changes no
+       output because such beats never adapt. From release 1.2 a step of 15
+       holds its group (see LMS update).
 
 The kernel table is a memory and keeps its contents through reset; it must be
 written after power-up before symbols are cancelled. A register write acts

@@ -625,6 +625,8 @@ scan shift                      a pattern through each of the 16 chains         
 four-state reset                no control output unknown after either reset        met
 lane clock gates                the rule of section Lane clock gates, in every run  met
                                 of the testbench on the RTL
+sounding tail                   no coefficient update from a beat after             met
+                                subcarrier 3839 of a sounding symbol
 ==============================  ==================================================  =======
 
 The status is that of run r09 (release 1.1): SLVT 5.7% and RVT 71.2% of the
@@ -642,11 +644,63 @@ judges each edge against the table, the group lengths and the reset rule of
 section Lane clock gates. The counts of a whole symbol are not judged, because
 a dropped symbol or a reset shortens them. The check runs apart from the
 sign-off testbench, which must also run on netlists and may not reach inside
-the design, and it passes in all ten runs on the frozen RTL. The two mutants
+the design, and it passes in all eleven runs of release 1.3 (run r14). The two mutants
 that survive sign-off's draw hold the enable of one lane's accumulate gate and
 of another lane's operand gate at 1. Each fails the check when it is put into
 the RTL.
 
+Beats after subcarrier 3839 pass uncancelled, and no locked bench run sends
+them on a sounding symbol. The sounding-tail check (``make tail-check``)
+runs the testbench on a case of its own, a sounding symbol with ``LMS_EN`` = 1
+and 64 beats after subcarrier 3839, written by the case generator into the
+check's build folder. An assertion in the cancel unit, which synthesis does
+not read, fails the run if such a beat reaches the LMS update, and the check
+fails unless the beats were seen. It takes a few seconds (run r14).
+
 Figures that rest on the typical-only SRAM models are estimates: the macro
 access times and their derated arcs, the SRAM powers and each IR-drop figure
 that includes them.
+
+Functional ECO
+--------------
+
+A change of function can be made on the routed database of a release, as
+release 1.2 was (run r11). The changes of the RTL, model, case generator and
+testbench are written as patches against that release's sources.
+``make eco-src`` applies them in order, without fuzz, to a copy in the ECO's
+build folder and makes the cases there again. ``make eco`` synthesizes the
+patched RTL, copies the cones of the registers whose inputs change into the
+start netlist (``scripts/eco_patch``) and runs ``flow/eco.tcl`` on the start
+database, with every start cell locked. ``make eco-views`` and
+``make eco-checks`` follow on the ECO's layout.
+
+=====================  ==============================================  ==================================
+variable               meaning                                         default
+=====================  ==============================================  ==================================
+``ECO_PATCHES``        patches, in the order of application            none, and ``eco-src`` stops
+``ECO_START``          start database                                  ``build/celle_ec/9_final.odb``
+``ECO_START_NETLIST``  routed netlist of the start                     beside the start database
+``ECO_RUNS``           bench runs that the ECO adds                    none
+``ECO_PARASITICS``     SS and FF parasitics that time the start        sign-off's extraction of the
+                                                                       release layout
+``ECO_NAME``           build folder ``build/ECO_NAME`` and sign-off    ``celle_ec_eco``
+                       configuration ``signoff/ECO_NAME.toml``
+``ECO_PREFIX``         prefix of the new cells and nets                ``eco``
+=====================  ==============================================  ==================================
+
+Each patch is applied with ``--forward``. In batch mode GNU patch takes a
+patch that the sources already hold for a reversed one, takes it out and
+exits 0, so without that option a patch left over after its fold would
+silently undo the function (run r14).
+
+The ECO is signed off in a configuration of its own. It reads the patched
+copy's design description, and its ``[frozen]`` table holds the start's
+ports, pins, pin order, outline, clock tree and placement. Goals bound the
+cells moved and resized at 0, and the cells added and removed and the nets
+routed again from a trial of the ECO, as release 1.2 did with a fifth, a
+tenth and a half above its trial. When a later release carries the function
+in its sources, the patches, the configuration and its views are retired in
+the same change.
+
+Nothing runs these targets in release 1.3, whose sources hold the function of
+release 1.2.

@@ -4,7 +4,8 @@ set eco_edits $::env(ECO_EDITS)
 set eco_parasitics $::env(ECO_PARASITICS)
 set eco_prefix $::env(ECO_PREFIX)
 
-load_stage 9_final
+set build_dir [file dirname $::env(ECO_START)]
+load_stage [file rootname [file tail $::env(ECO_START)]]
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use_cells

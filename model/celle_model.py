@@ -31,6 +31,7 @@ GROUPS = 60
 CONTROL_RESET = 0x3
 ZERO_BIN_RESET = 1920
 LMS_STEP_RESET = 0x44444444
+STEP_HOLD = 15
 
 FLAG_UNCANCELLED = 1
 FLAG_ADAPTED = 2
@@ -294,6 +295,9 @@ class Core:
         group = k >> 6
         return (self.steps[group >> 3] >> (4 * (group & 7))) & 15
 
+    def holds(self, k):
+        return self.step(k) == STEP_HOLD
+
     def write(self, address, data):
         if address < ADDRESS_KERNEL_END:
             self.kernel[address >> 5, address & 31] = [signed(data, 12), signed(data >> 12, 12)]
@@ -446,7 +450,7 @@ class Core:
 
         r = residual(np.array(y, dtype=np.int64), symbol["est"][k])
         flags = 0
-        if symbol["sounding"] and self.control & 2:
+        if symbol["sounding"] and self.control & 2 and not self.holds(k):
             self.h[k] = lms_update(self.h[k], r, symbol["x"][k], self.step(k))
             flags |= FLAG_ADAPTED
         return [int(r[0]), int(r[1])], flags

@@ -358,6 +358,17 @@ module ec_cancel #(
   logic [31:0] b_y;
   logic [1:0][34:0] b_biased;
 
+  // group step, where 15 holds the group
+  logic [255:0] step_field;
+  logic [3:0]   a_step;
+  logic         a_hold;
+
+  // Group codes 60 to 63 come only from beats past subcarrier 3839, which never adapt. They read a
+  // step of 0, so that the field is never read past its end and no synthesis fills them its own way.
+  assign step_field = {16'h0, lms_step};
+  assign a_step = step_field[4*a_k[11:6] +: 4];
+  assign a_hold = (a_step == 4'hf);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       b_valid <= 1'b0;
@@ -366,7 +377,7 @@ module ec_cancel #(
       b_cancel <= 1'b0;
     end else begin
       b_valid <= a_go;
-      b_lms <= a_go & go_cancel & go_sounding & lms_en;
+      b_lms <= a_go & go_cancel & go_sounding & lms_en & ~a_hold;
       if (a_go) begin
         b_first <= a_first;
         b_cancel <= go_cancel;
@@ -379,7 +390,7 @@ module ec_cancel #(
     if (a_go) begin
       b_k <= a_k;
       b_position <= a_position;
-      b_shift <= lms_step[4*a_k[11:6] +: 4];
+      b_shift <= a_step;
       b_slot <= go_slot;
       b_y <= a_y;
       for (int c = 0; c < 2; c++) begin
@@ -387,6 +398,15 @@ module ec_cancel #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // no beat past subcarrier 3839 reaches the LMS update
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(b_lms && b_k >= 12'd3840));
+    end
+  end
+`endif
 
   // stage c: round and saturate into the residual queue
   logic [1:0][15:0] residual;

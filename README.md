@@ -71,19 +71,24 @@ bit 1 = 0, while the other groups adapt (Interface, section LMS update). A
 controller that used step 15 as the smallest step under 1.1 sees the new
 behaviour (`doc/integration.rst`, section Coefficient hold).
 
-The change is an ECO on the routed database of release 1.1, whose RTL,
-testbench, bench data and layout scripts stay as they were, so `make` still
-rebuilds the 1.1 layout. `eco/` holds the patches of the RTL, the model, the
-case generator and the testbench. `make eco-src` applies them to a copy in
-`build/celle_ec_eco1/src/` and regenerates the cases there, and the 1.2 bench
-adds the run `hold`. `make eco` synthesizes the patched copy, finds the
-registers whose inputs change and copies their cones of the new netlist into
-the routed netlist (`scripts/eco_patch`), and runs `flow/eco.tcl` on a copy of
-`build/celle_ec/9_final.odb`, timed on sign-off's parasitics: the new cells
-are placed with every start cell locked, the changed nets are routed again,
-and the rows are filled. `signoff/celle_ec_eco1.toml` holds the ports, pins,
-pin order, outline, clock tree and placement of 1.1, and bounds the cells
+Release 1.2 was made as an ECO on the routed database of release 1.1, whose
+RTL, testbench, bench data and layout scripts stayed as they were. Patches of
+the RTL, the model, the case generator and the testbench were applied to a copy
+of the sources, the patched RTL was synthesized, the cones of the changed
+registers were copied into the routed netlist (`scripts/eco_patch`), and
+`flow/eco.tcl` placed and routed them on a copy of the release database, timed
+on sign-off's parasitics. The ECO's own configuration held the ports, pins,
+pin order, outline, clock tree and placement of 1.1, and bounded the cells
 moved, resized, added and removed and the nets routed again.
+
+From release 1.3 the RTL, the model, the case generator and `tests/cases`
+carry the hold, and the bench runs `hold` among its 11 runs. The group codes
+60 to 63, which only beats after subcarrier 3839 reach, read a step of 0, and
+an assertion in the RTL with the sounding-tail check (`make tail-check`)
+guards those beats (run r14). The ECO scripts stay for the next functional
+ECO, which gives its patches and start database to the ECO targets (Design
+plan, section Functional ECO). Their last run is r11, and nothing runs them at
+this commit.
 
 | figure (whole sign-off) | release 1.1 (r09, r12) | release 1.2 (r11, r12) |
 |---|---|---|
@@ -105,10 +110,7 @@ both layouts in 113 minutes (run r12). Under the release bars the ECO's
 configuration passed 30 checks, the record of its figures among them, and
 failed on the die-area goal alone (run r13).
 
-CI applies the patches, runs the 1.2 bench and model tests, and runs the ECO
-on the routed layout that CI itself builds, with the flow's own parasitics in
-place of sign-off's, followed by the flow check, equivalence and scan shift of
-the ECO's netlist. `make signoff` runs the ECO on sign-off's parasitics.
+CI and `make signoff` run no ECO step from release 1.3 on.
 
 ## Status
 
@@ -188,14 +190,14 @@ pytest, and the ASAP7 platform of the OpenROAD flow scripts in `$FLOW_HOME`.
 | `make views` | GDS, LEF, Liberty at SS and FF, routed netlist, SPEF, the SDC of each mode and the Vt-mix report, with the text views committed in `views/` |
 | `make views-readback` | the LEF and Liberty views read back against the routed netlist and its flat timing |
 | `make gate-check` | the lane clock gates against their rule (Design plan, section Lane clock gates), in every run of the bench on the RTL |
-| `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate check, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off and the floorplan check, then the ECO's patched sources, bench and layout with its flow check, equivalence and scan shift |
-| `make signoff` | every stage, the views, the whole sign-off run and the project's own checks, for release 1.1 and then for the ECO of release 1.2 |
-| `make eco-src` | the patched copy of the sources in `build/celle_ec_eco1/src/`, with its cases and design description |
-| `make eco` | the ECO: the patched RTL synthesized, the patch worked out, and the ECO's routed database, netlist, DEF, SPEF and GDS in `build/celle_ec_eco1/` |
-| `make eco-views` | the ECO's hand-off views, with the text views committed in `views/eco1/` |
+| `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate and sounding-tail checks, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off and the floorplan check |
+| `make signoff` | every stage, the views, the whole sign-off run of `celle_ec` and the project's own checks |
+| `make eco-src ECO_PATCHES=...` | the patched copy of the sources in `build/celle_ec_eco/src/`, with its cases and design description |
+| `make eco` | the ECO: the patched RTL synthesized, the patch worked out, and the ECO's routed database, netlist, DEF, SPEF and GDS in `build/celle_ec_eco/` |
+| `make eco-views` | the ECO's hand-off views in `build/celle_ec_eco/views/` |
 | `make eco-checks` | the project's own checks on the ECO's layout |
 | `make eco-picture` | the region of the ECO's new cells, with the places of the removed gates |
-| `make scan-check`, `make reset-check`, `make equivalence`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan`, `make views-readback` | the project's own checks |
+| `make scan-check`, `make reset-check`, `make tail-check`, `make equivalence`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan`, `make views-readback` | the project's own checks |
 | `make hold-buffers` | the cells that hold repair put in, by what they protect |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
