@@ -166,6 +166,17 @@ model and are estimates.
      - 0
      - 13,302
      - `r13_release.rst <r13_release.rst>`_
+   * - r14
+     - 065191a
+     - release 1.2's hold folded into the sources: bench, mutants, coverage, lane-gate and sounding-tail checks, synthesis; no layout
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r14_sources.rst <r14_sources.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the
