@@ -5,14 +5,51 @@ read_verilog $build_dir/1_synth.v
 link_design $design
 source $platform_dir/setRC.tcl
 
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
-source $platform_dir/openRoad/make_tracks.tcl
+# The rows are made from the die's corner and then moved by the core inset, because the floorplan
+# command snaps the core to the kit's site grid at the origin.
+set core_width [expr {$row_sites * 0.054}]
+set core_height [expr {$rows * 0.27}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $core_width $core_height]
 
 set block [ord::get_db_block]
-set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
+set shift_x [expr {round($core_inset_x * $dbu)}]
+set shift_y [expr {round($core_inset_y * $dbu)}]
+foreach row [$block getRows] {
+    set name [$row getName]
+    set row_site [$row getSite]
+    lassign [$row getOrigin] x y
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set count [$row getSiteCount]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $row_site [expr {$x + $shift_x}] [expr {$y + $shift_y}] $orient $direction $count $spacing
+}
+set core_box [odb::Rect]
+$core_box init $shift_x $shift_y [expr {$shift_x + round($core_width * $dbu)}] [expr {$shift_y + round($core_height * $dbu)}]
+$block setCoreArea $core_box
+
+# routing tracks
+# The rows start at the core inset rather than on the kit's track origin, so the tracks of M1 to M3,
+# which reach the cells' pins, move with them. M4 and above keep the kit's grid, on which the macro
+# and port pins sit.
+set row_x [expr {$core_inset_x + 0.009}]
+set row_y [expr {$core_inset_y + 0.009}]
+make_tracks M1 -x_offset $row_x -x_pitch 0.036 -y_offset $row_y -y_pitch 0.036
+foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+    make_tracks M2 -x_offset $row_x -x_pitch 0.036 -y_offset [expr {$core_inset_y + $offset}] -y_pitch 0.270
+}
+make_tracks M3 -x_offset $row_x -x_pitch 0.036 -y_offset $row_y -y_pitch 0.036
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
+make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
+make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
+foreach layer {M8 M9 Pad} {
+    make_tracks $layer -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+}
+
+set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
@@ -50,35 +87,21 @@ proc on_grid {value pitch} {
 set sram_height 84.0
 set kernel_height 166.6
 set south_y [on_grid [expr {$core_y0 + 0.047}] 0.048]
-set north_y [on_grid [expr {$core_y1 - $sram_height}] 0.048]
 set kernel_y [expr {max([on_grid [expr {($core_y0 + $core_y1 - $kernel_height) / 2}] 0.048], $south_y)}]
 if {$kernel_y < $core_y0 - 1e-6 || $kernel_y + $kernel_height > $core_y1 + 1e-6} {
     error "core too low for the kernel table: [expr {$core_y1 - $core_y0}] um"
 }
 
-# West to east, each item is a column of one or two SRAMs, a channel or the kernel table. R0 has its
-# pins on the west edge and MY on the east edge.
-switch $macro_arrangement {
-    two_tier {
-        if {$north_y - ($south_y + $sram_height) < $tier_gap_min} {
-            error "core too low for two tiers: gap [expr {$north_y - $south_y - $sram_height}] um"
-        }
-        set field [list \
-            column [list $h0 $h5 MY] channel $history_channel column [list $h1 $h6 R0] \
-            column [list $h2 $h7 MY] channel $history_channel column [list $h3 $h8 R0] \
-            column [list $h4 {} MY] channel $history_channel \
-            column [list $c0 $c2 MY] channel $product_channel column [list $c1 $c3 R0] \
-            kernel [list $kernel MY]]
-    }
-    single_tier {
-        # the first history SRAM faces the west region, and the others face each other in pairs
-        set field [list column [list $h0 R0]]
-        foreach {west east} [list $h1 $h2 $h3 $h4 $h5 $h6 $h7 $h8 $c0 $c1 $c2 $c3] {
-            lappend field column [list $west MY] channel $sram_channel column [list $east R0]
-        }
-        lappend field channel $sram_channel kernel [list $kernel R0]
-    }
+# West to east, each item is an SRAM, a channel or the kernel table. R0 has its pins on the west edge
+# and MY on the east edge. The first history SRAM faces the west band, and the others face each other
+# in pairs.
+set field [list column [list $h0 R0]]
+set pair 0
+foreach {west east} [list $h1 $h2 $h3 $h4 $h5 $h6 $h7 $h8 $c0 $c1 $c2 $c3] {
+    set width [expr {[incr pair] <= $wide_channel_pairs ? $history_channel : $sram_channel}]
+    lappend field column [list $west MY] channel $width column [list $east R0]
 }
+lappend field channel $sram_channel kernel [list $kernel R0]
 
 set x [on_grid [expr {$core_x0 + $west_band}] 0.054]
 set field_start $x
@@ -86,17 +109,9 @@ set channels {}
 foreach {kind item} $field {
     switch $kind {
         column {
-            if {$macro_arrangement eq "two_tier"} {
-                lassign $item north south orient
-                place_macro -macro_name $north -location [list $x $north_y] -orientation $orient
-                if {$south ne ""} {
-                    place_macro -macro_name $south -location [list $x $south_y] -orientation $orient
-                }
-            } else {
-                lassign $item name orient
-                place_macro -macro_name $name -location [list $x $south_y] -orientation $orient
-            }
-            set x [expr {$macro_arrangement eq "two_tier" ? $x + 16.72 : [on_grid [expr {$x + 16.72 + $macro_gap + 0.053}] 0.054]}]
+            lassign $item name orient
+            place_macro -macro_name $name -location [list $x $south_y] -orientation $orient
+            set x [on_grid [expr {$x + 16.72 + $macro_gap + 0.053}] 0.054]
         }
         channel {
             lappend channels [list $x $item]
@@ -105,7 +120,7 @@ foreach {kind item} $field {
         kernel {
             lassign $item name orient
             place_macro -macro_name $name -location [list $x $kernel_y] -orientation $orient
-            set x [expr {$macro_arrangement eq "two_tier" ? $x + 20.33 : [on_grid [expr {$x + 20.33 + $macro_gap + 0.053}] 0.054]}]
+            set x [on_grid [expr {$x + 20.33 + $macro_gap + 0.053}] 0.054]
         }
     }
 }
@@ -127,10 +142,9 @@ proc add_soft_blockage {x0 y0 x1 y1} {
 # Cells between the kernel table at the east end and the east core edge would reach the rest of the
 # core only over the table on M5 and above, so that strip is blocked. Taps that land in it are taken
 # out after tap insertion.
-if {$macro_arrangement eq "single_tier"} {
-    set kernel_east [[[$block findInst $kernel] getBBox] xMax]
-    odb::dbBlockage_create $block $kernel_east [um $core_y0] [um $core_x1] [um $core_y1]
-}
+set kernel_east [[[$block findInst $kernel] getBBox] xMax]
+odb::dbBlockage_create $block $kernel_east [um $core_y0] [um $core_x1] [um $core_y1]
+puts "strip east of the kernel table: [expr {$die_width - $kernel_east / double($dbu)}] um to the die edge"
 
 # hold buffers go next to the SRAM pins, so global placement leaves a strip along each pin edge
 foreach inst [concat $history $coefficients $kernel] {
@@ -150,22 +164,15 @@ foreach inst [concat $history $coefficients $kernel] {
 # channel mouths, where a channel opens onto rows
 foreach channel $channels {
     lassign $channel cx width
-    set mouth_y [expr {$macro_arrangement eq "two_tier" ? $core_y0 : $south_y + $sram_height}]
+    set mouth_y [expr {$south_y + $sram_height}]
     add_soft_blockage $cx $mouth_y [expr {$cx + $width}] [expr {$mouth_y + $mouth_depth}]
-    if {$macro_arrangement eq "two_tier"} {
-        add_soft_blockage $cx [expr {$core_y1 - $mouth_depth}] [expr {$cx + $width}] $core_y1
-    }
 }
 
 # routing layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # pins by side, on the part of each edge that no macro covers
-# a single tier covers the south edge east of the west region
-set spans [dict create left * right * top * bottom *]
-if {$macro_arrangement eq "single_tier"} {
-    dict set spans bottom $core_x0-[expr {$field_start - $pin_clearance}]
-}
+set spans [dict create left * right * top * bottom $core_x0-[expr {$field_start - $pin_clearance}]]
 # the pass-through outputs follow their inputs, below
 foreach {side patterns} $pin_sides {
     set patterns [lsearch -all -inline -not $patterns pt_out*]
@@ -190,6 +197,19 @@ if {[dict get $spans bottom] ne "*"} {
     set middle [expr {($from + $to) / 2}]
 }
 set_io_pin_constraint -region bottom:[expr {$middle - 6}]-[expr {$middle + 6}] -pin_names core_clk
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.144
+
+# The M5 straps reach the outer rails at the die edge, so no north or south pin may stand on their
+# columns. Over the kernel table the SRAM grid adds M5 straps at half the pitch, so no north pin
+# stands there either.
+set keepout 0.1
+set excluded {}
+for {set strap [expr {$core_x0 + $m5_offset}]} {$strap < $die_width} {set strap [expr {$strap + $m5_pitch}]} {
+    set from [expr {$strap - $m5_width / 2 - $keepout}]
+    set to [expr {min($strap + 1.5 * $m5_width + $m5_spacing + $keepout, $die_width)}]
+    lappend excluded -exclude top:$from-$to -exclude bottom:$from-$to
+}
+set kernel_west [expr {[[[$block findInst $kernel] getBBox] xMin] / double($dbu) - $macro_halo - $keepout}]
+lappend excluded -exclude top:$kernel_west-$die_width
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.144 {*}$excluded
 
 save_stage 2_floorplan

@@ -66,37 +66,40 @@ proc save_stage {name} {
 
 # floorplan
 # The die is twice as wide as it is high. One tier of SRAMs beside the full-height kernel table needs
-# 618 rows of core (166.86 um), which hold the table's 166.6 um from the first M4 track. Two tiers
-# need 631 rows (170.37 um), which hold two 84 um tiers and a gap of more than 2.16 um.
-set macro_arrangement single_tier
-set die_height [expr {$macro_arrangement eq "two_tier" ? 172.62 : 169.02}]
+# 618 rows (166.86 um), which hold the table's 166.6 um from the first M4 track. The block has no core
+# ring, so the rows are inset only as far as the grid's shapes reach past their outer edges: the strap
+# vias on the outer rails stand 23 nm beyond them. Across, 6,180 sites leave 48 nm at each end.
+set rows 618
+set row_sites 6180
+set core_inset_y 0.024
+set die_height [expr {$rows * 0.27 + 2 * $core_inset_y}]
 set die_width [expr {2 * $die_height}]
-set core_margin 1.08
+set core_inset_x [expr {($die_width - $row_sites * 0.054) / 2}]
 set site asap7sc7p5t
 
 # macro field, west to east
-# Two tiers have history pairs and singles, coefficient pairs and the kernel table in columns, with
-# a product channel between the coefficient columns. One tier along the south edge has the SRAMs in
-# pairs that face a channel of their own and the kernel table at the east end, facing west. Its west
-# region holds capture, configuration, alignment and the south pins. Channels of 6 um overflowed in
-# global routing, and SRAMs that touched back to back broke M4 spacing.
-set west_band [expr {$macro_arrangement eq "two_tier" ? 12.96 : 26.7}]
-set history_channel 12.0
-set product_channel 40.0
+# The SRAMs stand in pairs that face a channel of their own, and the kernel table at the east end
+# faces west. The west band holds capture, configuration, alignment and the south pins, and takes what
+# the field leaves of the core, less the strip east of the table where the pt_out pins drop to M4.
+# Channels of 6 um overflowed in global routing, and SRAMs that touched back to back broke M4 spacing.
+set west_band 20.5
 set sram_channel 9.0
+# About 470 nets pass the middle height of the channels between history SRAMs 1 to 6 (read data north
+# from the lower half, write data south to the upper half), against about 435 tracks at the router's
+# adjusted capacity in 9.5 um. Those three channels are 1.5 um wider.
+set history_channel 10.5
+set wide_channel_pairs 3
 set macro_gap 0.5
 set history_pattern {*u_history*}
 set coef_pattern {*u_coef*}
 set kernel_master fakeram7_2048x39
 set sram_master fakeram_256x128
-set tier_gap_min 2.16
 set pin_clearance 2.0
 
 # room at the SRAM pins for hold buffers, and at the channel mouths for routing
 set pin_strip_width 3.0
 set mouth_depth 5.4
 set macro_halo 1.08
-# rows between the tiers are cut whole, which keeps the gap free of cells
 set macro_halo_y 3.0
 
 # pins by side
@@ -125,8 +128,11 @@ set rail_width 0.018
 # drop reached 4.1% at the macro columns' north and south ends, where the SRAM supply current comes up
 set m5_width 0.12
 set m5_pitch 5.4
+set m5_offset 2.16
+set m5_spacing 0.072
 set m6_width 0.288
 set m6_pitch 5.4
+set m6_offset 2.16
 set m7_width 0.544
 set m7_pitch 10.8
 set kernel_free_tracks 450
