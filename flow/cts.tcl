@@ -116,11 +116,103 @@ global_connect
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
+source flow/port_registers.tcl
+
+# gates raised in the tree
+# A gate over several hundred registers has one or two buffer levels more below it than the gates
+# that launch into its registers, and the tree builder makes up for them by hanging it higher. Its
+# registers then come a few ps after the launching registers and share only the top of the tree
+# with them, so the derates on the rest of both branches leave these hold paths narrow and hold
+# repair pads most of them. Each such gate is fed from the nets above it, a level at a time, until
+# its latest register is clocked no later than the earliest launching register at both corners.
+set early_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match $early_gate_pattern [plain_name $inst]]} {
+        lappend early_gates $inst
+    }
+}
+if {![llength $early_gates]} {
+    error "no clock gate matches $early_gate_pattern"
+}
+foreach inst $early_gates {
+    # registers behind the gate, through its buffers
+    set captured {}
+    set frontier [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[regexp {^(BUF|INV|CKINV)} $master]} {
+                    lappend next [[$load findITerm Y] getNet]
+                } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    dict set captured [plain_name $load] 1
+                }
+            }
+        }
+        set frontier $next
+    }
+    set data_pins [get_pins [lmap name [dict keys $captured] {string cat $name /D}]]
+    set launch_pins {}
+    foreach pin [get_fanin -to $data_pins -startpoints_only -flat] {
+        set name [get_full_name $pin]
+        set owner [string range $name 0 [expr {[string last / $name] - 1}]]
+        if {[string match */CLK $name] && ![dict exists $captured $owner]} {
+            lappend launch_pins $pin
+        }
+    }
+    if {![llength $launch_pins]} {
+        puts "cts: [plain_name $inst] has no launching registers"
+        continue
+    }
+
+    set clock_pin [$inst findITerm CLK]
+    set gate_pin [get_pins [plain_name $inst]/CLK]
+    set need {}
+    set gain {}
+    foreach corner {slow fast} {
+        set latest [tcl::mathfunc::max {*}[lmap name [dict keys $captured] {clock_arrival [get_pins $name/CLK] $corner}]]
+        set earliest [tcl::mathfunc::min {*}[lmap pin $launch_pins {clock_arrival $pin $corner}]]
+        dict set need $corner [expr {$latest - $earliest}]
+        dict set gain $corner 0.0
+    }
+    set net [$clock_pin getNet]
+    set levels 0
+    while {[dict get $need slow] > [dict get $gain slow] || [dict get $need fast] > [dict get $gain fast]} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set buffer_pin [get_pins [plain_name [$driver getInst]]/A]
+        foreach corner {slow fast} {
+            dict set gain $corner [expr {[clock_arrival $gate_pin $corner] - [clock_arrival $buffer_pin $corner]}]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        incr levels
+    }
+    if {$levels} {
+        set old [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $net
+
+        # a tree buffer left without loads goes
+        while {[llength [$old getITerms]] == 1 && [driver_of $old] ne ""} {
+            set buffer [[driver_of $old] getInst]
+            set upper [[$buffer findITerm A] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $old
+            set old $upper
+        }
+    }
+    puts [format "cts: %s, %d registers up to %.1f and %.1f ps after the earliest of %d launching registers at slow and fast, raised %d buffer level%s" \
+        [plain_name $inst] [dict size $captured] [dict get $need slow] [dict get $need fast] [llength $launch_pins] $levels \
+        [expr {$levels == 1 ? "" : "s"}]]
+}
+estimate_parasitics -placement
 
 # port registers that the tree clocks far from their mean move to a nearby leaf of the same
 # source whose arrival lies nearer the mean, because the tree builder balances all registers
 # and leaves a few of them at the far edges outside the port skew window
-source flow/port_registers.tcl
 set registers [port_registers $port_patterns]
 set instances {}
 foreach inst [$block getInsts] {

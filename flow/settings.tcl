@@ -171,6 +171,8 @@ set clock_port_window 8
 set clock_port_reach 25
 set sram_clock_pin clk
 set clock_leaf_limit 24
+# gates whose registers must be clocked no later than the registers that launch into them
+set early_gate_pattern {*u_gate_slot*}
 # the slow corner's edges are never sharper than the typical corner's, where sign-off asks 60 ps
 set clock_slew_limit 60
 
