@@ -84,9 +84,9 @@ set site asap7sc7p5t
 # Channels of 6 um overflowed in global routing, and SRAMs that touched back to back broke M4 spacing.
 set west_band 20.5
 set sram_channel 9.0
-# About 470 nets pass the middle height of the channels between history SRAMs 1 to 6 (read data north
-# from the lower half, write data south to the upper half), against about 435 tracks at the router's
-# adjusted capacity in 9.5 um. Those three channels are 1.5 um wider.
+# Up to about 455 nets pass 20 to 40 um up the channels between history SRAMs 1 to 6 (read data going
+# north, write data south), against about 435 tracks at the router's adjusted capacity in 9.5 um.
+# Those three channels are 1.5 um wider.
 set history_channel 10.5
 set wide_channel_pairs 3
 set macro_gap 0.5

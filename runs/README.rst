@@ -177,6 +177,28 @@ model and are estimates.
      - 
      - 
      - `r14_sources.rst <r14_sources.rst>`_
+   * - r15
+     - 5e5f5d6
+     - the cancel slot gates one tree level higher, on the placement of release 1.1, to GDS
+     - flow
+     - +23.4
+     - 0
+     - +9.9
+     - 543
+     - 0
+     - 
+     - `r15_clock_tree.rst <r15_clock_tree.rst>`_
+   * - r16
+     - 8ffe12a, 5e5f5d6
+     - the outline of the die-area goal: four builds to GDS (A and B on the 1.1 netlist, C and D on 1.3's); D is release 1.3
+     - flow
+     - +14.5 / +18.6 / +13.5 / +23.7
+     - 0
+     - +7.5 / +10.7 / +9.8 / +10.1
+     - 826 / 304 / 463 / 524
+     - 0
+     - 12,976 (D)
+     - `r16_outline.rst <r16_outline.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the
