@@ -11,8 +11,10 @@ of the first plan and S1 to S4 from a second review of the fixed plan. F1 to
 F3 come from a review of the landed design, and P1 to P13 from a review of
 the single-tier floorplan, made from the specification's requirements and the
 changed plan alone. G1 to G6 come from a reading of the routed database of
-release 1.0 and of the project's checks. A later change to the architecture is reviewed in the
-same way before it is made.
+release 1.0 and of the project's checks, H1 to H4 from a reading of release
+1.1, J1 to J3 from a reading of release 1.2, and K1 to K5 from a review of the
+release 1.3 change before it was made. A later change to the architecture is
+reviewed in the same way before it is made.
 
 Bench runs are named by their ``test=`` setting. The status is that of the
 covering tests and runs.
@@ -485,6 +487,64 @@ covering tests and runs.
        show.
      - integration notes
      - done
+   * - H1
+     - The cancel slot registers drew about 800 of the 2,102 hold-repair cells
+       of release 1.1, because their gated branches came a few ps after the
+       lane registers that launch into them, on branches that part near the
+       trunk.
+     - medium
+     - After the tree, each slot gate is fed from the net above its own until
+       its registers are clocked no later than their launching registers at
+       SS and FF (Design plan, section Clock tree).
+     - ``make hold-buffers`` before and after, runs r15 and r16: 820 cells on
+       ``u_cancel`` registers in release 1.1, 143 at the new outline without
+       the step and 53 with it
+     - done
+   * - H2
+     - Global-route overflow rose from 550 to 716 tracks in release 1.1, most
+       of it in the channel between history SRAMs 3 and 4.
+     - low
+     - The channels are sized from their pins and from the router's demand by
+       layer, and the three channels between history SRAMs 1 and 6 are
+       1.5 um wider (Design plan, section Floorplan).
+     - run r16: 524 tracks in the layout of release 1.3
+     - done
+   * - H3
+     - The stage stamps hash the names of their inputs with the build path,
+       so a build folder moved to another path runs every stage again.
+     - low
+     - None yet. A moved build costs one rebuild and changes no result.
+     - 
+     - open
+   * - H4
+     - The repository had no ECO script, and no functional change had been
+       taken through a routed database.
+     - high
+     - Release 1.2 made the coefficient hold as an ECO on the routed
+       database of release 1.1, with ``scripts/eco_patch`` and
+       ``flow/eco.tcl``, which stay for the next ECO.
+     - runs r11 to r13
+     - done
+   * - J1
+     - The die-area goal was listed as out of reach on the kit's example core
+       inset of 1.08 um. The block has no core ring, and with the rows inset
+       only as far as the grid reaches, the smallest 2:1 die that holds the
+       kernel table meets the goal.
+     - high
+     - Release 1.3 at 333.816 x 166.908 um (55,717 um2). The rows are inset
+       by 24 nm, not the 9 nm of the rails alone, because the strap vias on
+       the outer rails reach 23 nm past the row edge (run r16).
+     - ``make signoff`` with ``--record`` from a clean checkout, then
+       ``--release``, of release 1.3
+     - open
+   * - J2
+     - The README's status called the passing checks of a SIGNOFF OPEN run
+       "signed off".
+     - medium
+     - Those checks pass. "Signed off" is said only of a SIGNOFF PASS run,
+       and of the design only when the project's own checks pass too.
+     - README
+     - done
    * - J3
      - ``lms_step[4*a_k[11:6] +: 4]`` in the cancel unit reads past the 240
        bits of ``LMS_STEP`` for the group codes 60 to 63. Every beat after
@@ -500,6 +560,23 @@ covering tests and runs.
      - bench (11 runs), ``make tail-check``, which fails on a copy without
        the subcarrier gate (run r14)
      - done
+   * - K1
+     - With the inset gone the east die edge moves 4.32 um west but the macro
+       field only 1.08 um, so the widths of release 1.1 put the kernel table
+       0.36 um past the core, and the floorplan script stops.
+     - medium
+     - A width budget in the plan: the channels keep or gain width and the
+       west band pays, judged at placement.
+     - run r16, first build and the ``MPL-0034`` stop with the 1.1 widths
+     - done
+   * - K2
+     - With the core on the die edge the row-edge rails stand 9 nm outside
+       it, and the LEF would understate the GDS.
+     - medium
+     - The rows are inset by 24 nm, which holds the rails and the strap vias
+       on them.
+     - the LEF size against the GDS bounding box, in the release record
+     - open
    * - K3
      - Folding the ECO's patches into the sources without retiring the ECO
        makes ``make eco-src`` apply patches that the sources already hold.

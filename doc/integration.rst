@@ -6,17 +6,19 @@ upstream sub-band. The chip places six instances, three sub-bands on each of
 two RF ports. A 257-bit bus of the chip runs through each instance on its way
 to the next sub-band.
 
-The block is a 2:1 rectangle of 338.04 x 169.02 um (57,136 um2) with its
-short edges on the west and east. It is the smallest 2:1 outline whose core
-holds the upright kernel table (Design plan, section Floorplan). The core is
-inset by 1.08 um on each side and measures 335.88 x 166.86 um, which is 618
-rows of 0.27 um. The thirteen 256x128 SRAMs stand in one tier along the south
-edge from x = 27.76 um, and the 2048x39 kernel table stands at the east end,
-at x = 314.82 to 335.15 um and y = 1.20 to 167.80 um. Positions in these notes
-are in um from the die's south-west corner, and the figures of the layout are
-those of run r09 (release 1.1). Release 1.2 changes 156 cells in that
-layout by an ECO and moves none (run r11), so the figures hold for it too
-unless a section says otherwise.
+The block is a 2:1 rectangle of 333.816 x 166.908 um (55,717 um2) with its
+short edges on the west and east. It is the smallest 2:1 outline whose rows
+hold the upright kernel table (Design plan, section Floorplan). The block has
+no core ring: its 618 rows of 0.27 um (333.72 x 166.86 um) are inset by 24 nm
+at the north and south edges and 48 nm at the west and east, and its drawn
+shapes reach the die edge. Spacing to the neighbouring blocks and to the
+chip's own routing is the chip's. The thirteen 256x128 SRAMs stand in one tier
+along the south edge from x = 20.52 um, and the 2048x39 kernel table stands at
+the east end, at x = 312.12 to 332.45 um and y = 0.14 to 166.74 um. Positions
+in these notes are in um from the die's south-west corner, and the figures of
+the layout are those of release 1.3 (run r17). Releases up to 1.2 had an
+outline of 338.04 x 169.02 um with the core inset by 1.08 um, and every
+position here moved with the new outline.
 
 Pins
 ----
@@ -27,24 +29,26 @@ from its edge. The positions below are pin centres, along the edge.
 ==========================  =====  ========  ====  =====  ========================
 ports                       edge   clock     pins  layer  position (um)
 ==========================  =====  ========  ====  =====  ========================
-``tx_*``                    west   core_clk  52    M4     y = 90.876 to 98.796
-``pt_in[256:0]``            west   core_clk  257   M4     y = 131.340 to 168.204
-``us_*``                    north  core_clk  39    M5     x = 43.356 to 113.916
-``res_*``                   north  core_clk  37    M5     x = 95.916 to 109.596
-``pt_out[256:0]``           east   core_clk  257   M4     y = 131.340 to 168.204
-``ts_*``                    south  smp_clk   37    M5     x = 15.708 to 23.340
-clocks and resets           south            4     M5     x = 19.308 to 25.500
-``scan_*``, ``test_mode``   south            34    M5     x = 1.164 to 25.644
+``tx_*``                    west   core_clk  52    M4     y = 87.996 to 101.676
+``pt_in[256:0]``            west   core_clk  257   M4     y = 129.180 to 166.044
+``us_*``                    north  core_clk  39    M5     x = 42.492 to 85.260
+``res_*``                   north  core_clk  37    M5     x = 64.956 to 73.884
+``pt_out[256:0]``           east   core_clk  257   M4     y = 129.180 to 166.044
+``ts_*``                    south  smp_clk   37    M5     x = 9.516 to 17.580
+clocks and resets           south            4     M5     x = 9.372 to 18.156
+``scan_*``, ``test_mode``   south            34    M5     x = 0.732 to 18.012
 ==========================  =====  ========  ====  =====  ========================
 
 The west edge carries 309 pins, the east 257, the north 76 and the south 75.
 The function of each port is given in Interface, section Ports. The four
-``us_tag`` pins stand apart at x = 43.356 to 43.932 um, and the other
-upstream pins lie at x = 89.436 to 113.916 um around the residual pins. All
-south pins lie west of the SRAM tier.
+``us_tag`` pins stand apart at x = 42.492 to 42.636 um, and the other
+upstream pins lie at x = 66.108 to 85.260 um around the residual pins. All
+south pins lie west of the SRAM tier. North and south pins keep 0.1 um clear
+of the block's M5 straps, which reach the die edge, and no north pin stands
+over the kernel table.
 
 Each ``pt_out[i]`` pin stands at the height of ``pt_in[i]``, and both buses
-run in bit order from bit 0 at y = 131.340 um upward on a 0.144 um pitch.
+run in bit order from bit 0 at y = 129.180 um upward on a 0.144 um pitch.
 Two instances placed side by side in the same orientation therefore join
 with straight M4 wires.
 
@@ -54,8 +58,8 @@ Clocks
 ==============  ===========  ===============  ================================
 clock           frequency    pin (south, M5)  use
 ==============  ===========  ===============  ================================
-``core_clk``    1.35 GHz     x = 19.308 um    all ports except the timestamps
-``smp_clk``     204.8 MHz    x = 25.068 um    timestamp events (``ts_*``)
+``core_clk``    1.35 GHz     x = 9.372 um     all ports except the timestamps
+``smp_clk``     204.8 MHz    x = 13.692 um    timestamp events (``ts_*``)
 ==============  ===========  ===============  ================================
 
 The two clocks are taken as asynchronous, and no phase or frequency relation
@@ -63,7 +67,7 @@ between them is assumed. All crossings between them are inside the block. In
 shift mode both clocks are driven from the tester at 100 MHz.
 
 The mean clock arrival at the registers behind the ports is the block's
-insertion delay. The table gives it for run r09 with the extracted
+insertion delay. The table gives it for run r17 with the extracted
 parasitics, together with the earliest and the latest of those registers
 against the mean, as ``make port-skew`` prints them. The ``core_clk`` rows
 cover the 740 registers behind the 642 ``tx_*``, ``us_*``, ``res_*`` and
@@ -72,10 +76,10 @@ cover the 740 registers behind the 642 ``tx_*``, ``us_*``, ``res_*`` and
 ============  ======  ============  ===================
 clock         corner  mean arrival  earliest, latest
 ============  ======  ============  ===================
-``core_clk``  SS      354.4 ps      -6.5 ps, +5.5 ps
-``core_clk``  FF      215.9 ps      -4.1 ps, +3.1 ps
-``smp_clk``   SS      128.4 ps      -1.4 ps, +1.4 ps
-``smp_clk``   FF      72.4 ps       -1.2 ps, +1.3 ps
+``core_clk``  SS      347.5 ps      -6.9 ps, +9.9 ps
+``core_clk``  FF      211.3 ps      -3.7 ps, +6.9 ps
+``smp_clk``   SS      124.7 ps      -0.8 ps, +0.9 ps
+``smp_clk``   FF      75.6 ps       -0.8 ps, +0.8 ps
 ============  ======  ============  ===================
 
 The limit on the port registers is 30 ps either side of the mean.
@@ -111,12 +115,13 @@ upstream stream. Reset in test mode is described under Scan.
 Coefficient hold
 ----------------
 
-From release 1.2 an ``LMS_STEP`` field of 15 holds its subcarrier group. On a
-sounding symbol the group's coefficients keep their values and its residuals
-carry ``res_flags`` bit 1 = 0, while the other groups adapt at their own
-steps. The controller can thus keep a group whose sounding residuals are
-corrupted by narrowband ingress out of training. Interface, section LMS
-update, gives the rule.
+The function of these notes is that of release 1.2, which release 1.3 carries
+in its sources. From release 1.2 an ``LMS_STEP`` field of 15 holds its
+subcarrier group. On a sounding symbol the group's coefficients keep their
+values and its residuals carry ``res_flags`` bit 1 = 0, while the other groups
+adapt at their own steps. The controller can thus keep a group whose sounding
+residuals are corrupted by narrowband ingress out of training. Interface,
+section LMS update, gives the rule.
 
 Under release 1.1 a field of 15 was legal and gave the smallest step, with
 the update divided by 2^26 (``rnd(..., 26)``). A controller that used step 15
@@ -134,21 +139,22 @@ register stages have no reset and no enable, and the bus runs through either
 reset. The stage registers are scan flops in the chains, and while
 ``scan_en`` is 1 ``pt_out`` carries chain data instead of the bus.
 
-The stages stand at these places in run r09, given as the range of the
+The stages stand at these places in run r17, given as the range of the
 placement origins of their 257 registers each.
 
 ======================================  ==================  ==================
 stage                                   x (um)              y (um)
 ======================================  ==================  ==================
-first (``u_passthrough.first_q``)       1.5 to 7.5          131.2 to 167.7
-second (``u_passthrough.second_q``)     302.5 to 307.3      131.0 to 167.7
+first (``u_passthrough.first_q``)       0.5 to 3.0          129.1 to 165.8
+second (``u_passthrough.second_q``)     300.5 to 303.0      128.8 to 166.1
 ======================================  ==================  ==================
 
-The first stage lies in the west region beside the ``pt_in`` pins, each
-register on the row of its pin, and every ``pt_in`` buffer within 6.6 um of
-its pin (1.2 to 6.5 um of wire). The second stage lies west of the kernel
-table at the heights of the ``pt_out`` pins, so each ``pt_out`` bit runs 25
-to 32 um from its buffer across the table to its pin, 78% of it on M6. The middle hop carries the bus across the
+The first stage lies in the west band beside the ``pt_in`` pins, each
+register on the row of its pin, and every ``pt_in`` buffer within 1.1 um of
+its pin. The second stage lies west of the kernel table at the heights of the
+``pt_out`` pins, so each ``pt_out`` bit runs 23 to 31 um from its buffer
+across the table to its pin, 80% of it on M6, and drops to M4 in the 1.4 um
+strip east of the table. The middle hop carries the bus across the
 die in one cycle, on M4 and M6, with about four buffers and inverters a bit.
 
 Port timing
@@ -183,7 +189,7 @@ on-chip variation and hold at SS and FF (0.77 V, 0 C). Setup uncertainty is
 22 ps on ``core_clk`` and 150 ps on ``smp_clk``, and hold uncertainty is 8 ps
 on both.
 
-The worst hold slack inside the block at FF in run r09 is +9.5 ps. The views
+The worst hold slack inside the block at FF in run r17 is +9.5 ps. The views
 count the clock latency inside the block, and the hold checks at its ports
 include its clock tree. At every port the views agree with flat timing of the
 routed netlist within 5 ps, except for hold at the ``us_data`` pins, where
@@ -194,14 +200,14 @@ Power grid
 ----------
 
 The supply pins of the block are its vertical M7 straps, which run the full
-height of the die from y = 0 to 169.02 um. Positions are those of the centre
+height of the die from y = 0 to 166.908 um. Positions are those of the centre
 lines.
 
 =======  ========  =======  ===========  ===========  ======
 net      width     pitch    first strap  last strap   straps
 =======  ========  =======  ===========  ===========  ======
-``VSS``  0.544 um  10.8 um  x = 6.480    x = 330.480  31
-``VDD``  0.544 um  10.8 um  x = 7.152    x = 331.152  31
+``VSS``  0.544 um  10.8 um  x = 5.448    x = 329.448  31
+``VDD``  0.544 um  10.8 um  x = 6.120    x = 330.120  31
 =======  ========  =======  ===========  ===========  ======
 
 Each ``VDD`` strap stands east of a ``VSS`` strap with a gap of 0.128 um.
@@ -213,8 +219,8 @@ The static IR-drop analysis of the block feeds each rail only at those
 crossings and takes each of them as an ideal supply. It assumes that the M8
 straps of the chip run horizontally across the block at a pitch of 40 um for
 each net, with the two nets 20 um apart and the ``VDD`` straps centred on the
-block's height: ``VDD`` at 4.51, 44.51, 84.51, 124.51 and 164.51 um and
-``VSS`` at 24.51, 64.51, 104.51 and 144.51 um above the south edge. That gives
+block's height: ``VDD`` at 3.454, 43.454, 83.454, 123.454 and 163.454 um and
+``VSS`` at 23.454, 63.454, 103.454 and 143.454 um above the south edge. That gives
 155 feed points on ``VDD`` and 124 on ``VSS``. These positions are an
 assumption of the block, not figures of the chip grid, and the chip must place
 its M8 straps at them, or the drop of the block must be analysed again at the
@@ -229,7 +235,7 @@ edge (validation run before r06).
 
 The block takes the whole 3% static drop limit (21 mV at 0.7 V) for its grid,
 from the M7 straps down to the cells and macros, because the project has a
-single level. Its drop in run r09 is 1.43% on ``VSS`` and 1.27% on ``VDD``. The drop of the chip grid above M7
+single level. Its drop in run r17 is 1.26% on ``VSS`` and 1.22% on ``VDD``. The drop of the chip grid above M7
 adds to it and is the integrator's budget.
 
 Layers
@@ -335,8 +341,8 @@ own cell derates to them as to any cell.
 Each pin's capacitance includes the wire from the pin to its port buffer as a
 lumped load. Every port buffer but those of ``pt_out`` stands within a few um
 of its pin, and at every ``pt_in`` and ``pt_out`` pin the views agree with
-flat timing of the routed netlist within 0.6 ps at SS and FF (run r09). The
-views ask up to 17.2 ps (SS) and 8.9 ps (FF) more hold at the ``us_data`` pins
+flat timing of the routed netlist within 0.6 ps at SS and FF (run r17). The
+views ask up to 16.8 ps (SS) and 8.7 ps (FF) more hold at the ``us_data`` pins
 than flat timing does, because the layout tool that writes them takes shorter
 early delays for the AO cells on those paths. That difference is on the safe
 side, so a chip timed with the views may add hold delay at ``us_data`` that

@@ -352,10 +352,9 @@ Floorplan
 ---------
 
 The die is a rectangle with a 2:1 aspect, with the short edges on the west and
-east. The core is inset by 1.08 um (four rows of 0.27 um) on each side. Each
-macro stands upright, in R0 or MY, because its pins are M4 shapes on one long
-edge and a quarter turn would put its M4 pins across the cells' poly
-direction.
+east. Each macro stands upright, in R0 or MY, because its pins are M4 shapes
+on one long edge and a quarter turn would put its M4 pins across the cells'
+poly direction.
 
 Sizes
 ~~~~~
@@ -368,55 +367,103 @@ macro               size                         count        area
 total                                            14           21,645 um2
 ==================  ===========================  ===========  ==============
 
-Two tiers of 84 um macros need a core of at least 2 x 84 + 2.16 = 170.16 um
-(the gap between the tiers is eight rows and is blocked for cells), so with
-the inset the die can be no smaller than about 344.6 x 172.3 um. One tier
-needs only the height of the kernel table, which stands upright at 166.6 um.
-The smallest core that holds it from the first M4 track is 618 rows
-(166.86 um), which gives a die of 338.04 x 169.02 um (57,136 um2) and a core
-of 335.88 x 166.86 um (56,045 um2), of which the macros take 39%.
-
-The cells of about 85,000 instances were expected to cover 11,000 to
-16,000 um2, and taps add a few hundred more. Utilization is counted as
-standard cells, taps and macros over the core area.
-
 At RTL freeze the standard cells, taps and macros covered 35,010 um2, so the
-2:1 die that gives 64% utilization has a core of 54,700 um2. With the inset
-that die is about 334.0 x 167.0 um (55,780 um2), and its core is 164.9 um
-high. That die is the specification's goal on the die area. Its core is
-1.7 um lower than the kernel table, so no arrangement of the macros reaches
-it. The outline is the smallest one that holds the kernel table, 338.04 x
-169.02 um, which is 2.4% above the goal. The freeze area gives 62.5%
-utilization there, a miss of the 64% target by the same cause, and the
-routed layout, with its clock tree and repair cells, covers a little more. Three arrangements
-with one tier were placed and routed at this outline before one closed, and
-the two-tier arrangement at 345.24 x 172.62 um (60.3%) is kept in the
-floorplan script as the fallback. Run r05 records them.
+2:1 die that gives 64% utilization has a core of 54,700 um2. That die, about
+334.0 x 167.0 um (55,780 um2), is the specification's goal on the die area.
+The kernel table stands upright at 166.6 um, so the core needs at least 618
+rows of 0.27 um (166.86 um) to hold it from the first M4 track; 617 rows fall
+0.01 um short. Two tiers of 84 um SRAMs would need 170.16 um, so the SRAMs
+stand in a single tier.
+
+The block has no core ring. Its supply pins are the M7 straps, on which the
+chip grid lands from M8 and M9, and the spacing between blocks is set at the
+top level. The rows are therefore inset from the die edge only as far as the
+grid's own shapes reach beyond them. The M1 and M2 rails are 18 nm wide and
+centred on the outer row edges, and the vias from the outer rails up to the M5
+straps reach 23 nm past the row edge. The rows are inset by 24 nm at the north
+and south edges, and 6,180 sites leave 48 nm at the west and east ends. The
+floorplan command snaps the core to the kit's site grid at the origin, so the
+floorplan script builds the rows at the origin, moves them by the inset, and
+moves the M1 to M3 tracks with them. M4 and the layers above keep the kit's
+track grid, on which the macro and port pins sit.
+
+==============================  ==========================  ==============
+outline                         size                        area
+==============================  ==========================  ==============
+die                             333.816 x 166.908 um        55,717 um2
+core (618 rows of 6,180 sites)  333.720 x 166.860 um        55,685 um2
+goal on the die area                                        at most 55,780 um2
+==============================  ==========================  ==============
+
+The die meets the goal. Utilization is counted as standard cells, taps and
+macros over the core area. The freeze area gives 62.9% of this core, and no
+2:1 core that holds the table reaches 64%, so the utilization target stays a
+listed miss, with the row count as its cause. The routed figure is in the
+README.
+
+Releases up to 1.2 kept the kit's example inset of 1.08 um, which made the
+smallest die that holds the table 338.04 x 169.02 um (57,136 um2). Run r05
+records six floorplans at that outline, and release 1.3 is the first at this
+one.
 
 Arrangement
 ~~~~~~~~~~~
 
 The thirteen 256x128 macros stand in one tier along the south edge, and the
 kernel table stands full height at the east end. The logic lies in the strip
-of 82 um above the tier and in a west region of the full height. The sketch
+of 82 um above the tier and in a west band of the full height. The sketch
 shows the core for 11 lanes, with ``>`` and ``<`` marking the pin edge of each
 macro. It is not to scale.
 
 ::
 
                   north pins: us_* in, res_* out (along the whole edge)
-    +---------+------------------------------------------------------+--+---+
-    |         | lanes, shift chain, window, cancel, bus stage 2 east  |  |   |
-    | W       | LMS along the tier, product near the kernel table     |ch|<K |
-    |         +--+---+--+---+---+--+---+-- - --+---+--+---+---+--+---+  |   |
-    |         |<H0|H1>|ch|<H2|H3>|ch|<H4|  ...  |C0>|ch|<C1|C2>|ch|<C3|  |   |
-    |         |  |   |  |   |   |  |   |       |   |  |   |   |  |   |  |   |
-    +---------+--+---+--+---+---+--+---+-- - --+---+--+---+---+--+---+--+---+
-     south pins: clocks, resets, scan, ts_* (west region only)
+    +-------+--------------------------------------------------------+--+---+-+
+    |       | lanes, shift chain, window, cancel, bus stage 2 east    |  |   | |
+    | W     | LMS along the tier, product near the kernel table       |ch|<K | |
+    |       +--+---+--+---+---+--+---+-- - --+---+--+---+---+--+---+  |   | |
+    |       |<H0|H1>|ch|<H2|H3>|ch|<H4|  ...  |C0>|ch|<C1|C2>|ch|<C3|  |   | |
+    |       |  |   |  |   |   |  |   |       |   |  |   |   |  |   |  |   | |
+    +-------+--+---+--+---+---+--+---+-- - --+---+--+---+---+--+---+--+---+-+
+     south pins: clocks, resets, scan, ts_* (west band only)
 
     W   transmit capture, configuration, alignment and its smp_clk side,
         sequencer, pass-through stage 1
     ch  read and write registers of the two macros on either side
+
+Along the long axis the SRAMs, the table, the channels and the gaps between
+back-to-back SRAMs take 311.9 um of the 333.8 um die. The rest is shared by
+the west band and the strip east of the table, which holds the ``pt_out`` via
+drops (see Pass-through).
+
+==============================================  ==========
+item                                            width (um)
+==============================================  ==========
+west band, from the die edge                    20.5
+13 SRAMs                                        217.4
+3 channels between history SRAMs 1 to 6         33.1
+3 channels between history SRAMs 7 and 8 and    28.6
+between the coefficient SRAMs
+kernel channel                                  9.5
+6 gaps between back-to-back SRAMs               3.0
+kernel table                                    20.3
+strip east of the table, to the die edge        1.4
+die                                             333.8
+==============================================  ==========
+
+The channels are sized from their pins and from the global router's demand
+on each layer. Each channel serves two SRAMs, 532 signal pins on M4: the read
+data leave the lower half of each macro (0 to 37 um) and the write data enter
+the upper half (39 to 76 um), with the address and controls at the top. The
+read and write registers sit in the channel, so these nets run north and south
+inside it on M3, M5 and M7, and cross the SRAMs on M6. In run r16 up to about
+455 nets passed a height of 20 to 40 um in the channels between history SRAMs
+1 and 6, against about 435 tracks that a 9.5 um channel offers at the router's
+adjusted capacity. Those three channels are 11.0 um between macro faces, and the others
+carry at most about 350 nets and stay at 9.5 um. The west band pays for the
+wider channels. At placement its cells cover 13 to 16% of its area (run r16),
+because it holds only capture, configuration, alignment, the sequencer and the
+first pass-through stage with its hold cells.
 
 The macros stand at these x ranges of the die, as placed by the floorplan
 script.
@@ -424,39 +471,43 @@ script.
 ==========================================  ================
 column                                      x (um)
 ==========================================  ================
-west region                                 0 to 27.8
-H0, pins west                               27.8 to 44.5
-H1, H2 with their channel                   45.0 to 87.9
-H3, H4 with their channel                   88.5 to 131.4
-H5, H6 with their channel                   131.9 to 174.9
-H7, H8 with their channel                   175.4 to 218.4
-C0, C1 with their channel                   218.9 to 261.8
-C2, C3 with their channel                   262.3 to 305.3
-kernel channel                              305.3 to 314.8
-kernel table, pins west                     314.8 to 335.1
+west band                                   0 to 20.5
+H0, pins west                               20.5 to 37.2
+H1, H2 with their channel                   37.7 to 82.2
+H3, H4 with their channel                   82.7 to 127.2
+H5, H6 with their channel                   127.7 to 172.2
+H7, H8 with their channel                   172.7 to 215.7
+C0, C1 with their channel                   216.2 to 259.1
+C2, C3 with their channel                   259.6 to 302.6
+kernel channel                              302.6 to 312.1
+kernel table, pins west                     312.1 to 332.5
+strip for the ``pt_out`` pins               332.5 to 333.8
 ==========================================  ================
 
-Macros that face each other share a channel of 9.5 um that holds their read
-and write registers, and macros that stand back to back keep 0.5 um apart so
-that their M4 edge shapes stay at legal spacing. H0 faces the west region,
-where the capture and the history control sit. The channels open north onto
-the logic strip, and their mouths carry soft blockages. Channels of 6 um
-overflowed in global routing, because every pin leaves its macro on M4 into
-the channel.
+Macros that stand back to back keep 0.5 um apart so that their M4 edge shapes
+stay at legal spacing. H0 faces the west band, where the capture and the
+history control sit. The channels open north onto the logic strip, and their
+mouths carry soft blockages. Channels of 6 um overflowed in global routing,
+because every pin leaves its macro on M4 into the channel.
 
 The kernel table stands at the east end with its pins facing west, so its read
 register feeds the lanes directly and no logic lies beyond it. A table in the
 middle of the logic, where the strip's west-east nets had to cross it on M6
-alone, overflowed in global routing. The 1.8 um between the table and the east
-core edge is blocked for cells. The echo product unit sits above the
-coefficient macros near the table, the LMS update along the top of the tier,
-and the lanes, window and cancel unit in the strip under the ``us_*`` and
-``res_*`` pins.
+alone, overflowed in global routing. The strip between the table and the east
+edge is blocked for cells. The echo product unit sits above the coefficient
+macros near the table, the LMS update along the top of the tier, and the
+lanes, window and cancel unit in the strip under the ``us_*`` and ``res_*``
+pins.
+
+Every row reaches the die edge at one end or meets a macro halo, and the tap
+cells stand every 25 um along each row and at its ends, so every cell lies
+within the 30 um of a tap that sign-off asks for, beside the table and the
+SRAMs too.
 
 Pass-through
 ~~~~~~~~~~~~
 
-The first bus stage sits in the west region and the second in the strip near
+The first bus stage sits in the west band and the second in the strip near
 the east end, so the middle hop has a full cycle for about 300 um of buffered
 wire. The floorplan script puts each first-stage register on the row of its
 ``pt_in`` pin, from 1 um east of the core's edge, and each second-stage
@@ -464,11 +515,20 @@ register 8 um west of the kernel table at the height of its ``pt_out`` pin,
 with the port buffers beside them. The ``pt_out`` buffers stand beside the
 second stage and not at their pins, because no cell may stand east of the
 kernel table. The placer may not move these cells until detailed placement,
-which moves them only to legal sites. ``pt_out`` leaves on M4 at the east edge, past the kernel table, which
-blocks M1 to M4 over its whole area. Nothing else lies east of the table, so
-the bus bits are the only nets that cross it, on M6. The M6 straps over the
-table leave most tracks free, and a band of about 450 tracks (28.8 um at the
-64 nm pitch) at the table's middle height is kept free of straps entirely.
+which moves them only to legal sites.
+
+``pt_out`` leaves on M4 at the east edge, past the kernel table, which blocks
+M1 to M4 over its whole area. The bus bits cross the table on M6 and drop to
+their M4 pins through M5 in the 1.4 um strip east of the table, which is kept
+free of cells. The M6 straps over the table leave most tracks free, and a
+band of about 450 tracks (28.8 um at the 64 nm pitch) at the table's middle
+height is kept free of straps entirely. Pins on M6 itself were the other way
+to leave the table behind, but 257 pins at the 0.144 um pin pitch need about
+37 um, more than the strap-free band, and the core grid's M6 straps reach the
+east core edge. The strip costs the west band 1.4 um, against 2.9 um at the
+1.1 outline. The wire from the second stage to a pin is about 30 um, small
+against the 407 ps port budget.
+
 Each SRAM input has room for about five hold buffers in the 3 um strip at its
 pin edge, which is kept clear in global placement.
 
@@ -480,13 +540,17 @@ interface                    edge         placement
 ===========================  ===========  =======================================
 ``tx_*``, ``pt_in``          west         along the edge, on M4
 ``pt_out``                   east         along the edge, on M4
-``us_*``, ``res_*``          north        along the edge, on M5
-``ts_*``, clocks, resets,    south        the west region only, on M5, with
+``us_*``, ``res_*``          north        along the edge west of the kernel
+                                          table, on M5
+``ts_*``, clocks, resets,    south        the west band only, on M5, with
 test                                      ``core_clk`` at its middle
 ===========================  ===========  =======================================
 
-The tier covers the south edge east of the west region, so every south pin
-stays at least 2 um west of the first macro.
+The tier covers the south edge east of the west band, so every south pin stays
+at least 2 um west of the first macro. The core grid's M5 straps now run from
+the bottom rail to the top one, at the die edges, so north and south pins keep
+0.1 um clear of every strap pair. Over the kernel table the SRAM grid doubles
+the M5 straps, so no north pin stands there.
 
 Power grid
 ----------
@@ -506,7 +570,8 @@ The static drop limit is 3% of the supply on each rail, 21 mV at the typical
 activity of the workload run. Sign-off's analysis runs at the typical corner
 (0.7 V) and feeds each rail at the crossings of the chip's M8 straps with the
 block's M7 straps, at the pitch and positions stated in Integration notes,
-section Power grid. On the single-tier layout the drop is 1.43% (r09). With
+section Power grid. At the outline of release 1.3 the drop is 1.26% on ``VSS``
+and 1.22% on ``VDD`` (r17). With
 the assumed straps placed from the south edge instead of centred, the top
 39 um of the block had no ``VDD`` feed and the drop read 2.97% there, at the
 lanes under the north edge.
@@ -536,6 +601,17 @@ register tree rather than on a separate macro tree: each is taken off before
 the tree is built and then driven by a buffer of its own, fed from the net of
 the nearest register leaf below the same clock gate or port, because one pin
 loads as much as about fifty registers.
+
+The two clock gates of the cancel slot registers drive 748 registers each
+through two or three buffer levels, where a lane's hold gate drives 68 through
+one, and the slot registers capture the lanes' hold registers through a
+single inverter. Left as the tree builder hangs them, the slot registers were
+clocked a few ps after the lanes on branches that part near the trunk, and
+hold repair padded about 750 of their data pins (run r15). Once the tree is
+built, the script therefore feeds each slot gate from the net above its own,
+a level at a time, until its latest register is clocked no later than the
+earliest register that launches into it at SS and FF. One level was enough
+for both gates in runs r15 and r16.
 
 Clock gates are placed only where a real enable exists: the lanes, windows,
 echo product, LMS update, estimate buffer, the history and coefficient access
@@ -606,9 +682,8 @@ limits hold the clocks, the port budgets, the IR-drop limit, the routing
 layers, the cell ceiling and the goals on ``symbol_cycles x lanes``,
 ``residual_latency``, the pass-through latency and the die area of the 64%
 outline (at most 55,780 um2). With a single level, the flat timing is the
-sign-off timing itself. The die-area goal is missed by the outline of
-57,136 um2 for the reason given in section Floorplan, and stands in
-``signoff/pending``.
+sign-off timing itself. The outline of release 1.3, 55,717 um2, meets the
+die-area goal (section Floorplan).
 
 Scripts in the project cover the targets that the command does not
 measure.
@@ -629,13 +704,14 @@ sounding tail                   no coefficient update from a beat after         
                                 subcarrier 3839 of a sounding symbol
 ==============================  ==================================================  =======
 
-The status is that of run r09 (release 1.1): SLVT 5.7% and RVT 71.2% of the
-cells, port registers within 6.5 ps of the mean at SS and 4.1 ps at FF, 16
-chains shifted, no unknown control output, and the lane gates as specified.
-The utilization is 62.5% at the freeze area and 62.8% in the routed layout, a
-miss of 64% that the height of the kernel table causes. Sign-off's own
-port-skew item counts 755 registers, among them the ends of the scan chains,
-and reads 12.3 ps at SS against its bar of 37 ps.
+The status is that of run r17 (release 1.3): SLVT 6.2% and RVT 68.8% of the
+cells, port registers within 9.9 ps of the mean at SS and 6.9 ps at FF, 16
+chains shifted, no unknown control output, the lane gates as specified, and
+no coefficient update from the sounding tail. The utilization is 62.9% at the
+freeze area and 62.6% in the routed layout, a miss of 64% that the row count
+of the kernel table causes. Sign-off's own port-skew item counts 755
+registers, among them the read registers of history SRAM 0, and reads
+13.1 ps at SS against its bar of 37 ps.
 
 No port shows a lane gate that opens more often than its rule, so neither the
 testbench nor sign-off's mutant runs can see such a fault. The lane-gate check

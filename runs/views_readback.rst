@@ -270,3 +270,39 @@ reaches ``u_cancel.a_y[31]`` through its port buffer and ``AO32x1``
 ``_102669_``, whose early delay the layout tool that writes the views takes
 shorter than OpenROAD. Which of the two timers is right was again not checked
 against the kit's tables.
+
+Release 1.3 layout
+------------------
+
+The layout at the outline of the die-area goal (run r16, build D, which run
+r17 rebuilds from a clean checkout) was read back with ``make views-readback
+THREADS=8`` on the SPEF view. The LEF and both Liberty views again have 717
+pins whose names and directions equal the routed netlist's ports.
+
+=======  ==================  =======  ========  ==========  ===============================
+group    figure              view     flat      difference  largest at a port
+=======  ==================  =======  ========  ==========  ===============================
+tx_*     setup               -22.5    -22.5     +0.0        +0.4 ``tx_data[1]``
+tx_*     hold                267.9    267.8     +0.1        +0.4 ``tx_data[32]``
+tx_*     clock to out, max   610.7    610.2     +0.5        +0.5 ``tx_ready``
+us_*     setup               -34.5    -35.4     +0.9        +0.9 ``us_valid``
+us_*     hold                271.9    271.9     -0.0        +16.8 ``us_data[15]``
+us_*     clock to out, max   603.5    603.1     +0.4        +0.4 ``us_ready``
+res_*    setup               -78.9    -79.6     +0.8        +0.8 ``res_ready``
+res_*    hold                284.4    284.7     -0.2        -0.2 ``res_ready``
+res_*    clock to out, max   619.1    618.8     +0.3        +0.7 ``res_data[5]``
+pt_*     setup               -105.5   -105.5    -0.0        -0.1 ``pt_in[106]``
+pt_*     hold                248.6    248.5     +0.1        +0.1 ``pt_in[31]``
+pt_*     clock to out, max   555.5    555.4     +0.2        +0.6 ``pt_out[256]``
+ts_*     setup               33.3     32.8      +0.6        +0.9 ``ts_cp[10]``
+ts_*     hold                71.7     72.2      -0.6        -0.7 ``ts_cp[10]``
+=======  ==================  =======  ========  ==========  ===============================
+
+The table is at SS. At FF the largest difference of a group's worst figure is
++3.4 ps (``us_*`` hold), and every ``pt_in`` and ``pt_out`` pin agrees within
+0.4 ps. The only misses are again the hold of the 32 ``us_data`` bits, +9.3
+to +16.8 ps at SS and +7.8 to +8.7 ps at FF, all pessimistic, and they pass
+because ``signoff/pending`` lists ``views_readback`` with these figures::
+
+    PASS views readback slow: 0 optimistic and 32 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
+    PASS views readback fast: 0 optimistic and 32 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
