@@ -137,18 +137,18 @@ Hold-repair cells
 ``make hold-buffers`` on the routed layouts, by the pins that end each chain
 and for the units that change most:
 
-===========================  ============  ============  ============
-class                        r09           C             D
-===========================  ============  ============  ============
-every hold cell              2,102         1,248         1,341
-register D                   1,598         762           808
-register D, ``u_cancel``     820           143           53
-register D, ``u_passthrough`` 618          514           550
-register D, ``u_capture``    90            48            79
-SRAM input                   143           179           229
-scan input                   275           197           218
-logic                        81            108           75
-===========================  ============  ============  ============
+=============================  ============  ============  ============
+class                          r09           C             D
+=============================  ============  ============  ============
+every hold cell                2,102         1,248         1,341
+register D                     1,598         762           808
+register D, ``u_cancel``       820           143           53
+register D, ``u_passthrough``  618           514           550
+register D, ``u_capture``      90            48            79
+SRAM input                     143           179           229
+scan input                     275           197           218
+logic                          81            108           75
+=============================  ============  ============  ============
 
 At the new outline the tree builder already hangs the slot gates closer to
 the lanes, so C has 143 cells on the slot registers instead of 820. The tree
