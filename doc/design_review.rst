@@ -536,7 +536,7 @@ covering tests and runs.
        the outer rails reach 23 nm past the row edge (run r16).
      - ``make signoff`` with ``--record`` from a clean checkout, then
        ``--release``, of release 1.3
-     - open
+     - done (r17, r18)
    * - J2
      - The README's status called the passing checks of a SIGNOFF OPEN run
        "signed off".
@@ -575,8 +575,9 @@ covering tests and runs.
      - medium
      - The rows are inset by 24 nm, which holds the rails and the strap vias
        on them.
-     - the LEF size against the GDS bounding box, in the release record
-     - open
+     - the LEF size against the GDS's drawn shapes in run r17: both 333.816
+       x 166.908 um, with only cell text labels up to 22 nm outside
+     - done (r17)
    * - K3
      - Folding the ECO's patches into the sources without retiring the ECO
        makes ``make eco-src`` apply patches that the sources already hold.

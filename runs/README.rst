@@ -199,7 +199,29 @@ model and are estimates.
      - 0
      - 12,976 (D)
      - `r16_outline.rst <r16_outline.rst>`_
+   * - r17
+     - f0651ad
+     - clean checkout: GDS, views, whole sign-off with ``--record`` and the own checks, SIGNOFF PASS (release 1.3)
+     - sign-off
+     - +29.9
+     - 0
+     - +9.5
+     - 524
+     - 0
+     - 12,976
+     - `r17_clean_checkout.rst <r17_clean_checkout.rst>`_
+   * - r18
+     - f0651ad
+     - release run on the build of r17
+     - sign-off
+     - +29.9
+     - 0
+     - +9.5
+     - 524
+     - 0
+     - 12,976
+     - `r18_release.rst <r18_release.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the
-layouts of r04, r06 and release 1.1.
+layouts of r04, r06, release 1.1 and release 1.3.
