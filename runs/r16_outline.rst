@@ -33,8 +33,7 @@ goal                                                 at most 55,780
 =====================  ============================  ==========
 
 The floorplan command snaps the core's corner to the kit's site grid at the
-origin (``IFP-0028``, "Core area lower left (0.024, 0.024) snapped to (0.054,
-0.270)"), so the script builds the rows from the die's corner, moves them by
+origin, so the script builds the rows from the die's corner, moves them by
 the inset and sets the core area from them. The tracks of M1 to M3 move with
 the rows, so the cells see the kit's track pattern as before. The drawn shapes
 of the GDS of build B fill exactly 0 to 333.816 by 0 to 166.908 um, read with
@@ -46,10 +45,9 @@ Width budget
 
 With the 1.1 widths (west band 26.7 um, every channel 9 um) the table would
 stand at x = 313.794 to 334.124 um, past the east core edge at 333.768 um,
-and the floorplan script stops::
-
-    [ERROR MPL-0034] Cannot place u_kernel.u_sram.u_macro at (313.794, 0.144) (334.124, 166.744),
-    outside of the core (0.048, 0.024) (333.768, 166.884).
+and the floorplan script stops where it places the table. The layout tool's
+messages for this stop and for the snapped core are kept in
+``tools/README.rst``.
 
 The SRAMs, the table, the channels of 9 um and the gaps take 307.4 um from the
 west face of history SRAM 0 to the east face of the table, which leaves
