@@ -50,7 +50,7 @@ this configuration, and ``record`` writes rather than compares under
 The project's own checks, run by the same target on the same layout, all
 pass: scan shift through the 16 chains, the four-state reset check, the lane
 gates in all 11 bench runs, the sounding tail, equivalence of the routed
-netlist with the RTL (``EQUIVALENT``), port skew (9.9 ps at SS, 6.9 ps at
+netlist with the RTL, port skew (9.9 ps at SS, 6.9 ps at
 FF), the Vt mix, the floorplan check and the views read-back. The utilization
 check passes by its listed row::
 
