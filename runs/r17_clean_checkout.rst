@@ -84,12 +84,17 @@ figure                               r09 (release 1.1)           r17 (release 1.
 ===================================  ==========================  ==========================
 die                                  338.04 x 169.02 um,         333.816 x 166.908 um,
                                      57,136 um2                  55,717 um2
-core (rows)                          335.88 x 166.86 um          333.72 x 166.86 um
+core (rows)                          335.88 x 166.86 um,         333.72 x 166.86 um,
+                                     56,045 um2                  55,685 um2
 utilization, routed                  62.8%                       62.6%
 synthesized cells                    70,359                      67,730
 placed cells without taps, fillers   80,827                      77,213
 hold-repair cells, all               2,102                       1,341
+hold-repair cells, register D        1,598                       808
 hold-repair cells, ``u_cancel`` D    820                         53
+hold-repair cells, SRAM inputs       143                         229
+hold-repair cells, scan inputs       275                         218
+hold-repair cells, logic             81                          75
 setup slack, SS                      +32.6 ps                    +29.9 ps
 hold slack, SS / TT / FF             +24.4 / +15.0 / +9.5 ps     +26.0 / +15.3 / +9.5 ps
 global-route overflow after repair   716                         524
@@ -101,6 +106,9 @@ port skew, sign-off (SS)             12.3 ps                     13.1 ps
 clock-pin slew, TT                   23.0 ps                     26.8 ps
 power of the workload (estimate)     123.2 mW                    122.3 mW
 wire length                          845,365 um                  841,997 um
+verdict, whole run                   SIGNOFF OPEN (die area)     SIGNOFF PASS
+verdict, ``--release``               SIGNOFF FAIL (die area),    SIGNOFF PASS, run r18
+                                     run r10
 ===================================  ==========================  ==========================
 
 The worst setup path at SS runs from the sequencer's command register to the
