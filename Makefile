@@ -24,11 +24,12 @@ final: $(BUILD)/9_final.odb $(BUILD)/9_final.gds $(BUILD)/ir_sources.toml
 pictures: $(BUILD)/6_place.png $(BUILD)/9_final.png $(BUILD)/6_place_units.png $(BUILD)/9_final_units.png
 
 # A stage depends on the content of its inputs, not on their dates. Each stamp
-# holds a checksum of its inputs and is rewritten only when that changes.
+# holds a checksum of its inputs and is rewritten only when that changes. The
+# names go into the sum without the build folder, so that a moved build keeps it.
 define stamp
 $(BUILD)/stamps/$(1): $(2) FORCE
 	@mkdir -p $$(@D) $(BUILD)/logs $(BUILD)/reports
-	@sum=$$$$( (echo $(2); cat $(2)) | sha256sum | cut -d' ' -f1); \
+	@sum=$$$$( (echo $(subst $(BUILD)/,,$(2)); cat $(2)) | sha256sum | cut -d' ' -f1); \
 	if [ ! -f $$@ ] || [ "$$$$(cat $$@)" != "$$$$sum" ]; then echo $$$$sum > $$@; fi
 endef
 
@@ -264,7 +265,7 @@ ECO_TREES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/*.v tests/*/*.s
 define eco_stamp
 $(ECO_BUILD)/stamps/$(1): $(2) FORCE
 	@mkdir -p $$(@D) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@sum=$$$$( (echo $(2); cat $(2)) | sha256sum | cut -d' ' -f1); \
+	@sum=$$$$( (echo $(subst $(BUILD)/,,$(subst $(ECO_BUILD)/,,$(2))); cat $(2)) | sha256sum | cut -d' ' -f1); \
 	if [ ! -f $$@ ] || [ "$$$$(cat $$@)" != "$$$$sum" ]; then echo $$$$sum > $$@; fi
 endef
 
