@@ -41,10 +41,10 @@ $(eval $(call stamp,floorplan,flow/floorplan.tcl $(SETTINGS) $(BUILD)/1_synth.v)
 $(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(SETTINGS) $(BUILD)/2_floorplan.odb))
 $(eval $(call stamp,tap,flow/tap.tcl $(SETTINGS) $(BUILD)/3_scan_swap.odb))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(SETTINGS) $(BUILD)/4_tap.odb))
-$(eval $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/pass_through.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/5_pdn.odb))
-$(eval $(call stamp,cts,flow/cts.tcl flow/port_registers.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/6_place.odb))
-$(eval $(call stamp,route,flow/route.tcl flow/pass_through.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/7_cts.odb))
-$(eval $(call stamp,final,flow/final.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/8_route.odb))
+$(eval $(call stamp,place,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/pass_through.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/5_pdn.odb))
+$(eval $(call stamp,cts,flow/cts.tcl flow/spares.tcl flow/port_registers.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/6_place.odb))
+$(eval $(call stamp,route,flow/route.tcl flow/spares.tcl flow/pass_through.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/7_cts.odb))
+$(eval $(call stamp,final,flow/final.tcl flow/spares.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/8_route.odb))
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 	$(call synth_cmd,$@.tmp,$(SDC_FUNC),$(RTL))
@@ -197,6 +197,24 @@ check-floorplan: $(CHECK_LAYOUT)
 vtmix: $(CHECK_LAYOUT)
 	python3 scripts/vtmix $(CHECK_DEF)
 
+# the spare cells where the placement stage put them, tied and open, in the final layout (after fill) and, when
+# given, in the netlist view
+SPARE_DEF ?= $(BUILD)/9_final.def
+SPARE_NETLIST ?=
+spare-check: $(basename $(SPARE_DEF)).odb scripts/check_spares
+	python3 scripts/check_spares --plan $(BUILD)/spares.txt $(if $(SPARE_NETLIST),--netlist $(SPARE_NETLIST)) \
+	    $(SPARE_DEF) $(SETTINGS)
+
+.PHONY: spare-check
+
+# the delay that a fix through two spare gates adds at a given distance, behind the reach in the plan
+spare-reach: scripts/spare_reach
+	@mkdir -p $(BUILD)/logs
+	$(call pnr_run,scripts/spare_reach,spare_reach); status=$$?; \
+	grep -E '^(spare_reach|vt |[LR]VT )' $(BUILD)/logs/spare_reach.log; exit $$status
+
+.PHONY: spare-reach
+
 util: $(CHECK_LAYOUT)
 	python3 scripts/utilization --pending $(CHECK_PENDING) $(CHECK_DEF)
 
@@ -218,8 +236,8 @@ tail-check:
 
 # continuous integration: model tests, the bench on the RTL with mutants and coverage, the lane-gate and
 # sounding-tail checks, the flow through detailed routing and the final netlist with its checks, equivalence
-# of the routed netlist, scan shift and the four-state reset check, the early sign-off on the placed layout
-# and the floorplan check
+# of the routed netlist, scan shift and the four-state reset check, the early sign-off on the placed layout,
+# the floorplan check, and the spare check on the routed layout
 SIGNOFF_OUT := $(BUILD)/signoff
 ci:
 	python3 -m pytest model -q
@@ -232,18 +250,20 @@ ci:
 	$(MAKE) scan-check reset-check THREADS=$(THREADS)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_place.def --out $(SIGNOFF_OUT)/early
 	$(MAKE) check-floorplan THREADS=$(THREADS)
+	$(MAKE) spare-check THREADS=$(THREADS)
 
 .PHONY: ci
 
 # the whole sign-off and the project's own checks; every one runs, and any failure fails the target.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, for the run that the README quotes.
-OWN_CHECKS := scan-check reset-check gate-check tail-check port-skew vtmix util check-floorplan equivalence \
-	views-readback
+OWN_CHECKS := scan-check reset-check gate-check tail-check port-skew vtmix util check-floorplan spare-check \
+	equivalence views-readback
 SIGNOFF_ARGS ?=
 signoff: final views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) CHECK_DEF=$(BUILD)/9_final.def || status=1; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) CHECK_DEF=$(BUILD)/9_final.def \
+	    SPARE_DEF=$(BUILD)/9_final.def SPARE_NETLIST=$(VIEWS)/$(DESIGN).v || status=1; done; \
 	exit $$status
 
 .PHONY: signoff

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spares.tcl
 load_stage 6_place
 read_constraints
 
@@ -326,4 +327,5 @@ puts "cts: setup at slow, wns [format %.1f $wns] ps, tns [format %.1f $tns] ps; 
 report_design_area
 puts "cts: instances [llength [get_cells *]]"
 
+check_spares cts
 save_stage 7_cts

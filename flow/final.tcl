@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spares.tcl
 load_stage 8_route
 set ::clock_tree_built 1
 read_constraints
@@ -7,6 +8,8 @@ read_constraints
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
+
+check_spares final
 
 # the database and the DEF are written before extraction, which drops the router's patches
 save_stage 9_final

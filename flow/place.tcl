@@ -13,6 +13,10 @@ set_wire_rc -clock -layer M5
 source flow/pass_through.tcl
 place_pass_registers
 
+# spare groups before any placement, so that the logic flows around them
+source flow/spares.tcl
+place_spares
+
 # first placement, for the chain order only
 global_placement -density $place_density -skip_initial_place
 source flow/scan_stitch.tcl
@@ -68,5 +72,6 @@ set hold [worst_slack -min -corner fast]
 puts "place: setup at slow, wns [format %.1f $wns] ps, tns [format %.1f $tns] ps; hold at fast [format %.1f $hold] ps"
 report_design_area
 puts "place: instances [llength [get_cells *]]"
+check_spares place
 
 save_stage 6_place

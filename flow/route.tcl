@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spares.tcl
 load_stage 7_cts
 set ::clock_tree_built 1
 read_constraints
@@ -98,4 +99,5 @@ set antennas [check_antennas -report_file $build_dir/reports/8_antenna.rpt]
 puts "route: antenna violations $antennas"
 report_pass_wires $build_dir/reports/8_pass_through.rpt detailed_route
 
+check_spares route
 save_stage 8_route

@@ -204,13 +204,19 @@ proc remove_dead_buffers {nets} {
     return $removed
 }
 
+# spare registers stay out of every chain, whatever their master
+proc chain_flop {inst} {
+    global spare_pattern
+    expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match $spare_pattern [$inst getName]]}
+}
+
 proc stitch_chains {by_leaf} {
     global scan_chains sync_pattern scan_out_gate
     set block [ord::get_db_block]
     set core_flops {}
     set smp_flops {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![chain_flop $inst]} continue
         set port [clock_port [$inst findITerm CLK]]
         lassign [$inst getLocation] x y
         switch $port {
@@ -267,7 +273,7 @@ proc stitch_chains {by_leaf} {
     # the old links come off every scan input first
     set old {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![chain_flop $inst]} continue
         set si [$inst findITerm SI]
         if {[$si getNet] ne "NULL"} {
             dict set old [[$si getNet] getName] [$si getNet]

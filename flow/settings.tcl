@@ -152,6 +152,29 @@ set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_band_height 20.0
 set scan_end_choice 200
 
+# spare cells
+# Groups stand on spare_lines lines over the core height and every spare_reach or less along each free
+# stretch of a line, so that every register of the control units has two groups within spare_reach.
+# Design plan, section Spare cells, derives the reach, the mix and the count of 45 groups.
+set spare_pattern {spare_*}
+set spare_reach 50.0
+set spare_lines 6
+set spare_groups 45
+# master, count, and the tie cell of the group that holds its inputs; the ties come first
+set spare_mix {
+    TIELOx1_ASAP7_75t_R   1 source
+    TIEHIx1_ASAP7_75t_R   1 source
+    NAND2x1_ASAP7_75t_L   8 tiehi
+    NOR2x1_ASAP7_75t_L    8 tielo
+    INVx1_ASAP7_75t_L     2 tielo
+    AOI21x1_ASAP7_75t_L   1 tiehi
+    OAI21x1_ASAP7_75t_L   1 tielo
+    XOR2x2_ASAP7_75t_L    1 tielo
+    XNOR2x2_ASAP7_75t_L   1 tiehi
+    BUFx4_ASAP7_75t_L     1 tielo
+    DFFHQNx1_ASAP7_75t_L  1 tielo
+}
+
 # placement
 set place_density 0.68
 set port_buffer BUFx2_ASAP7_75t_R
