@@ -280,6 +280,29 @@ latch belongs to the chip.
 In functional mode ``scan_en`` and ``test_mode`` must be 0. Each
 ``scan_out`` pin is gated with ``scan_en`` and stays 0 in functional mode.
 
+The spare cells (next section) are in no chain. Their inputs are tied and
+their outputs open, so no pattern can reach them and none is needed. A spare
+register that a metal-only fix puts to use stays outside the chains: it is a
+plain ``DFFHQNx1`` with no scan input, so the logic that it feeds is not
+controllable and the logic that feeds it is not observable through it. The
+coverage of such a fix must be counted with the fix.
+
+Spare cells
+-----------
+
+From release 1.4 the block carries 45 groups of 26 tied-off spare cells for
+metal-only fixes, 1,170 cells in all (Design plan, section Spare cells). Each
+group holds 8 NAND2, 8 NOR2, 2 INV, an AOI21, an OAI21, an XOR2, an XNOR2, a
+BUFx4 and a register, all LVT, with a low and a high tie cell of RVT. The
+instances are named ``spare_L_CC_KIND_N``, with the line ``L`` counted from
+the south, the group ``CC`` from the west along its line and the cell kind and
+index. The groups stand on six lines at y = 13.9, 41.7, 69.5, 97.4, 125.2 and
+153.0 um, one in each SRAM channel and in the west band on the three southern
+lines and seven on each northern line. Each spare register is clocked from
+``core_clk`` through the tree with its data pin tied low. The spares have no
+pin and no arc in the LEF and Liberty views, and they are part of the routed
+netlist and the GDS.
+
 SRAM estimates
 --------------
 

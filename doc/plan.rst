@@ -352,9 +352,13 @@ Floorplan
 ---------
 
 The die is a rectangle with a 2:1 aspect, with the short edges on the west and
-east. Each macro stands upright, in R0 or MY, because its pins are M4 shapes
-on one long edge and a quarter turn would put its M4 pins across the cells'
-poly direction.
+east. Each macro stands upright, in R0 or MY. The kit fixes fins to an exact
+vertical pitch and gates to an exact horizontal width and pitch (ASAP7 design
+rule manual, sections FIN Design Rules and GATE Design Rules), so a macro may
+be mirrored but never turned a quarter, whatever the SYMMETRY line of its LEF
+allows. Pin access is a second, separate reason: the pins are M4 shapes on one
+long edge, and a quarter turn would lay them along a horizontal edge, in the
+direction in which M4 runs.
 
 Sizes
 ~~~~~
@@ -736,6 +740,199 @@ fails unless the beats were seen. It takes a few seconds (run r14).
 Figures that rest on the typical-only SRAM models are estimates: the macro
 access times and their derated arcs, the SRAM powers and each IR-drop figure
 that includes them.
+
+Spare cells
+-----------
+
+From release 1.4 the layout carries groups of tied-off spare cells, so that a
+fix found after the masks are made can be built in the metal and via layers
+alone. A group is a fixed mix of the kit's cells. The groups stand on a grid
+over every region of standard-cell rows, at a pitch that follows from the
+timing of the control logic, and the placement stage puts them in before any
+other cell is placed.
+
+Mix
+~~~
+
+The mix follows what synthesis makes of the five control units
+(``u_config``, ``u_sequencer``, ``u_align``, ``u_cancel`` and ``u_lms``). The
+synthesized netlist of release 1.3 holds 14,629 of their cells in 41 kinds.
+The table gives the most common and those that a group holds, and run r19
+lists the rest.
+
+======  =====  ======  =========  =====  ======  =====  ==================
+kind    cells  config  sequencer  align  cancel  lms    Vt
+======  =====  ======  =========  =====  ======  =====  ==================
+DFFHQN  4,305  254     283        433    1,955   1,380  RVT 4,223, LVT 82
+INV     3,137  1       255        331    1,279   1,271  RVT 2,794, LVT 343
+AO32    1,565  0       76         284    341     864    RVT 1,526, LVT 39
+OA332   1,089  0       1          4      588     496    RVT 1,088, LVT 1
+FA      487    0       11         62     10      404    RVT 364, LVT 123
+OR2     381    13      46         47     174     101    RVT 290, LVT 91
+XOR2    367    0       17         15     19      316    RVT 346, LVT 21
+AND2    321    27      51         62     58      123    RVT 260, LVT 61
+OAI22   319    0       68         140    38      73     RVT 306, LVT 13
+XNOR2   216    0       11         3      13      189    RVT 203, LVT 13
+NOR2    155    0       20         10     37      88     RVT 127, LVT 28
+NAND2   143    0       21         4      27      91     RVT 110, LVT 33
+OAI21   132    0       3          2      39      88     RVT 82, LVT 50
+AOI21   103    0       1          3      16      83     RVT 70, LVT 33
+BUF     24     0       2          1      3       18     RVT 24
+======  =====  ======  =========  =====  ======  =====  ==================
+
+Synthesis builds the control logic from registers, inverters and wide AND-OR
+gates. A metal-only change rebuilds a small function by hand, so the group
+holds two-input NAND and NOR gates, from which any function can be made, with
+inverters, one AOI21 and one OAI21 in place of the wide AND-OR gates, one XOR2
+and one XNOR2 for counters and comparisons, a buffer for the longer wires and
+one register. The register is the plain ``DFFHQNx1`` that synthesis maps to.
+The scan flop that the scan swap makes from it is not used, so a spare
+register never joins a chain by its master. Each group has its own tie cells.
+
+========================  =====  ====  ====================================
+cell                      count  Vt    reason for the Vt
+========================  =====  ====  ====================================
+``TIELOx1_ASAP7_75t_R``   1      RVT   no timing, least leakage
+``TIEHIx1_ASAP7_75t_R``   1      RVT   no timing, least leakage
+``NAND2x1_ASAP7_75t_L``   8      LVT   the reach below is taken at LVT
+``NOR2x1_ASAP7_75t_L``    8      LVT   as NAND2
+``INVx1_ASAP7_75t_L``     2      LVT   as NAND2
+``AOI21x1_ASAP7_75t_L``   1      LVT   as NAND2
+``OAI21x1_ASAP7_75t_L``   1      LVT   as NAND2
+``XOR2x2_ASAP7_75t_L``    1      LVT   as NAND2, in the size synthesis uses
+``XNOR2x2_ASAP7_75t_L``   1      LVT   as XOR2
+``BUFx4_ASAP7_75t_L``     1      LVT   drives the reach
+``DFFHQNx1_ASAP7_75t_L``  1      LVT   clock-to-output of a fix that is late
+                                       by nature
+========================  =====  ====  ====================================
+
+A metal-only change cannot swap a Vt later, so the flavor is chosen now. RVT
+would make two gates and the wire of the reach about 28% slower (run r19) and
+shrink the reach, and SLVT would count against the 35% cap and leak most,
+for a margin that the slack level below does not need. A group is 26 cells
+and 2.52 um2 of cells, 9.3 um of row.
+
+Slack level and reach
+~~~~~~~~~~~~~~~~~~~~~
+
+In sign-off's SS report of release 1.3 (run r18) the five control units have
+4,383 timing endpoints outside the scan inputs: the data pins of their
+registers and the enables of their clock gates. Of these, 4,235 (96.6%) have
+at least 100 ps of setup slack, which is the level that a metal-only change
+is planned for. A change at a point with that slack may add one wire from a
+group to that point and two gate delays of the group's cells. At SS with the
+5% late derate, from an ``INVx1`` of RVT through a NAND2 and a NOR2 of the
+group and a wire of the flow's signal estimate into a register's D pin, that
+costs (``make spare-reach``, run r19):
+
+========  ===========  =============  ======================
+wire      LVT gates    RVT gates      LVT gates and BUFx4
+========  ===========  =============  ======================
+20 um     49.2 ps      65.3 ps        61.5 ps
+40 um     75.1 ps      97.1 ps        69.4 ps
+50 um     88.0 ps      113.2 ps       74.1 ps
+60 um     101.4 ps     129.3 ps       79.7 ps
+========  ===========  =============  ======================
+
+The reach is therefore 50 um, which two LVT gates and their wire cover in
+88.0 ps with 12.0 ps to spare for a slower gate such as the AOI21. Beyond
+50 um the group's buffer takes the wire. A change whose inputs must also be
+fetched from the point served runs a second wire of the same length, and
+then costs 159 ps at 50 um, which 83.8% of the endpoints have.
+
+The endpoints below the level are beyond a metal-only change. They are, by
+register bus, ``u_lms.s2_sum`` (40), ``u_lms.coef_buffer`` (40),
+``u_lms.s2_carry`` (12), ``u_cancel.k`` (12), ``u_cancel.position`` (7),
+``u_cancel.b_biased`` (7), ``u_sequencer.wait_count`` (5), ``u_cancel.a_y``
+(5), ``u_sequencer.resolve_tag`` (4), and 16 more in the sequencer, the
+cancel unit and two of the LMS clock-gate enables, ten of them fed from
+``us_valid``. Paths that
+start in a control unit and end in another unit count too. The worst of them
+is the sequencer's command register ``cmd_b`` into the echo product unit's
+``s1_distance`` (+29.9 ps, the block's worst path), followed by ``cmd_b`` into
+the history SRAM addresses and the sequencer's ``pstate`` and
+``entry_hold`` into the transmit capture's slot registers (+79 to +99 ps).
+
+Grid
+~~~~
+
+The groups stand on six lines across the core, 27.8 um apart, and along each
+line a group stands at every 50 um or less of each free stretch of rows, which
+is a stretch that no macro, halo or blockage interrupts. A lone group is
+centred on its stretch. Where a stretch takes several, the first stands a
+quarter of their spacing from its west end: at the centred places the groups
+of the north field cost about 750 hold cells in the clock tree, and a quarter
+spacing further west they cost about 30 more than the flow's own spread (run
+r20).
+
+In an SRAM channel the groups form one column, and a point between two lines
+has the two nearest groups of its column within one and a half line spacings,
+41.7 um, inside the reach. Five lines would put them 50.1 um away. In the
+north field and the west band a point between two groups of a line has both
+within 44.1 um along and 13.9 um across, but a point right beside a group at
+the north edge or at the east end of the field has only that one in reach.
+Every register of the five control units has at least two groups within 50 um,
+and so 32 two-input gates and 2 registers, in the placements of release 1.3
+and of release 1.4, where the least served register has exactly that. The
+spare check counts it on every layout.
+
+=========================  ======  =====  ===========
+region                     groups  cells  area (um2)
+=========================  ======  =====  ===========
+north field                21      546    52.97
+west band                  3       78     7.57
+seven SRAM channels        21      546    52.97
+total                      45      1,170  113.51
+=========================  ======  =====  ===========
+
+The 45 groups add 1,170 cells, 1.5% of the placed cells without taps and
+fillers, and 0.20% of the core area. The count follows from the grid and the
+mix alone. The six lines fall at 13.9, 41.7 and 69.5 um in the SRAM tier and
+at 97.4, 125.2 and 153.0 um in the field, where the seven groups of a line
+stand at x = 11.0 um and on in steps of 44.1 um.
+
+As an example, suppose that ``LMS_EN`` must be taken once per upstream
+symbol, at its first beat, so that a register write during a sounding symbol
+acts from the next symbol. The change adds one register, loaded with
+``lms_en`` when ``a_go`` and ``a_first`` are both set in the cancel unit and
+held otherwise, and feeds ``b_lms`` from it instead of from ``lms_en``. It
+takes the register, four NAND2 (the select and a two-way multiplexer) and two
+INV (the select's inverse and the register's true output), 7 of one group's
+26 cells. The ``b_lms`` register has +105.4 ps at SS in release 1.3, above the
+level.
+
+Tie-off
+~~~~~~~
+
+Every input of a spare sits on a tie cell of its own group, and every output
+is open. The NAND2, AOI21 and XNOR2 inputs go to the group's ``TIEHIx1`` and
+the other inputs to its ``TIELOx1``, so that each tie cell drives about half
+of the group's 46 inputs. The tie nets and all cells but the register are
+dont-touch, so that no repair step buffers, resizes or removes them.
+
+The spare register's D pin is tied low, and its clock pin joins ``core_clk``
+before the tree is built. The tree builder then balances it with the other
+registers, so that a fix that uses it needs no clock wire of its own and the
+register comes with a normal insertion delay and skew. Its clock power is
+small against the block's, about 45 clock pins in 16,600, and in gate-level
+simulation it loads 0 at the first edge instead of staying unknown. The tree
+builder reconnects clock pins, so the register cannot be dont-touch. It is
+locked in place like every spare.
+
+Every spare is placed locked, and the placement, tree, routing and final
+stages stop with an error if a planned spare has gone, moved or changed its
+cell. The chain stitching and the floorplan check's chain trace skip every
+instance whose name matches ``spare_pattern`` in the flow settings.
+
+Use
+~~~
+
+A metal-only fix keeps the base layers, that is every cell in its place with
+the fill, and changes only the metal and via layers. It connects the spares
+that it needs to the nets of the change, takes their inputs off the tie nets
+and routes the changed nets again, and sign-off's ``frozen`` check holds
+it to the base layers of the start. A spare register put to use stays outside
+the scan chains (Integration notes, section Scan).
 
 Functional ECO
 --------------
