@@ -11,17 +11,20 @@ output open, and the two-input gates and registers within the reach of each
 control register. It was tried on the final layout of build A of run r20 and
 on three copies of it, each with one fault put in by hand.
 
-==========================================  ======  ==============================================================
-input                                       result  the failing line
-==========================================  ======  ==============================================================
-final DEF and netlist as built              pass    none
-DEF without ``spare_2_03_nor2_5``           fail    ``FAIL spare places: 1169 of 1170 at their planned place, 1
-                                                    moved or missing spare_2_03_nor2_5 missing, 0 not planned``
-DEF with ``spare_2_03_nand2_1/Y`` on net    fail    ``FAIL spare ties: 1 faults on inputs not tied in their group
-``_000001_``                                        or outputs in use spare_2_03_nand2_1/Y drives _000001_``
-netlist with ``spare_2_03_nand2_1`` given   fail    ``FAIL spare netlist: 1170 of 1170 in ... connected.v, 1 faults
-``.Y(_000001_)``                                    spare_2_03_nand2_1/Y drives _000001_``
-==========================================  ======  ==============================================================
+=====================================================  ======
+input                                                  result
+=====================================================  ======
+final DEF and netlist as built                         pass
+DEF without ``spare_2_03_nor2_5``                      fail
+DEF with ``spare_2_03_nand2_1/Y`` on net ``_000001_``  fail
+netlist with ``.Y(_000001_)`` on that spare            fail
+=====================================================  ======
+
+The failing lines, in the same order::
+
+    FAIL spare places: 1169 of 1170 at their planned place, 1 moved or missing spare_2_03_nor2_5 missing, 0 not planned
+    FAIL spare ties: 1 faults on inputs not tied in their group or outputs in use spare_2_03_nand2_1/Y drives _000001_
+    FAIL spare netlist: 1170 of 1170 in .../connected.v, 1 faults spare_2_03_nand2_1/Y drives _000001_
 
 Each failing try exited with status 1. The first copy takes the component and
 its two pins out of the DEF. The second adds the spare's output pin to the net
