@@ -221,6 +221,61 @@ model and are estimates.
      - 0
      - 12,976
      - `r18_release.rst <r18_release.rst>`_
+   * - r19
+     - 76be40a
+     - figures behind the spare-cell plan: control-unit cell kinds, control endpoint slack of r18, the reach table; no build
+     - sign-off (slack), flow (reach)
+     - +46.3 (worst control endpoint)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r19_spare_plan.rst <r19_spare_plan.rst>`_
+   * - r20
+     - 2e9fd19 (H); the others from its working tree with their changes
+     - spare placement: four builds without spares (C1 to C3 and release 1.3) and seven with (A, B, E to I) to GDS; H is the layout of release 1.4
+     - flow
+     - +9.1 (A) / +19.2 (H)
+     - 0
+     - +9.9 (A) / +10.1 (H)
+     - 326 (A) / 410 (H)
+     - 0
+     - 13,114 (H, spares included)
+     - `r20_spare_placement.rst <r20_spare_placement.rst>`_
+   * - r21
+     - working tree of 2e9fd19 with groups centred (build A)
+     - equivalence and LVS of sign-off on build A of r20, the first layout with spares
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r21_early_equiv_lvs.rst <r21_early_equiv_lvs.rst>`_
+   * - r22
+     - 2e9fd19 (the check), on build A
+     - the spare check on build A of r20 and on three copies with one fault each
+     - own check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r22_spare_check_failing.rst <r22_spare_check_failing.rst>`_
+   * - r23
+     - 52a0302, on build A
+     - build A of r20 moved to another folder: make final ran no stage
+     - flow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r23_moved_build.rst <r23_moved_build.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the
