@@ -13,7 +13,9 @@ the single-tier floorplan, made from the specification's requirements and the
 changed plan alone. G1 to G6 come from a reading of the routed database of
 release 1.0 and of the project's checks, H1 to H4 from a reading of release
 1.1, J1 to J3 from a reading of release 1.2, and K1 to K5 from a review of the
-release 1.3 change before it was made. A later change to the architecture is
+release 1.3 change before it was made. L1 and L2 come from a reading of
+release 1.3, and M1 to M5 from a review of the spare-cell change of release
+1.4 before it was made. A later change to the architecture is
 reviewed in the same way before it is made.
 
 Bench runs are named by their ``test=`` setting. The status is that of the
@@ -513,9 +515,10 @@ covering tests and runs.
      - The stage stamps hash the names of their inputs with the build path,
        so a build folder moved to another path runs every stage again.
      - low
-     - None yet. A moved build costs one rebuild and changes no result.
-     - 
-     - open
+     - The names enter the checksum relative to the build folder, so only
+       the inputs' content decides a rerun.
+     - run r23: a finished build moved to another folder ran no stage
+     - done (r23)
    * - H4
      - The repository had no ECO script, and no functional change had been
        taken through a routed database.
@@ -611,3 +614,85 @@ covering tests and runs.
      - the assertion's failing run on a copy without the subcarrier gate
        (run r14)
      - done
+   * - L1
+     - The README set the planned "about 85,000 placed instances" against
+       77,213 cells without taps and fillers, while the lane count was set
+       on placed instances with taps (run r01), so the two figures did not
+       measure the same thing.
+     - low
+     - The README gives the placed instances with taps beside the count
+       without them, for releases 1.3 and 1.4: 84,753 at release 1.3
+       (77,213 cells and 7,540 taps).
+     - the README's figure table of release 1.4
+     - done
+   * - L2
+     - The plan kept the macros upright because a quarter turn "would put
+       its M4 pins across the cells' poly direction", which mixes pins with
+       devices, and the utilization miss rests on that rule.
+     - low
+     - The plan gives the kit's rule, cited by title and section: fins at an
+       exact vertical pitch and gates at an exact horizontal width and pitch
+       (ASAP7 design rule manual, sections FIN Design Rules and GATE Design
+       Rules), so a macro may be mirrored but never turned a quarter,
+       whatever its LEF's SYMMETRY line allows. Pin access on M4 is given
+       as a second reason.
+     - Design plan, section Floorplan
+     - done
+   * - M1
+     - A spare register of the scan kind, placed before the first chain
+       stitching, is taken into a chain. With its clock tied, the stitching
+       stops on a scan flop with no clock port. With its clock on the tree
+       and dont-touch, taking off its scan input stops the flow. Without
+       dont-touch it joins a chain with its scan enable tied low, so that
+       chain loads data during shift and the scan check fails.
+     - high
+     - The spare register is the plain ``DFFHQNx1``, and the chain stitching
+       and the floorplan check's chain trace skip every instance that
+       matches ``spare_pattern`` of the flow settings. The clocked spare
+       register is locked in place and not dont-touch.
+     - the scan-shift check and the floorplan check's chain trace on the
+       layout of release 1.4 (run r24)
+     - done (r24)
+   * - M2
+     - The reach rule as first drafted had no solution: the worst control
+       path (sequencer command to echo product) has +17.4 ps at global
+       route and +29.9 ps at sign-off, while two two-input gates alone take
+       38 to 59 ps at SS.
+     - medium
+     - The plan states a slack level of 100 ps over the control endpoints,
+       the share above it (96.6%), and lists the paths below it as beyond a
+       metal-only change. The reach of 50 um is set at that level.
+     - Design plan, section Spare cells, from sign-off's SS report of
+       release 1.3 (runs r18 and r19)
+     - done (r19)
+   * - M3
+     - Sign-off's configuration reads ``build/celle_ec/9_final.*``, so an
+       equivalence and LVS try after placement would judge the layout of
+       release 1.3, or fail on missing files in a clean build.
+     - medium
+     - The try runs after ``make final`` on the first build with spares,
+       and its record gives the hash of the final DEF that it read.
+     - run r21
+     - done (r21)
+   * - M4
+     - CI's floorplan check reads the placed DEF that the spare stage
+       writes, so a spare lost at the clock tree, repair or filler step
+       would pass CI.
+     - medium
+     - The spare check runs on the final layout in CI and in ``make
+       signoff``, and every stage from placement on stops when a planned
+       spare has gone, moved or changed its cell.
+     - the failing tries of the spare check (run r22) and its passing runs
+       in CI and in run r24
+     - done (r22)
+   * - M5
+     - The routed netlist is built and not committed, and the LEF and
+       Liberty views carry nothing of a spare with open outputs, so "the
+       committed views include the spares" could neither pass nor fail.
+     - low
+     - The spare check reads the built netlist view in ``make signoff``,
+       and the LEF and Liberty views stay held to their rebuilt copies.
+     - the spare check on the netlist view and sign-off's rebuilt items in
+       run r24, and the failing try on a netlist with a spare output in use
+       (run r22)
+     - done (r24)

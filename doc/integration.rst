@@ -16,7 +16,8 @@ chip's own routing is the chip's. The thirteen 256x128 SRAMs stand in one tier
 along the south edge from x = 20.52 um, and the 2048x39 kernel table stands at
 the east end, at x = 312.12 to 332.45 um and y = 0.14 to 166.74 um. Positions
 in these notes are in um from the die's south-west corner, and the figures of
-the layout are those of release 1.3 (run r17). Releases up to 1.2 had an
+the layout are those of release 1.4 (run r24) unless another run is named.
+Releases up to 1.2 had an
 outline of 338.04 x 169.02 um with the core inset by 1.08 um, and every
 position here moved with the new outline.
 
@@ -67,7 +68,7 @@ between them is assumed. All crossings between them are inside the block. In
 shift mode both clocks are driven from the tester at 100 MHz.
 
 The mean clock arrival at the registers behind the ports is the block's
-insertion delay. The table gives it for run r17 with the extracted
+insertion delay. The table gives it for run r24 with the extracted
 parasitics, together with the earliest and the latest of those registers
 against the mean, as ``make port-skew`` prints them. The ``core_clk`` rows
 cover the 740 registers behind the 642 ``tx_*``, ``us_*``, ``res_*`` and
@@ -76,10 +77,10 @@ cover the 740 registers behind the 642 ``tx_*``, ``us_*``, ``res_*`` and
 ============  ======  ============  ===================
 clock         corner  mean arrival  earliest, latest
 ============  ======  ============  ===================
-``core_clk``  SS      347.5 ps      -6.9 ps, +9.9 ps
-``core_clk``  FF      211.3 ps      -3.7 ps, +6.9 ps
-``smp_clk``   SS      124.7 ps      -0.8 ps, +0.9 ps
-``smp_clk``   FF      75.6 ps       -0.8 ps, +0.8 ps
+``core_clk``  SS      348.1 ps      -12.7 ps, +13.4 ps
+``core_clk``  FF      214.5 ps      -9.3 ps, +9.8 ps
+``smp_clk``   SS      126.8 ps      -1.4 ps, +1.5 ps
+``smp_clk``   FF      72.2 ps       -0.9 ps, +0.9 ps
 ============  ======  ============  ===================
 
 The limit on the port registers is 30 ps either side of the mean.
@@ -139,22 +140,22 @@ register stages have no reset and no enable, and the bus runs through either
 reset. The stage registers are scan flops in the chains, and while
 ``scan_en`` is 1 ``pt_out`` carries chain data instead of the bus.
 
-The stages stand at these places in run r17, given as the range of the
+The stages stand at these places in run r24, given as the range of the
 placement origins of their 257 registers each.
 
 ======================================  ==================  ==================
 stage                                   x (um)              y (um)
 ======================================  ==================  ==================
-first (``u_passthrough.first_q``)       0.5 to 3.0          129.1 to 165.8
-second (``u_passthrough.second_q``)     300.5 to 303.0      128.8 to 166.1
+first (``u_passthrough.first_q``)       0.4 to 3.0          129.1 to 165.8
+second (``u_passthrough.second_q``)     300.6 to 302.9      128.8 to 166.1
 ======================================  ==================  ==================
 
 The first stage lies in the west band beside the ``pt_in`` pins, each
-register on the row of its pin, and every ``pt_in`` buffer within 1.1 um of
+register on the row of its pin, and every ``pt_in`` buffer within 1.7 um of
 its pin. The second stage lies west of the kernel table at the heights of the
 ``pt_out`` pins, so each ``pt_out`` bit runs 23 to 31 um from its buffer
-across the table to its pin, 80% of it on M6, and drops to M4 in the 1.4 um
-strip east of the table. The middle hop carries the bus across the
+across the table to its pin, 80% of it on M6 (run r17), and drops to M4 in
+the 1.4 um strip east of the table. The middle hop carries the bus across the
 die in one cycle, on M4 and M6, with about four buffers and inverters a bit.
 
 Port timing
@@ -189,11 +190,11 @@ on-chip variation and hold at SS and FF (0.77 V, 0 C). Setup uncertainty is
 22 ps on ``core_clk`` and 150 ps on ``smp_clk``, and hold uncertainty is 8 ps
 on both.
 
-The worst hold slack inside the block at FF in run r17 is +9.5 ps. The views
+The worst hold slack inside the block at FF in run r24 is +9.7 ps. The views
 count the clock latency inside the block, and the hold checks at its ports
 include its clock tree. At every port the views agree with flat timing of the
-routed netlist within 5 ps, except for hold at the ``us_data`` pins, where
-they ask more (section Views). No flat timing of a chip with this block has
+routed netlist within 5 ps, except for hold at the ``us_data`` pins and
+``us_valid``, where they ask more (section Views). No flat timing of a chip with this block has
 been run, so these notes derive no further hold margin for the block's ports.
 
 Power grid
@@ -235,7 +236,7 @@ edge (validation run before r06).
 
 The block takes the whole 3% static drop limit (21 mV at 0.7 V) for its grid,
 from the M7 straps down to the cells and macros, because the project has a
-single level. Its drop in run r17 is 1.26% on ``VSS`` and 1.22% on ``VDD``. The drop of the chip grid above M7
+single level. Its drop in run r24 is 1.40% on ``VSS`` and 1.28% on ``VDD``. The drop of the chip grid above M7
 adds to it and is the integrator's budget.
 
 Layers
@@ -364,9 +365,9 @@ own cell derates to them as to any cell.
 Each pin's capacitance includes the wire from the pin to its port buffer as a
 lumped load. Every port buffer but those of ``pt_out`` stands within a few um
 of its pin, and at every ``pt_in`` and ``pt_out`` pin the views agree with
-flat timing of the routed netlist within 0.6 ps at SS and FF (run r17). The
-views ask up to 16.8 ps (SS) and 8.7 ps (FF) more hold at the ``us_data`` pins
-than flat timing does, because the layout tool that writes them takes shorter
+flat timing of the routed netlist within 0.5 ps at SS and FF (run r24). The
+views ask up to 16.2 ps (SS) and 8.5 ps (FF) more hold at the ``us_data`` pins,
+and 5.4 ps (SS) more at ``us_valid``, than flat timing does, because the layout tool that writes them takes shorter
 early delays for the AO cells on those paths. That difference is on the safe
 side, so a chip timed with the views may add hold delay at ``us_data`` that
 flat timing would not need. The run record Views read-back gives the figures,

@@ -706,16 +706,20 @@ lane clock gates                the rule of section Lane clock gates, in every r
                                 of the testbench on the RTL
 sounding tail                   no coefficient update from a beat after             met
                                 subcarrier 3839 of a sounding symbol
+spare cells                     every planned spare in place, tied and open, and    met
+                                two groups in reach of every control register
 ==============================  ==================================================  =======
 
-The status is that of run r17 (release 1.3): SLVT 6.2% and RVT 68.8% of the
-cells, port registers within 9.9 ps of the mean at SS and 6.9 ps at FF, 16
-chains shifted, no unknown control output, the lane gates as specified, and
-no coefficient update from the sounding tail. The utilization is 62.9% at the
-freeze area and 62.6% in the routed layout, a miss of 64% that the row count
-of the kernel table causes. Sign-off's own port-skew item counts 755
-registers, among them the read registers of history SRAM 0, and reads
-13.1 ps at SS against its bar of 37 ps.
+The status is that of run r24 (release 1.4): SLVT 6.0% and RVT 67.4% of the
+cells with the spares, port registers within 13.4 ps of the mean at SS and
+9.8 ps at FF, 16 chains shifted, no unknown control output, the lane gates as
+specified, no coefficient update from the sounding tail, and all 1,170 spares
+in place with 32 two-input gates and 2 registers in reach of every control
+register. The utilization is 62.9% at the freeze area and 62.8% in the routed
+layout, a miss of 64% that the row count of the kernel table causes.
+Sign-off's own port-skew item counts 755 registers, among them the read
+registers of the history SRAMs, and reads 27.8 ps at SS against its bar of
+37 ps (13.1 ps in release 1.3, run r24 gives the cause).
 
 No port shows a lane gate that opens more often than its rule, so neither the
 testbench nor sign-off's mutant runs can see such a fault. The lane-gate check
@@ -927,11 +931,12 @@ instance whose name matches ``spare_pattern`` in the flow settings.
 Use
 ~~~
 
-A metal-only fix keeps the base layers, that is every cell in its place with
-the fill, and changes only the metal and via layers. It connects the spares
+A metal-only fix keeps the base layers, that is every cell, spares and fill
+included, in its place with its own layers, and changes only the routing: the
+wires of M1 to M7 and the vias V1 to V6 between them. It connects the spares
 that it needs to the nets of the change, takes their inputs off the tie nets
-and routes the changed nets again, and sign-off's ``frozen`` check holds
-it to the base layers of the start. A spare register put to use stays outside
+and routes the changed nets again. Sign-off's ``frozen`` check holds it to
+the base layers of the start, and the power grid stays as it is. A spare register put to use stays outside
 the scan chains (Integration notes, section Scan).
 
 Functional ECO

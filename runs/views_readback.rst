@@ -306,3 +306,42 @@ because ``signoff/pending`` lists ``views_readback`` with these figures::
 
     PASS views readback slow: 0 optimistic and 32 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
     PASS views readback fast: 0 optimistic and 32 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
+
+Release 1.4 layout
+------------------
+
+The layout with the spare cells (run r24, the same as build H of run r20) was
+read back by ``make views-readback THREADS=8`` on the SPEF view. The LEF and
+both Liberty views again have 717 pins whose names and directions equal the
+routed netlist's ports. The spares add no pin and no arc.
+
+=======  ==================  =======  ========  ==========  ===============================
+group    figure              view     flat      difference  largest at a port
+=======  ==================  =======  ========  ==========  ===============================
+tx_*     setup               -20.0    -19.9     -0.1        +0.3 ``tx_data[2]``
+tx_*     hold                259.3    259.0     +0.3        +0.9 ``tx_data[39]``
+tx_*     clock to out, max   641.0    640.4     +0.6        +0.6 ``tx_ready``
+us_*     setup               -25.1    -26.8     +1.7        +1.7 ``us_valid``
+us_*     hold                265.1    264.6     +0.5        +16.2 ``us_data[10]``
+us_*     clock to out, max   590.6    590.1     +0.4        +0.4 ``us_ready``
+res_*    setup               -34.4    -36.0     +1.6        +1.6 ``res_ready``
+res_*    hold                251.3    247.0     +4.4        +4.4 ``res_ready``
+res_*    clock to out, max   629.7    629.3     +0.4        +0.9 ``res_data[4]``
+pt_*     setup               -99.6    -99.4     -0.2        -0.2 ``pt_in[121]``
+pt_*     hold                254.9    254.6     +0.3        +0.3 ``pt_in[160]``
+pt_*     clock to out, max   538.7    538.3     +0.4        +0.5 ``pt_out[95]``
+ts_*     setup               52.2     53.4      -1.2        -1.4 ``ts_time[11]``
+ts_*     hold                71.5     69.8      +1.7        +1.8 ``ts_tag[1]``
+=======  ==================  =======  ========  ==========  ===============================
+
+The table is at SS. At FF the worst ``us_*`` hold of the views is 6.3 ps above
+flat timing, and every other group's worst figure agrees within 3.4 ps
+(``res_*`` setup). Every ``pt_in`` and ``pt_out`` pin agrees within 0.5 ps at
+both corners. The misses are the hold of the 32 ``us_data`` bits, +8.8 to
++16.2 ps at SS and +7.2 to +8.5 ps at FF, and now ``us_valid`` at +5.4 ps at
+SS, all pessimistic. They pass because ``signoff/pending`` lists
+``views_readback`` with these figures::
+
+    PASS views readback slow: 0 optimistic and 33 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
+    PASS views readback fast: 0 optimistic and 33 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
+
