@@ -89,7 +89,11 @@ register: the spare check's reach item passes on H.
 H was routed in detail in the same stage as its global route, with an
 overflow of 410 tracks after repair against 524 in release 1.3. As in every
 build here, the route stage runs both routers in one go, so the global
-figures were read after the detailed route had run.
+figures were read after the detailed route had run. Read on 10 um tiles, the
+overflow of H lies where that of release 1.3 lies, at the SRAM pin edges in
+the channels, except for one tile (x = 110 to 120 um, y = 70 to 80 um) with 2
+edges over capacity, at the pin edge of history SRAM 4, where release 1.3 had
+none within 10 um. The router left no violation there.
 
 Not checked
 -----------
