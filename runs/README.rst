@@ -276,7 +276,29 @@ model and are estimates.
      - 
      - 
      - `r23_moved_build.rst <r23_moved_build.rst>`_
+   * - r24
+     - 3d0388b
+     - clean checkout: GDS, views, whole sign-off with ``--record`` and the own checks with the spare check, SIGNOFF PASS (release 1.4)
+     - sign-off
+     - +26.2
+     - 0
+     - +9.7
+     - 410
+     - 0
+     - 13,114 (1,170 spare cells included)
+     - `r24_clean_checkout.rst <r24_clean_checkout.rst>`_
+   * - r25
+     - 3d0388b
+     - release run on the build of r24, SIGNOFF PASS
+     - sign-off
+     - +26.2
+     - 0
+     - +9.7
+     - 410
+     - 0
+     - 13,114
+     - `r25_release.rst <r25_release.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the
-layouts of r04, r06, release 1.1 and release 1.3.
+layouts of r04, r06 and releases 1.1, 1.3 and 1.4.

@@ -8,37 +8,39 @@ each upstream subcarrier with that estimate subtracted. Sounding symbols train
 the echo response by LMS, and an `LMS_STEP` field of 15 holds its subcarrier
 group. The block is hardened flat as `celle_ec` on ASAP7 with a 1.35 GHz core
 clock, 11 projection lanes and 14 SRAM macros, in an outline of 333.816 x
-166.908 um (55,717 um2). Release 1.3 (commit f0651ad) gives **SIGNOFF PASS**
-in its whole sign-off run from a clean checkout (run r17) and again under the
-release bars (run r18). **The design is not yet signed off** as the
-specification defines it, because one of the project's own checks, the
-utilization target of 64%, fails by its listed row: 62.9% at the freeze area
-and 62.6% routed, since no 2:1 core of 0.27 um rows that holds the upright
-kernel table reaches 64%. That miss and a pessimistic miss of the views
-read-back stand in `signoff/pending`. The tools that the project runs are named
-in `tools/README.rst`.
+166.908 um (55,717 um2). Release 1.4 (commit 3d0388b) adds 45 groups of
+tied-off spare cells, 1,170 cells in all, for fixes in the metal layers alone,
+to the layout of release 1.3. It gives **SIGNOFF PASS** in its whole sign-off
+run from a clean checkout (run r24) and again under the release bars (run
+r25). **The design is not yet signed off** as the specification defines it,
+because one of the project's own checks, the utilization target of 64%,
+fails by its listed row: 62.9% at the freeze area and 62.8% routed, since no
+2:1 core of 0.27 um rows that holds the upright kernel table reaches 64%. That
+miss and a pessimistic miss of the views read-back stand in
+`signoff/pending`. The tools that the project runs are named in
+`tools/README.rst`.
 
-![layout, cells coloured by unit](runs/r17_units.png)
+![layout, cells coloured by unit, spare cells in red](runs/r24_units.png)
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 22 ps uncertainty | setup slack >= 0 | +29.9 ps | r17, f0651ad |
-| hold at SS, TT and FF | >= 0 | +26.0, +15.3, +9.5 ps | r17, f0651ad |
-| lane cycles a symbol (`symbol_cycles` x `lanes`) | <= 126,600 | 11,240 x 11 = 123,640 | r17, f0651ad |
-| residual latency | <= 4 cycles | 3 | r17, f0651ad |
-| pass-through latency | exactly 2 | 2 | r17, f0651ad |
-| synthesized cells | <= 170,000 | 67,730 | r17, f0651ad |
-| placed instances | about 85,000 | 77,213 cells without taps and fillers, 1,341 of them from hold repair | r17, f0651ad |
-| static IR drop, fed at the assumed M8 crossings | <= 3% per rail | 1.26% (`VSS`), 1.22% (`VDD`) | r17, f0651ad |
-| Vt mix of the routed netlist | SLVT <= 35%, RVT >= 30% | SLVT 6.2%, RVT 68.8% | r17, f0651ad |
-| port registers against the mean clock arrival | within 30 ps | 9.9 ps (own script), 13.1 ps in sign-off's wider set | r17, f0651ad |
-| clock-pin slew at TT | <= 60 ps | 26.8 ps | r17, f0651ad |
-| die area | <= 55,780 um2 | 55,717 um2 | r17, f0651ad |
-| utilization | 64% | 62.9% at the freeze area, 62.6% routed (miss) | r17, f0651ad |
-| DRC, LVS, routing | clean | clean | r17, f0651ad |
-| scan shift, four-state reset, lane gates, sounding tail, equivalence | pass | pass | r17, f0651ad |
-| views read back against flat timing | within 5 ps | within 0.6 ps at every `pt_*` pin; `us_data` hold up to 16.8 ps pessimistic (listed) | r17, f0651ad |
-| power of the workload | | 122.3 mW (estimate) | r17, f0651ad |
+| core clock at SS, 5% OCV, 22 ps uncertainty | setup slack >= 0 | +26.2 ps | r24, 3d0388b |
+| hold at SS, TT and FF | >= 0 | +23.2, +14.6, +9.7 ps | r24, 3d0388b |
+| lane cycles a symbol (`symbol_cycles` x `lanes`) | <= 126,600 | 11,240 x 11 = 123,640 | r24, 3d0388b |
+| residual latency | <= 4 cycles | 3 | r24, 3d0388b |
+| pass-through latency | exactly 2 | 2 | r24, 3d0388b |
+| synthesized cells | <= 170,000 | 67,730 | r24, 3d0388b |
+| placed instances | about 85,000 | 86,055 with taps: 78,515 cells without taps and fillers (1,170 spares and 1,444 hold-repair cells among them) and 7,540 taps | r24, 3d0388b |
+| static IR drop, fed at the assumed M8 crossings | <= 3% per rail | 1.40% (`VSS`), 1.28% (`VDD`) | r24, 3d0388b |
+| Vt mix of the routed netlist | SLVT <= 35%, RVT >= 30% | SLVT 6.0%, RVT 67.4% (6.1%, 68.3% without the spares) | r24, 3d0388b |
+| port registers against the mean clock arrival | within 30 ps | 13.4 ps (own script), 27.8 ps in sign-off's wider set against its bar of 37.0 ps | r24, 3d0388b |
+| clock-pin slew at TT | <= 60 ps | 21.5 ps | r24, 3d0388b |
+| die area | <= 55,780 um2 | 55,717 um2 | r24, 3d0388b |
+| utilization | 64% | 62.9% at the freeze area, 62.8% routed (miss) | r24, 3d0388b |
+| DRC, LVS, routing | clean | clean | r24, 3d0388b |
+| scan shift, four-state reset, lane gates, sounding tail, equivalence, spare cells | pass | pass | r24, 3d0388b |
+| views read back against flat timing | within 5 ps | within 5 ps at every pin but `us_valid` and the 32 `us_data` pins, whose hold is up to 16.2 ps pessimistic (listed) | r24, 3d0388b |
+| power of the workload | | 122.7 mW (estimate) | r24, 3d0388b |
 
 The design is flat, so the sign-off timing is also the flat timing. Figures
 that involve the SRAMs rest on their typical-only timing model and the
@@ -52,6 +54,7 @@ specification's estimated SRAM powers, so they are estimates.
 | 1.1 | 3213503 | `make signoff` | r09 (clean checkout), r10 (`--release`) | SIGNOFF OPEN; SIGNOFF FAIL under the release bars, on the die-area goal alone |
 | 1.2 | 91c1e77 | `make signoff` (both levels) | r11 (the ECO), r12 (clean checkout), r13 (`--release` of `celle_ec_eco1`) | SIGNOFF OPEN for both levels; SIGNOFF FAIL under the release bars, on the die-area goal alone |
 | 1.3 | f0651ad | `make signoff SIGNOFF_ARGS=--record`, then `signoff run signoff/celle_ec.toml --release` | r17 (clean checkout), r18 (`--release`) | SIGNOFF PASS; SIGNOFF PASS under the release bars |
+| 1.4 | 3d0388b | `make signoff SIGNOFF_ARGS=--record`, then `signoff run signoff/celle_ec.toml --release` | r24 (clean checkout), r25 (`--release`) | SIGNOFF PASS; SIGNOFF PASS under the release bars |
 
 Each release is rebuilt from a checkout of its commit with the command given.
 The specification's lock folder now holds the bench data of release 1.2 (the
@@ -60,38 +63,48 @@ is rebuilt in a checkout that does not stand beside the present lock folder.
 Its sign-off's lock check then reads N/A, as in run r09, and every other check
 judges it against its own committed limits and bench data.
 
-Release 1.3 carries the function of release 1.2 in its sources, and its layout
-is built anew at the outline of the die-area goal. Its rows are inset from the
-die edge by 24 nm and 48 nm instead of the kit's example inset of 1.08 um,
-because the block has no core ring and its supply pins are the M7 straps on
-which the chip grid lands (Design plan, section Floorplan). The three channels
-between history SRAMs 1 and 6 are 1.5 um wider, the west band ends at
-20.5 um instead of 27.8 um, and the two clock gates of the cancel slot
-registers are fed one tree level higher once the tree is built (runs r15 and
-r16). The views are
-built with `make views` into `build/celle_ec/views/`: GDS, LEF, Liberty at SS
-and FF, the routed netlist, SPEF, the SDC of each mode and the Vt-mix report.
-The text views and the IR feed points are committed, and every whole sign-off
-run holds them equal to the build. CI's test command, `.ci/run` on a fresh
-clone in an empty environment, passed on commit 10fc331, whose build inputs
-are those of f0651ad, in 16 minutes.
+Release 1.4 keeps the RTL, function, bench, constraints, outline, macro and
+pin placement and locked limits of release 1.3, which carries the function of
+release 1.2 at the outline of the die-area goal (runs r15 and r16). It adds 45
+groups of spare cells, each of 8 NAND2, 8 NOR2, 2 INV, an AOI21, an OAI21, an
+XOR2, an XNOR2, a BUFx4 and a register of LVT with a low and a high tie cell,
+on six lines over the core at a pitch that keeps two groups within 50 um of
+every register of the control units (Design plan, section Spare cells). The
+placement stage puts them in before any other cell and locks them, every later
+stage stops if one is lost or moved, and `make spare-check` holds the final
+layout and the netlist view to them (runs r20 to r22). The stage stamps now
+sum their inputs without the build path, so a moved build folder runs no
+stage again (run r23). The views are built with `make views` into
+`build/celle_ec/views/`: GDS, LEF, Liberty at SS and FF, the routed netlist,
+SPEF, the SDC of each mode and the Vt-mix report. The text views and the IR
+feed points are committed, and every whole sign-off run holds them equal to
+the build. The spares add no pin or arc to the LEF and Liberty views. CI's
+test command, `.ci/run` on a fresh clone in an empty environment, passed on
+commit a756712, whose build inputs are those of 3d0388b, in 12 minutes.
 
-| figure | release 1.1 (r09) | release 1.3 (r17) |
+| figure | release 1.3 (r17) | release 1.4 (r24) |
 |---|---|---|
-| die, core | 338.04 x 169.02 um (57,136 um2), 335.88 x 166.86 um | 333.816 x 166.908 um (55,717 um2), 333.72 x 166.86 um |
-| utilization (cells, taps, macros over the core) | 62.8% routed | 62.6% routed |
-| setup slack at SS | +32.6 ps | +29.9 ps |
-| hold slack at SS, TT, FF | +24.4, +15.0, +9.5 ps | +26.0, +15.3, +9.5 ps |
-| global-route overflow after repair | 716 tracks | 524 tracks |
+| spare cells | none | 45 groups, 1,170 cells, 113.5 um2 |
+| placed instances with taps | 84,753 | 86,055 |
+| placed cells without taps and fillers | 77,213 | 78,515 (77,345 without the spares) |
+| utilization (cells, taps, macros over the core) | 62.6% routed, 62.9% at the freeze area | 62.8% routed, 62.9% at the freeze area |
+| setup slack at SS | +29.9 ps | +26.2 ps |
+| hold slack at SS, TT, FF | +26.0, +15.3, +9.5 ps | +23.2, +14.6, +9.7 ps |
+| global-route overflow after repair | 524 tracks | 410 tracks |
 | router violations | 0 | 0 |
-| hold-repair cells (all, on register D, on `u_cancel` registers, at SRAM inputs) | 2,102, 1,598, 820, 143 | 1,341, 808, 53, 229 |
-| placed cells without taps and fillers | 80,827 | 77,213 |
-| IR drop, `VSS` and `VDD` | 1.43%, 1.27% | 1.26%, 1.22% |
-| SLVT, RVT | 5.7%, 71.2% | 6.2%, 68.8% |
-| port skew, own script (SS, FF) | 6.5, 4.1 ps | 9.9, 6.9 ps |
-| clock-pin slew at TT | 23.0 ps | 26.8 ps |
-| power of the workload | 123.2 mW | 122.3 mW |
-| verdict, whole run; under the release bars | SIGNOFF OPEN; SIGNOFF FAIL (die area) | SIGNOFF PASS; SIGNOFF PASS |
+| hold-repair cells (all, on register D, on `u_cancel` registers, at SRAM inputs) | 1,341, 808, 53, 229 | 1,444, 930, 84, 151 |
+| IR drop, `VSS` and `VDD` | 1.26%, 1.22% | 1.40%, 1.28% |
+| SLVT, RVT | 6.2%, 68.8% | 6.0%, 67.4% |
+| port skew, own script (SS, FF); sign-off (SS) | 9.9, 6.9 ps; 13.1 ps | 13.4, 9.8 ps; 27.8 ps |
+| clock-pin slew at TT | 26.8 ps | 21.5 ps |
+| power of the workload | 122.3 mW | 122.7 mW |
+| verdict, whole run; under the release bars | SIGNOFF PASS; SIGNOFF PASS | SIGNOFF PASS; SIGNOFF PASS |
+
+The spares raise the routed utilization by 0.2 points. The figure at the
+freeze area is unchanged, because it counts the cells, taps and macros of RTL
+freeze, and the spares are not logic of the freeze. The planned "about 85,000
+placed instances" was set on placed instances with taps (run r01), which are
+86,055 in release 1.4 and 84,753 in release 1.3.
 
 The ECO scripts of release 1.2 (`scripts/eco_patch`, `flow/eco.tcl`) stay for
 the next functional ECO, which gives its patches and start database to the
@@ -102,8 +115,8 @@ the sounding-tail check (`make tail-check`) guards those beats (run r14).
 
 ## Status
 
-Release 1.3 is signed off by the whole sign-off run r17 and by the release run
-r18, both SIGNOFF PASS. The project's own checks pass on the same layout
+Release 1.4 is signed off by the whole sign-off run r24 and by the release run
+r25, both SIGNOFF PASS. The project's own checks pass on the same layout
 except the utilization target, which fails by its listed row, so the design
 as a whole is not yet signed off.
 
@@ -111,8 +124,8 @@ Listed in `signoff/pending`:
 
 | item | figure | cause |
 |---|---|---|
-| utilization (project row) | 62.9% at the cells, taps and macros of RTL freeze, 62.6% routed, against 64% | No 2:1 core of 0.27 um rows holds the 166.6 um kernel table upright at 64%: 617 rows are 0.01 um too low, and 618 rows give the 62.9% of the freeze area. |
-| views read-back (project row `views_readback`) | the Liberty views ask up to 16.8 ps (SS) and 8.7 ps (FF) more hold at the 32 `us_data` pins than flat timing | The layout tool that writes the views takes shorter early delays for the AO cells on those paths. The difference is on the safe side. |
+| utilization (project row) | 62.9% at the cells, taps and macros of RTL freeze, 62.8% routed, against 64% | No 2:1 core of 0.27 um rows holds the 166.6 um kernel table upright at 64%: 617 rows are 0.01 um too low, and 618 rows give the 62.9% of the freeze area. |
+| views read-back (project row `views_readback`) | the Liberty views ask up to 16.2 ps (SS) and 8.5 ps (FF) more hold at the 32 `us_data` pins, and 5.4 ps (SS) more at `us_valid`, than flat timing | The layout tool that writes the views takes shorter early delays for the AO cells on those paths. The difference is on the safe side. |
 
 ### Open points
 
@@ -120,9 +133,9 @@ Listed in `signoff/pending`:
   alone, because the strap vias on the outer rails reach 23 nm past the row
   edge (run r16). The die is 55,717 um2 rather than 55,697 um2, still under
   the goal.
-- Text labels of the cells' `P_SUB` pins lie up to 22 nm outside the die in
-  the GDS, as in every ASAP7 cell on an outer row. They are not drawn shapes,
-  and the drawn shapes stay within the die (run r17).
+- Text labels of the cells' pins on the outer rows lie up to 39 nm outside
+  the die in the GDS (22 nm in release 1.3). They are not drawn shapes, and
+  the drawn shapes stay within the die (run r24).
 - Two mutants survive in sign-off's draw (the power-only enables of one lane's
   accumulate gate and another lane's operand gate), within the bar. No port
   shows them. The lane-gate check (`make gate-check`) probes the gated clocks
@@ -133,15 +146,28 @@ Listed in `signoff/pending`:
   (`doc/cancellation.rst`). The specification sets no depth.
 - The IR-drop result rests on the assumed positions of the chip's M8 straps,
   which the chip must match (`doc/integration.rst`).
-- Hold at FF is +9.5 ps, because hold is repaired to 10 ps on the global
+- Hold at FF is +9.7 ps, because hold is repaired to 10 ps on the global
   routes (run r08). Every input port needs 30 to 35 ps of hold delay at FF
-  against its budget, and the pass-through inputs take 550 of the 1,341 hold
+  against its budget, and the pass-through inputs take 634 of the 1,444 hold
   cells.
-- Global-route overflow is 524 tracks over the adjusted capacity, most of it
-  on the gcells that straddle the SRAMs' pin edges in the channels. Detailed
-  routing is clean.
-- The stage stamps hash their inputs' names with the build path, so a build
-  folder moved to another path runs every stage again (review finding H3).
+- Global-route overflow is 410 tracks over the adjusted capacity, most of it
+  on the gcells that straddle the SRAMs' pin edges in the channels, with one
+  10 um tile at history SRAM 4 that release 1.3 did not have. The route stage
+  runs global and detailed routing in one go, so the layout was judged at
+  global route only after its detailed route had run. Detailed routing is
+  clean (run r20).
+- Sign-off's port skew is 27.8 ps against its bar of 37.0 ps, up from 13.1 ps.
+  A few read registers of history SRAM 7 stand in the south-west corner, far
+  from the rest of their gated branch, and their leaf comes 28 ps after the
+  mean. The project's port-skew script counts 740 registers against
+  sign-off's 755 and leaves them out, so the tree step that moves far port
+  registers does not reach them (run r24).
+- Against release 1.3 the layout with spares has 103 more hold cells and
+  3.7 ps less setup slack. With the north-field groups at the centres of their stretches they cost
+  about 750 hold cells, and the quarter-spacing rule that fixed it was found by
+  comparing builds, without tracing the mechanism in the tree (run r20).
+- No metal-only fix has used the spares yet, so their use under sign-off's
+  `frozen` check is untried.
 - A beat of a held group still counts toward the room in the LMS queue that
   gates `us_ready`, so a held group does not shorten a sounding symbol. This
   is on the safe side and changes no result.
@@ -166,14 +192,15 @@ pytest, and the ASAP7 platform of the OpenROAD flow scripts in `$FLOW_HOME`.
 | `make views` | GDS, LEF, Liberty at SS and FF, routed netlist, SPEF, the SDC of each mode and the Vt-mix report, with the text views committed in `views/` |
 | `make views-readback` | the LEF and Liberty views read back against the routed netlist and its flat timing |
 | `make gate-check` | the lane clock gates against their rule (Design plan, section Lane clock gates), in every run of the bench on the RTL |
-| `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate and sounding-tail checks, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off and the floorplan check |
+| `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate and sounding-tail checks, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off, the floorplan check and the spare check on the final layout |
 | `make signoff` | every stage, the views, the whole sign-off run of `celle_ec` and the project's own checks |
 | `make eco-src ECO_PATCHES=...` | the patched copy of the sources in `build/celle_ec_eco/src/`, with its cases and design description |
 | `make eco` | the ECO: the patched RTL synthesized, the patch worked out, and the ECO's routed database, netlist, DEF, SPEF and GDS in `build/celle_ec_eco/` |
 | `make eco-views` | the ECO's hand-off views in `build/celle_ec_eco/views/` |
 | `make eco-checks` | the project's own checks on the ECO's layout |
 | `make eco-picture` | the region of the ECO's new cells, with the places of the removed gates |
-| `make scan-check`, `make reset-check`, `make tail-check`, `make equivalence`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan`, `make views-readback` | the project's own checks |
+| `make scan-check`, `make reset-check`, `make tail-check`, `make equivalence`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan`, `make spare-check`, `make views-readback` | the project's own checks |
+| `make spare-reach` | the delay that two spare gates and a wire add, behind the reach of the spare grid |
 | `make hold-buffers` | the cells that hold repair put in, by what they protect |
 | `python3 scripts/channel_demand build/celle_ec/8_route.def build/celle_ec/8_route.guide` | the nets that cross each SRAM channel on each layer, from the route guides |
 | `$PYTHON_EXE scripts/gds_extent build/celle_ec/9_final.gds views/celle_ec.lef` | the extent of the GDS's drawn shapes and text labels against the LEF size |
