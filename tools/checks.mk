@@ -35,10 +35,11 @@ scan-check: $(GATE_SIM)/netlist.v
 	$(call scan_sim_cmd,$(CHECKS)/scan.f,$(CHECKS)/scan.log); $(call sim_result,$(CHECKS)/scan.log,scan shift)
 
 # the RTL first, then the routed netlist, and both have to pass
+RESET_BENCH ?= tests/reset/tb_reset_x.sv
 reset-check: $(GATE_SIM)/netlist.v
-	printf '%s\n' $(RTL_ORDERED) tb/models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) tests/reset/tb_reset_x.sv \
+	printf '%s\n' $(RTL_ORDERED) tb/models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) $(RESET_BENCH) \
 	    > $(CHECKS)/reset_rtl.f
-	printf '%s\n' $(GATE_SIM)/cells.v $(MACRO_MODELS) $(GATE_SIM)/netlist.v tests/reset/tb_reset_x.sv \
+	printf '%s\n' $(GATE_SIM)/cells.v $(MACRO_MODELS) $(GATE_SIM)/netlist.v $(RESET_BENCH) \
 	    > $(CHECKS)/reset_netlist.f
 	@echo "reset check, RTL"; $(call rtl_reset_sim_cmd,$(CHECKS)/reset_rtl.f,$(CHECKS)/reset_rtl.log); \
 	$(call sim_result,$(CHECKS)/reset_rtl.log,reset check); rtl=$$?; \
