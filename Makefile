@@ -201,9 +201,11 @@ vtmix: $(CHECK_LAYOUT)
 # given, in the netlist view
 SPARE_DEF ?= $(BUILD)/9_final.def
 SPARE_NETLIST ?=
+SPARE_PLAN ?= $(BUILD)/spares.txt
+SPARE_USED ?=
 spare-check: $(basename $(SPARE_DEF)).odb scripts/check_spares
-	python3 scripts/check_spares --plan $(BUILD)/spares.txt $(if $(SPARE_NETLIST),--netlist $(SPARE_NETLIST)) \
-	    $(SPARE_DEF) $(SETTINGS)
+	python3 scripts/check_spares --plan $(SPARE_PLAN) $(if $(SPARE_NETLIST),--netlist $(SPARE_NETLIST)) \
+	    $(if $(SPARE_USED),--used $(SPARE_USED)) $(SPARE_DEF) $(SETTINGS)
 
 .PHONY: spare-check
 
@@ -269,15 +271,21 @@ signoff: final views
 .PHONY: signoff
 
 
-# Functional ECO on a routed database. Nothing runs these targets by default. An ECO names its patches
-# (ECO_PATCHES, applied in order to a copy of the sources), its start database and netlist, and the bench
-# runs that it adds. Its sign-off configuration is its own, named after ECO_NAME.
-ECO_NAME ?= $(DESIGN)_eco
-ECO_PREFIX ?= eco
+# Functional ECO on a routed database. An ECO names its patches (ECO_PATCHES, applied in order to a copy
+# of the sources), its start database and netlist, and the bench runs that it adds. Its sign-off
+# configuration is its own, named after ECO_NAME. ECO_MODE=metal builds the change from the spare cells
+# alone and changes only metal and vias; ECO_MODE=cells places new cells as release 1.2 did.
+# Release 1.5 is the metal-only ECO of release 1.4 that reads LMS_EN once per upstream symbol.
+ECO_NAME ?= $(DESIGN)_eco2
+ECO_MODE ?= metal
+ECO_PREFIX ?= eco2
 ECO_BUILD ?= build/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES ?=
+ECO_PATCHES ?= eco/rtl.patch
 ECO_RUNS ?=
+ECO_OUT := $(ECO_BUILD)/signoff
+# the SHA-256 of the released layout's final DEF and netlist, which the metal-only stage starts from
+ECO_START_SUMS ?= eco/start.sha256
 ECO_START ?= $(BUILD)/9_final.odb
 ECO_START_NETLIST ?= $(basename $(ECO_START)).v
 ECO_TREES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/*.v tests/*/*.sv tests/cases/*.hex model/*.py))
@@ -322,6 +330,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/synth
 ECO_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(KIT)/lib/NLDM/asap7sc7p5t_$(group))) \
 	$(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram7_2048x39.lib
+ifneq ($(ECO_MODE),metal)
 $(eval $(call eco_stamp,patch,scripts/eco_patch $(ECO_START_NETLIST) $(ECO_BUILD)/1_synth.v))
 $(ECO_BUILD)/stamps/patch: $(ECO_START) $(ECO_BUILD)/1_synth.v
 
@@ -330,6 +339,7 @@ $(ECO_BUILD)/eco_edits.tcl: $(ECO_BUILD)/stamps/patch
 	    --prefix $(ECO_PREFIX) --inserted 'scan_out*' --edits $@.tmp --report $(ECO_BUILD)/reports/eco_patch.rpt \
 	    > $(ECO_BUILD)/logs/eco_patch.log 2>&1
 	mv $@.tmp $@
+endif
 
 # Sign-off's parasitics of the released layout, which the ECO starts from. Without a whole sign-off run
 # these come from sign-off's extraction alone. ECO_PARASITICS=$(FLOW_PARASITICS) takes the flow's own.
@@ -346,6 +356,30 @@ $(FLOW_PARASITICS)/SS.spef $(FLOW_PARASITICS)/FF.spef &: $(ECO_START)
 	cp $(basename $(ECO_START)).spef $(FLOW_PARASITICS)/SS.spef
 	cp $(basename $(ECO_START)).spef $(FLOW_PARASITICS)/FF.spef
 
+ifeq ($(ECO_MODE),metal)
+# the metal-only patch: pins of the changed registers' cones moved onto trees of spare kinds, and the
+# spare registers that stand for new ones
+SPARE_KINDS := nand2:8,nor2:8,inv:2,aoi21:1,oai21:1,xor2:1,xnor2:1
+$(eval $(call eco_stamp,spares,scripts/eco_spares scripts/eco_patch $(ECO_START_NETLIST) $(ECO_BUILD)/1_synth.v))
+$(ECO_BUILD)/stamps/spares: $(ECO_START) $(ECO_BUILD)/1_synth.v
+
+$(ECO_BUILD)/eco_edits.tcl: $(ECO_BUILD)/stamps/spares
+	python3 scripts/eco_spares $(addprefix --lib ,$(ECO_LIBS)) --routed $(ECO_START_NETLIST) --synth $(ECO_BUILD)/1_synth.v \
+	    --kinds $(SPARE_KINDS) --inserted 'scan_out*' --edits $@.tmp --report $(ECO_BUILD)/reports/eco_spares.rpt \
+	    > $(ECO_BUILD)/logs/eco_spares.log 2>&1 || { tail -n 3 $(ECO_BUILD)/logs/eco_spares.log; exit 1; }
+	mv $@.tmp $@
+
+# the edits on free spares of the start database, the changed nets routed again, and no cell touched
+$(eval $(call eco_stamp,eco,flow/eco_metal.tcl $(SETTINGS) $(SDC_FUNC) $(ECO_START) $(ECO_START_SUMS) \
+	$(ECO_BUILD)/eco_edits.tcl $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef))
+$(ECO_BUILD)/stamps/eco: $(ECO_BUILD)/eco_edits.tcl $(ECO_PARASITICS)/SS.spef
+
+$(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/stamps/eco
+	ECO_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_BUILD)/eco_edits.tcl ECO_PARASITICS=$(ECO_PARASITICS) \
+	    ECO_PREFIX=$(ECO_PREFIX) ECO_START_SUMS=$(ECO_START_SUMS) \
+	    $(call pnr_run_log,flow/eco_metal.tcl,$(ECO_BUILD)/logs/eco.log) || { grep -E '^(eco:|\[ERROR)' $(ECO_BUILD)/logs/eco.log | tail -n 5; exit 1; }
+	@grep '^eco:' $(ECO_BUILD)/logs/eco.log
+else
 # the ECO on the start database: the new cells placed with every start cell locked, the changed nets
 # routed again, then fill
 $(eval $(call eco_stamp,eco,flow/eco.tcl $(SETTINGS) $(SDC_FUNC) $(ECO_START) $(ECO_BUILD)/eco_edits.tcl \
@@ -357,16 +391,21 @@ $(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/stamps/eco
 	    ECO_PREFIX=$(ECO_PREFIX) $(call pnr_run_log,flow/eco.tcl,$(ECO_BUILD)/logs/eco.log)
 	@grep '^eco:' $(ECO_BUILD)/logs/eco.log
 endif
+endif
 
 # the ECO's layout, hand-off views and own checks come from this Makefile run on its build folder
 ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) LAYOUT_GIVEN=1 RTL="$(ECO_RTL)" BENCH_FILES=$(ECO_SRC)/files.f \
-	DESIGN_JSON=$(ECO_SRC)/design.json MODEL_DIR=$(ECO_SRC)/model CHECK_LAYOUT=$(ECO_BUILD)/9_final.odb CHECK_DEF=$(ECO_BUILD)/9_final.def
+	DESIGN_JSON=$(ECO_SRC)/design.json MODEL_DIR=$(ECO_SRC)/model CHECK_LAYOUT=$(ECO_BUILD)/9_final.odb CHECK_DEF=$(ECO_BUILD)/9_final.def \
+	RESET_BENCH=$(ECO_SRC)/tests/reset/tb_reset_x.sv SPARE_PLAN=$(BUILD)/spares.txt SPARE_DEF=$(ECO_BUILD)/9_final.def \
+	$(if $(filter metal,$(ECO_MODE)),SPARE_USED=$(ECO_BUILD)/eco_spares_used.txt)
 .PHONY: eco eco-views eco-checks
 eco: $(ECO_BUILD)/9_final.odb
 	$(ECO_MAKE) $(ECO_BUILD)/9_final.gds $(ECO_BUILD)/ir_sources.toml
 
+# a metal-only ECO keeps every pin, so its LEF must be the start's
 eco-views: eco
 	$(ECO_MAKE) views
+	$(if $(filter metal,$(ECO_MODE)),cmp $(ECO_BUILD)/views/$(DESIGN).lef views/$(DESIGN).lef)
 
 # the ECO's new cells in their region, with the places of the gates that it removed
 .PHONY: eco-picture

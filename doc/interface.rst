@@ -296,10 +296,11 @@ The kernel table is a memory and keeps its contents through reset; it must be
 written after power-up before symbols are cancelled. A register write acts
 from the next cycle. ``CANCEL_EN`` is read once for each upstream symbol,
 after its first subcarrier is accepted and before that subcarrier's residual
-is formed. ``ZERO_BIN`` is read as the echo products are
-formed, and ``LMS_STEP`` and ``LMS_EN`` as each update is formed, so registers
-should be written while no upstream symbol is being processed; a write at
-another time may affect part of a symbol.
+is formed. From release 1.5 ``LMS_EN`` is read once for each upstream symbol
+too (see LMS update). ``ZERO_BIN`` is read as the echo products are formed,
+and ``LMS_STEP`` as each update is formed, so these registers should be
+written while no upstream symbol is being processed; a write at another time
+may affect part of a symbol.
 
 Timestamp events
 ----------------
@@ -469,6 +470,65 @@ releases. A symbol that is not cancelled never updates ``H``. The estimates of
 an upstream symbol use ``H`` as updated by every earlier upstream symbol, so the
 core starts the estimates of the next symbol only after the last update of a
 sounding symbol is written.
+
+Reading LMS_EN
+~~~~~~~~~~~~~~
+
+From release 1.5 ``LMS_EN`` is read once for each upstream symbol, at the
+edge that forms the update of subcarrier 0. Subcarrier 0 takes the register
+itself at that edge, and subcarriers 1 and later take the value held from it.
+A sounding symbol therefore updates every subcarrier (except those of groups
+whose step is 15) or none, and ``res_flags`` bit 1 follows the same value. A
+write of ``LMS_EN`` during a symbol acts from the next upstream symbol, so a
+node controller need not hold its writes until the upstream side is idle.
+
+Let ``n`` be the edge that accepts subcarrier 0 (the ``us_first`` beat) and
+``q`` the first edge after which its residual is on ``res_data`` with
+``res_valid`` = 1. The read edge lies after ``n`` and before ``q``. A
+configuration write accepted on the transmit stream at edge ``w`` changes
+``CONTROL`` at edge ``w + 1``, so a read at edge ``w + 2`` or later sees it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``CONTROL`` write accepted at
+     - symbol that first uses the new ``LMS_EN``
+   * - ``w <= n - 1``
+     - this symbol, from subcarrier 0
+   * - ``n <= w <= q - 3``
+     - this symbol or the next one; the order is free
+   * - ``w >= q - 2``
+     - the next upstream symbol
+
+Release 1.4 read ``LMS_EN`` as each update was formed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - case
+     - release 1.4
+     - release 1.5
+   * - read of ``LMS_EN``
+     - at the edge that forms each subcarrier's update
+     - once, at the edge that forms subcarrier 0's update
+   * - write during a sounding symbol
+     - the subcarriers whose updates are formed from edge ``w + 2`` on
+       follow the new value
+     - acts from the next upstream symbol
+   * - ``res_flags`` bit 1
+     - follows the value read for its subcarrier
+     - follows the value read for the symbol
+
+A reset of the core domain alone sets ``CONTROL`` to its reset value and drops
+the symbol in flight, whose remaining beats pass uncancelled. The value held
+for a symbol has no reset, because in release 1.5 it is a spare register of
+the layout, which has no reset pin. It is never read before it is loaded: a
+symbol is cancelled, and can update, only from its subcarrier 0, whose update
+takes ``LMS_EN`` itself from the reset register, and the held value is loaded
+from ``LMS_EN`` no later than that same edge. No control output can therefore
+be unknown after reset.
 
 Projection and slot holding
 ---------------------------
