@@ -253,6 +253,11 @@ ci:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_place.def --out $(SIGNOFF_OUT)/early
 	$(MAKE) check-floorplan THREADS=$(THREADS)
 	$(MAKE) spare-check THREADS=$(THREADS)
+	$(MAKE) eco-src
+	cd $(ECO_SRC) && python3 -m pytest model -q -p no:cacheprovider
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(ECO_OUT)/function
+	$(MAKE) eco ECO_PARASITICS=$(FLOW_PARASITICS) THREADS=$(THREADS)
+	$(ECO_MAKE) flow-check equivalence spare-check FLOW_CHECK_STAGE=9_final THREADS=$(THREADS)
 
 .PHONY: ci
 
@@ -266,6 +271,9 @@ signoff: final views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) CHECK_DEF=$(BUILD)/9_final.def \
 	    SPARE_DEF=$(BUILD)/9_final.def SPARE_NETLIST=$(VIEWS)/$(DESIGN).v || status=1; done; \
+	$(MAKE) eco-views THREADS=$(THREADS) ECO_PARASITICS=$(SIGNOFF_OUT)/whole/parasitics || status=1; \
+	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS) --out $(ECO_OUT)/whole || status=1; \
+	$(MAKE) eco-checks THREADS=$(THREADS) ECO_PARASITICS=$(SIGNOFF_OUT)/whole/parasitics || status=1; \
 	exit $$status
 
 .PHONY: signoff
@@ -281,8 +289,8 @@ ECO_MODE ?= metal
 ECO_PREFIX ?= eco2
 ECO_BUILD ?= build/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES ?= eco/rtl.patch
-ECO_RUNS ?=
+ECO_PATCHES ?= eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch eco/reset.patch
+ECO_RUNS ?= +test=lms_symbol
 ECO_OUT := $(ECO_BUILD)/signoff
 # the SHA-256 of the released layout's final DEF and netlist, which the metal-only stage starts from
 ECO_START_SUMS ?= eco/start.sha256
@@ -377,8 +385,18 @@ $(ECO_BUILD)/stamps/eco: $(ECO_BUILD)/eco_edits.tcl $(ECO_PARASITICS)/SS.spef
 $(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/stamps/eco
 	ECO_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_BUILD)/eco_edits.tcl ECO_PARASITICS=$(ECO_PARASITICS) \
 	    ECO_PREFIX=$(ECO_PREFIX) ECO_START_SUMS=$(ECO_START_SUMS) \
-	    $(call pnr_run_log,flow/eco_metal.tcl,$(ECO_BUILD)/logs/eco.log) || { grep -E '^(eco:|\[ERROR)' $(ECO_BUILD)/logs/eco.log | tail -n 5; exit 1; }
+	    $(call pnr_run_log,flow/eco_metal.tcl,$(ECO_BUILD)/logs/eco.log) || { grep -E '^(eco:|Error|\[ERROR)' $(ECO_BUILD)/logs/eco.log | tail -n 5; exit 1; }
 	@grep '^eco:' $(ECO_BUILD)/logs/eco.log
+
+# the stage alone on a given edits file and start, in a folder of its own, to try its stops
+ECO_TRY ?= $(ECO_BUILD)_try
+eco-try:
+	@mkdir -p $(ECO_TRY)/reports $(ECO_TRY)/logs
+	ECO_BUILD=$(ECO_TRY) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS) ECO_PARASITICS=$(ECO_PARASITICS) \
+	    ECO_PREFIX=$(ECO_PREFIX) ECO_START_SUMS=$(ECO_START_SUMS) \
+	    $(call pnr_run_log,flow/eco_metal.tcl,$(ECO_TRY)/logs/eco.log) || { grep -E '^(eco:|Error|\[ERROR)' $(ECO_TRY)/logs/eco.log | tail -n 5; exit 1; }
+
+.PHONY: eco-try
 else
 # the ECO on the start database: the new cells placed with every start cell locked, the changed nets
 # routed again, then fill
@@ -415,6 +433,7 @@ $(ECO_BUILD)/eco_cells.png: $(ECO_BUILD)/9_final.odb scripts/eco_picture scripts
 	    > $(ECO_BUILD)/logs/eco_picture.log 2>&1
 
 eco-checks:
-	@status=0; for check in $(OWN_CHECKS); do $(ECO_MAKE) $$check || status=1; done; exit $$status
+	@status=0; for check in $(OWN_CHECKS); do $(ECO_MAKE) $$check THREADS=$(THREADS) \
+	    SPARE_NETLIST=$(ECO_BUILD)/views/$(DESIGN).v || status=1; done; exit $$status
 
 include tools/checks.mk

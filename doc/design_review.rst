@@ -15,8 +15,10 @@ release 1.0 and of the project's checks, H1 to H4 from a reading of release
 1.1, J1 to J3 from a reading of release 1.2, and K1 to K5 from a review of the
 release 1.3 change before it was made. L1 and L2 come from a reading of
 release 1.3, and M1 to M5 from a review of the spare-cell change of release
-1.4 before it was made. A later change to the architecture is
-reviewed in the same way before it is made.
+1.4 before it was made. N1 and N2 come from a reading of release 1.4, Q1 to
+Q7 from a review of the metal-only ECO of release 1.5 before it was made, and
+Q8 and Q9 are hazards of the release 1.5 change itself. A later change to the
+architecture is reviewed in the same way before it is made.
 
 Bench runs are named by their ``test=`` setting. The status is that of the
 covering tests and runs.
@@ -696,3 +698,118 @@ covering tests and runs.
        run r24, and the failing try on a netlist with a spare output in use
        (run r22)
      - done (r24)
+   * - N1
+     - Sign-off's port skew rose from 13.1 ps (release 1.3) to 27.8 ps
+       (run r24, bar 37.0 ps). The worst register is the read register
+       ``rdata[27]`` of history SRAM 7, far from its SRAM on a gated branch.
+       The project's port-skew script counts 740 ``core_clk`` registers
+       against sign-off's 755 and leaves that register out, so the clock
+       tree's port-register step never sees it, and the README's 30 ps row
+       is measured on the narrower set.
+     - medium
+     - Sign-off also times the 16 ``scan_in`` ports, whose first chain
+       flops are port registers to it, while the script and the tree step
+       take only the ports named ``tx_*``, ``us_*``, ``res_*``, ``pt_*``
+       and ``ts_*`` (Design plan, section Clock tree). Three of those flops
+       are history SRAM read registers at +21.5 to +27.8 ps from the mean.
+       A metal-only release cannot change the tree, so the row stays open
+       for the next release that may change the base layers.
+     - sign-off's ``port_skew`` items in runs r24 and r30
+     - open
+   * - N2
+     - With the spare cells, hold repair on register D inputs rose from 808
+       to 930 cells and in ``u_cancel`` from 53 to 84 (run r24).
+     - low
+     - Listed with its cause, the spare groups standing in the rows that
+       the flow's own spread would have given to the register clusters of
+       the north field (run r20). No action in release 1.5, which keeps the
+       base layers.
+     - runs r20 and r24
+     - open
+   * - Q1
+     - ``[frozen]`` ``layers`` names layers that must stay unchanged, so
+       naming the signal layers fails every rerouted net, and sign-off
+       reads a start DEF, not the layout tool's database.
+     - high
+     - The ECO configuration starts on the final DEF of release 1.4 and
+       names no layer. It keeps ports, pins, pin order, outline, clock
+       tree, placement and base layers.
+     - the ECO configuration's ``frozen`` check (runs r27 and r30)
+     - done (r27)
+   * - Q2
+     - The plan's example loaded the held ``LMS_EN`` at the edge that forms
+       subcarrier 0's update, so subcarrier 0 took the previous symbol's
+       value (the ``lms`` case writes 0 between two sounding symbols, and
+       ``H[0]`` would still update), or an unknown one after power-up or a
+       core reset.
+     - high
+     - Subcarrier 0 takes ``LMS_EN`` itself, and the example in section
+       Spare cells is corrected with its cell count.
+     - ``test=lms_symbol`` (first symbol after reset and after a core
+       reset), and the four-state reset check with a sounding symbol
+       (run r29)
+     - done (r29)
+   * - Q3
+     - Copying the whole new cone of ``b_lms`` takes ``a_go`` out to a group
+       and back, 159 ps at 50 um against +80.3 ps at the endpoint.
+     - high
+     - Only the ``lms_en`` pin of the cone moves, and each spare path is
+       judged against the slack through that pin.
+     - the ECO's timing table at SS and FF (runs r27 and r30)
+     - done (r27)
+   * - Q4
+     - Run r24 recorded no hash of its final DEF or netlist, so a start
+       "equal to r24" had nothing to compare.
+     - medium
+     - Commit 3d0388b was built once in a build folder of its own, its
+       sums are committed in ``eco/start.sha256``, and the stage stops on
+       any other start.
+     - run r26, and the stop seen on the release 1.3 layout (run r28)
+     - done (r28)
+   * - Q5
+     - The new locked limits file makes the lock check fail on a checkout
+       of release 1.3 or 1.4 beside the lock folder.
+     - medium
+     - The README's rule for rebuilding an older release (away from the
+       lock folder, lock check not applicable) covers every release before
+       1.5.
+     - README, section Releases
+     - done
+   * - Q6
+     - The router moves neighbouring wires, so "every other wire stays" was
+       false and a mask list taken from the changed nets alone would be
+       short.
+     - low
+     - The record counts changed nets and moved neighbours apart, and the
+       mask list is read layer by layer from the two GDS.
+     - ``scripts/eco_diff`` in runs r27 and r30
+     - done (r27)
+   * - Q7
+     - A cone with a kind that no group holds is rewritten by the mapping,
+       so it can never reach the stop for a missing spare.
+     - low
+     - The stop is tried with a patch that needs three registers at the
+       least served control register, which has two spare registers within
+       reach.
+     - run r28
+     - done (r28)
+   * - Q8
+     - A ``CONTROL`` write that meets the read of ``LMS_EN`` for a symbol
+       could give part of the symbol the old value and part the new one.
+     - medium
+     - One read per symbol, held for the later subcarriers. Interface,
+       section Reading LMS_EN, gives the window in which the order is free
+       and the outcome on each side of it.
+     - ``test=lms_symbol``, with writes at the nearest edges on each side
+       of the window (run r29)
+     - done (r29)
+   * - Q9
+     - A reset of the core domain alone during a sounding symbol leaves the
+       held value, which has no reset, from the old symbol.
+     - medium
+     - The held value is read only by subcarriers after a subcarrier 0,
+       which reloads it, and beats before the first ``us_first`` after a
+       core reset pass uncancelled.
+     - ``test=lms_symbol`` (first symbol after a core reset) and the
+       four-state reset check (run r29)
+     - done (r29)

@@ -717,9 +717,18 @@ specified, no coefficient update from the sounding tail, and all 1,170 spares
 in place with 32 two-input gates and 2 registers in reach of every control
 register. The utilization is 62.9% at the freeze area and 62.8% in the routed
 layout, a miss of 64% that the row count of the kernel table causes.
-Sign-off's own port-skew item counts 755 registers, among them the read
-registers of the history SRAMs, and reads 27.8 ps at SS against its bar of
-37 ps (13.1 ps in release 1.3, run r24 gives the cause).
+Sign-off's own port-skew item counts 755 ``core_clk`` registers against the
+script's 740 and reads 27.8 ps at SS against its bar of 37 ps (13.1 ps in
+release 1.3). The 15 more, with one ``smp_clk`` register, are the first flops
+of the 16 scan chains. Sign-off times every input that is not a clock, and
+``scan_in`` keeps its input delay and the setup check at the SI pins in
+functional mode, while the script and the tree's port-register step take only
+the ports of ``port_patterns`` (``tx_*``, ``us_*``, ``res_*``, ``pt_*``) and
+``ts_*``. Three of the 15 are read registers of history SRAMs 7, 2 and 0
+(``rdata[27]``, ``rdata[35]`` and ``rdata[62]``), at +27.8, +22.0 and
++21.5 ps from the mean at SS, and the other twelve lie within 8.3 ps (run r24,
+review finding N1). The tree step would need the scan inputs in its list to
+move them, which changes the base layers, so release 1.5 leaves it.
 
 No port shows a lane gate that opens more often than its rule, so neither the
 testbench nor sign-off's mutant runs can see such a fault. The lane-gate check
@@ -895,15 +904,20 @@ mix alone. The six lines fall at 13.9, 41.7 and 69.5 um in the SRAM tier and
 at 97.4, 125.2 and 153.0 um in the field, where the seven groups of a line
 stand at x = 11.0 um and on in steps of 44.1 um.
 
-As an example, suppose that ``LMS_EN`` must be taken once per upstream
-symbol, at its first beat, so that a register write during a sounding symbol
-acts from the next symbol. The change adds one register, loaded with
-``lms_en`` when ``a_go`` and ``a_first`` are both set in the cancel unit and
-held otherwise, and feeds ``b_lms`` from it instead of from ``lms_en``. It
-takes the register, four NAND2 (the select and a two-way multiplexer) and two
-INV (the select's inverse and the register's true output), 7 of one group's
-26 cells. The ``b_lms`` register has +105.4 ps at SS in release 1.3, above the
-level.
+As an example, release 1.5 reads ``LMS_EN`` once per upstream symbol
+(Interface, section Reading LMS_EN). A register loaded at the edge that forms
+the update of subcarrier 0 cannot serve subcarrier 0 itself, which would then
+take the previous symbol's value, or an unknown one after power-up or a core
+reset. Subcarrier 0 therefore takes ``lms_en`` itself, and the later
+subcarriers take a register that follows ``lms_en`` while the first beat
+waits in stage a of the cancel unit (``a_valid`` and ``a_first``). On the
+routed netlist the change moves one pin, the ``lms_en`` input of the
+``b_lms`` cone, to ``a_first ? lms_en : held``, and builds the register's
+next state. It takes the register and seven gates (an OAI21, an AOI21 and an
+XOR2 for the selection, two NOR2 and two XNOR2 for the next state), 8 cells
+from two groups, because a group holds one XNOR2 (run r27). The ``b_lms``
+endpoint has +80.3 ps at SS in release 1.4, and the paths through the moved
+pin have +489.5 ps.
 
 Tie-off
 ~~~~~~~
@@ -980,5 +994,54 @@ tenth and a half above its trial. When a later release carries the function
 in its sources, the patches, the configuration and its views are retired in
 the same change.
 
-Nothing runs these targets in release 1.3, whose sources hold the function of
-release 1.2.
+Metal-only mode
+~~~~~~~~~~~~~~~
+
+After the masks are made, a change of function is built from the spare cells
+and changes only the metal and via layers (``ECO_MODE=metal``, the default).
+Release 1.5 is such a change of release 1.4. The mode adds, removes, moves and
+resizes no cell, touches no filler, and leaves every path of a changed cone as
+routed except the pins whose function changes.
+
+``scripts/eco_spares`` simulates the start's routed netlist and the patched
+RTL's synthesized netlist on the same random values, with each register that
+the new netlist adds standing for a spare register. For each register whose
+next state differs it looks for a pin of the routed cone that reads a register
+or a port directly and whose new value alone gives the new next state. Only
+that pin moves. Copying the new cone instead would take the late inputs of the
+cone out to a group and back, which costs 159 ps at 50 um against +80.3 ps at
+the ``b_lms`` endpoint. The new value of the pin, and the next state of each
+new register, are then found as functions of the fewest routed signals (at
+most four), and each is built as the smallest tree of the kinds that a group
+holds (NAND2, NOR2, INV, AOI21, OAI21, XOR2, XNOR2), by exhaustive search over
+their truth tables. A cell beyond one group's stock of its kind counts as two
+more gates, since it comes from another group. Logic that synthesis maps to
+other cells is rewritten this way, so no cell kind is ever missing.
+
+``flow/eco_metal.tcl`` then works on a copy of the start database. It stops
+unless the start DEF has the SHA-256 that ``eco/start.sha256`` holds for the
+release layout. Each gate and register takes the free spare of its kind
+(inputs on the group's ties, outputs open) nearest to the mean of its
+neighbours already chosen, growing back from the moved pins. Each path through
+the spares is judged with the reach table of section Spare cells, at its wire
+length and gate count, against the slack through the moved pin at SS on
+sign-off's parasitics of the start (the endpoint's own slack is printed beside
+it). A new register's D is judged against the period after its clock arrival,
+less the setup uncertainty and 40 ps for setup. No spare may lie more than the
+reach of 50 um from the mean of what it serves. The stage stops if a path or a
+distance misses, if the edits would add, remove, move or resize a cell, and if
+a changed net has other than one driver afterwards. Only the spares used and
+their tie nets lose dont-touch, and a spare input leaves its tie net only when
+it is used. The changed nets are routed again, global route and then detailed
+route, with every other wire as it stands. Timing is met by the choice of
+spares alone, never by repair.
+
+The stage writes the list of spares used with the net of each pin, which the
+spare check holds the layout and the netlist view to, and ``scripts/eco_diff``
+lists the nets whose pins or wires changed and the GDS layers whose shapes
+differ from the start. The ECO's sign-off configuration keeps the start's base
+layers, placement and clock tree in its ``[frozen]`` table, with no layer named
+because every signal layer may carry a rerouted net.
+
+Release 1.3 carries the function of release 1.2 in its sources, so no ECO ran
+in releases 1.3 and 1.4.

@@ -399,11 +399,34 @@ dict for {name source} $registers {
         }
     }
 }
+# Whatever the slack, every spare must lie within the plan's reach of the cells whose pins move to
+# its tree, since the plan places two groups within that reach of every control register and no more.
+proc served_points {node {visited {}}} {
+    set points {}
+    foreach load [node_loads $node] {
+        if {[string match pin:* $load]} {
+            lappend points [point_of $load]
+        } elseif {$load ni $visited} {
+            lappend visited $load
+            lappend points {*}[served_points $load [concat $visited [list $node]]]
+        }
+    }
+    return $points
+}
 foreach node $nodes {
-    puts "eco: $node on $chosen($node) at [point_of $node]"
+    set far 0.0
+    foreach point [served_points $node] {
+        set far [expr {max($far, [distance [point_of $node] $point])}]
+    }
+    puts [format "eco: %s on %s at %s, %.1f um from the moved pins that it serves" $node $chosen($node) [point_of $node] $far]
+    if {$far > $spare_reach} {
+        puts [format "eco: %s on %s lies %.1f um from a moved pin that it serves, beyond the reach of %.1f um" \
+            $node $chosen($node) $far $spare_reach]
+        incr misses
+    }
 }
 if {$misses} {
-    error "eco: $misses spare paths cost more than their slack, and no free spare of the needed kind lies close enough"
+    error "eco: $misses spare paths or places miss their slack or the reach: no free spare of the needed kind lies close enough"
 }
 
 # the timing of the ECO's paths at the start, for the report
