@@ -186,7 +186,7 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl flow/settings.tcl
 
 # standard cells coloured by unit, a plain-named cell taking the unit of the registers that it feeds
 $(BUILD)/%_units.png: $(BUILD)/%.odb scripts/unit_picture scripts/layout.py
-	$(PYTHON_EXE) scripts/unit_picture $(BUILD)/$*.def $@ > $(BUILD)/logs/$*_units.log 2>&1
+	$(PYTHON_EXE) scripts/unit_picture $(if $(SPARE_USED),--used $(SPARE_USED)) $(BUILD)/$*.def $@ > $(BUILD)/logs/$*_units.log 2>&1
 
 # project checks, on the placed layout unless told otherwise
 CHECK_DEF ?= $(BUILD)/6_place.def
@@ -231,7 +231,7 @@ tail-check:
 	@rm -rf $(TAIL) && mkdir -p $(TAIL)/tests/cases
 	python3 $(MODEL_DIR)/make_cases.py --out $(TAIL)/tests/cases tail > $(TAIL)/cases.log 2>&1
 	{ sed 's|^|$(CURDIR)/|' $(BENCH_FILES); echo $(CURDIR)/tests/tail/tb_sounding_tail.sv; } > $(TAIL)/tail.f
-	@cd $(TAIL) && $(call sim_cmd,tail.f,tb_sounding_tail,+test=tail,tail.log); \
+	@cd $(TAIL) && $(call sim_cmd,tail.f,tb_sounding_tail,+test=tail +cases=tests/cases,tail.log); \
 	$(call sim_result,tail.log,sounding tail)
 
 .PHONY: tail-check

@@ -304,6 +304,42 @@ lines and seven on each northern line. Each spare register is clocked from
 pin and no arc in the LEF and Liberty views, and they are part of the routed
 netlist and the GDS.
 
+Release 1.5 uses 8 of the spares, in two groups, for a metal-only change of
+function (Interface, section Reading LMS_EN): a register (``spare_3_01_dffhqn_0``),
+an OAI21, an AOI21, an XOR2, two NOR2 and an XNOR2 of group ``spare_3_01`` and
+an XNOR2 of group ``spare_4_01``. The other 1,162 stay tied and open. The
+list of the spares used, with the net of every pin, is
+``build/celle_ec_eco2/eco_spares_used.txt``.
+
+Release 1.5
+-----------
+
+Release 1.5 is a metal-only ECO of release 1.4. Every cell, spares and fill
+included, keeps its master and place, so the base layers of release 1.4 stand,
+and the masks to make again are those of the metal and via layers whose
+shapes differ between the two GDS (``scripts/eco_diff``, run r27):
+
+=============  ==================================================
+layers         change
+=============  ==================================================
+M1             via landing pads of 44 new V1 vias
+M2 to M6       wires of the 14 changed nets, and via pads
+V1 to V5       cuts of the changed vias (134 via instances)
+M7, V6         unchanged
+=============  ==================================================
+
+The router moved no neighbouring wire. The LEF, both SDC views and the Vt-mix
+report of release 1.5 equal those of release 1.4, and its Liberty views are
+built from the ECO layout (``make eco-views``, committed in ``views/eco2/``).
+
+The register that release 1.5 puts on a spare is the plain ``DFFHQNx1`` of
+its group and stands outside the scan chains, whose order and lengths are
+those of release 1.4. Scan cannot load it, and its output reaches a chain only
+through ``b_lms``, so its faults and those of the seven gates of the change are
+seen by a scan test only where capture cycles happen to set it. No fault
+coverage was measured for them. The register has no reset, and the first beat
+of each upstream symbol loads it before a later beat reads it.
+
 SRAM estimates
 --------------
 

@@ -11,29 +11,102 @@
  
    logic         core_clk;
    logic         core_rst_n = 1'b0;
-@@ -43,6 +47,21 @@
+@@ -43,6 +47,94 @@
  
    celle_ec dut (.*);
  
 +`ifdef GATE_LEVEL
 +  // The flush requests of the descriptor queue have no reset. The RTL's if-statements take their
-+  // unknown start as 0, a gate netlist keeps it unknown for good, and the first timestamp event then
-+  // carries it to us_ready. The netlist run starts these two registers idle, through the end of reset;
-+  // every other register, spares included, starts unknown.
++  // unknown start as 0, while a gate netlist keeps it unknown through the handshake for good, and the
++  // first timestamp event then carries it to us_ready. The netlist run therefore starts the queue's
++  // pointer, handshake and synchronizer registers at 0 through the end of reset. Every other
++  // register, the spare registers among them, starts unknown.
 +  initial begin
-+    force dut.\u_align.u_fifo.wr_req_q$_DFFE_PP_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.rd_ack_q$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.rd_bin_q[0]$_DFFE_PP_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.rd_bin_q[1]$_DFFE_PP_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.rd_bin_q[2]$_DFFE_PP_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.rd_gray_q[0]$_DFFE_PP_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.rd_gray_q[1]$_DFFE_PP_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.rd_gray_q[2]$_DFFE_PP_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.rd_owed_q$_DFFE_PP_ .QN = 1'b1;
 +    force dut.\u_align.u_fifo.rd_req_q$_DFFE_PP_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_rd_flush.stage1_q[0]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_rd_flush.stage1_q[1]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_rd_flush.stage2_q[0]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_rd_flush.stage2_q[1]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_rd_gray.stage1_q[0]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_rd_gray.stage1_q[1]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_rd_gray.stage1_q[2]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_rd_gray.stage2_q[0]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_rd_gray.stage2_q[1]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_rd_gray.stage2_q[2]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_wr_flush.stage1_q[0]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_wr_flush.stage1_q[1]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_wr_flush.stage2_q[0]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_wr_flush.stage2_q[1]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_wr_gray.stage1_q[0]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_wr_gray.stage1_q[1]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_wr_gray.stage1_q[2]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_wr_gray.stage2_q[0]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_wr_gray.stage2_q[1]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.u_sync_wr_gray.stage2_q[2]$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.wr_ack_q$_DFF_P_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.wr_bin_q[0]$_DFFE_PP_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.wr_bin_q[1]$_DFFE_PP_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.wr_bin_q[2]$_DFFE_PP_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.wr_gray_q[0]$_DFFE_PP_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.wr_gray_q[1]$_DFFE_PP_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.wr_gray_q[2]$_DFFE_PP_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.wr_owed_q$_DFFE_PP_ .QN = 1'b1;
++    force dut.\u_align.u_fifo.wr_req_q$_DFFE_PP_ .QN = 1'b1;
 +    wait (core_rst_n === 1'b1 && smp_rst_n === 1'b1);
 +    repeat (2) @(posedge smp_clk);
-+    release dut.\u_align.u_fifo.wr_req_q$_DFFE_PP_ .QN;
++    release dut.\u_align.u_fifo.rd_ack_q$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.rd_bin_q[0]$_DFFE_PP_ .QN;
++    release dut.\u_align.u_fifo.rd_bin_q[1]$_DFFE_PP_ .QN;
++    release dut.\u_align.u_fifo.rd_bin_q[2]$_DFFE_PP_ .QN;
++    release dut.\u_align.u_fifo.rd_gray_q[0]$_DFFE_PP_ .QN;
++    release dut.\u_align.u_fifo.rd_gray_q[1]$_DFFE_PP_ .QN;
++    release dut.\u_align.u_fifo.rd_gray_q[2]$_DFFE_PP_ .QN;
++    release dut.\u_align.u_fifo.rd_owed_q$_DFFE_PP_ .QN;
 +    release dut.\u_align.u_fifo.rd_req_q$_DFFE_PP_ .QN;
++    release dut.\u_align.u_fifo.u_sync_rd_flush.stage1_q[0]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_rd_flush.stage1_q[1]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_rd_flush.stage2_q[0]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_rd_flush.stage2_q[1]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_rd_gray.stage1_q[0]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_rd_gray.stage1_q[1]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_rd_gray.stage1_q[2]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_rd_gray.stage2_q[0]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_rd_gray.stage2_q[1]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_rd_gray.stage2_q[2]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_wr_flush.stage1_q[0]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_wr_flush.stage1_q[1]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_wr_flush.stage2_q[0]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_wr_flush.stage2_q[1]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_wr_gray.stage1_q[0]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_wr_gray.stage1_q[1]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_wr_gray.stage1_q[2]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_wr_gray.stage2_q[0]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_wr_gray.stage2_q[1]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.u_sync_wr_gray.stage2_q[2]$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.wr_ack_q$_DFF_P_ .QN;
++    release dut.\u_align.u_fifo.wr_bin_q[0]$_DFFE_PP_ .QN;
++    release dut.\u_align.u_fifo.wr_bin_q[1]$_DFFE_PP_ .QN;
++    release dut.\u_align.u_fifo.wr_bin_q[2]$_DFFE_PP_ .QN;
++    release dut.\u_align.u_fifo.wr_gray_q[0]$_DFFE_PP_ .QN;
++    release dut.\u_align.u_fifo.wr_gray_q[1]$_DFFE_PP_ .QN;
++    release dut.\u_align.u_fifo.wr_gray_q[2]$_DFFE_PP_ .QN;
++    release dut.\u_align.u_fifo.wr_owed_q$_DFFE_PP_ .QN;
++    release dut.\u_align.u_fifo.wr_req_q$_DFFE_PP_ .QN;
 +  end
 +`endif
 +
    initial begin
      core_clk = 1'b0;
      forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
-@@ -109,6 +128,127 @@
+@@ -109,6 +201,127 @@
      end
    endtask
  
@@ -161,7 +234,7 @@
    initial begin
      @(negedge core_clk);
      for (cycle = -RESET_CYCLES; cycle < 0; cycle++) begin
-@@ -144,6 +284,9 @@
+@@ -144,6 +357,9 @@
        fail("ready", $sformatf("tx_ready and us_ready not both up by %0d cycles after the release", READY_BY));
      end
  

@@ -153,12 +153,20 @@
          default: abort($sformatf("unknown step %0h", op));
        endcase
      end
-@@ -581,7 +676,7 @@
+@@ -577,11 +672,15 @@
+ 
+   initial begin : main
+     string prefix;
++    string cases;
+     int fd;
  
      #0.001;
      random_state ^= seed * 32'h9e37_79b9;
 -    prefix = $sformatf("tests/cases/%s", case_name);
-+    prefix = $sformatf("build/celle_ec_eco2/src/tests/cases/%s", case_name);
++    // the ECO's cases stand in its patched copy, and a check that writes its own case gives its folder
++    if (!$value$plusargs("cases=%s", cases))
++      cases = "build/celle_ec_eco2/src/tests/cases";
++    prefix = $sformatf("%s/%s", cases, case_name);
      foreach (steps[index])
        steps[index] = 'x;
      foreach (tx_words[index])
