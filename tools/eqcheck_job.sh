@@ -52,12 +52,20 @@ ref_libs+=(--lib "$lib_dir/fakeram_256x128.lib" --lib "$lib_dir/fakeram7_2048x39
     --findings "$input/ref.findings" -o "$input/ref.v" "${rtl_files[@]}" > "$work/ref.log" 2>&1 \
     || { echo "eqcheck: FAIL, the reference was not written, see $work/ref.log"; exit 5; }
 
-# the routed netlist without scan outputs and without the cells that have no pins
-python3 - "$netlist" "$input/net.v" <<'EOF'
+# the routed netlist without scan outputs and without the cells that have no pins; a spare register that
+# an ECO put to use takes the name of the register that it stands for, so that the search can pair them
+python3 - "$netlist" "$input/net.v" "${EQCHECK_RENAME:-}" <<'EOF'
 import re, sys
-source, target = sys.argv[1:]
+source, target, renames = sys.argv[1:]
 physical = re.compile(r'^\s*(FILLER|FILLERxp5|TAPCELL|DECAP)\w*_ASAP7_75t_\w+\s+\S+\s*\(\s*\)\s*;\s*$')
+names = {}
+if renames:
+    for row in open(renames):
+        if row.strip() and not row.startswith('#'):
+            spare, register = row.split()
+            names[spare] = register
 dropped = 0
+renamed = 0
 with open(source) as netlist, open(target, 'w') as out:
     in_header = True
     for line in netlist:
@@ -72,10 +80,17 @@ with open(source) as netlist, open(target, 'w') as out:
         elif physical.match(line):
             dropped += 1
             continue
+        else:
+            cell = re.match(r'^(\s*\S+\s+)(\\\S+ |\w+)(\s*\(.*)$', line, re.S)
+            if cell and cell.group(2).strip().lstrip('\\') in names:
+                line = cell.group(1) + '\\' + names[cell.group(2).strip().lstrip('\\')] + ' ' + cell.group(3)
+                renamed += 1
         out.write(line)
 if in_header:
     raise SystemExit('no scan_out output in ' + source)
-print(f'{dropped} physical cells dropped', file=sys.stderr)
+if renamed != len(names):
+    raise SystemExit(f'{len(names)} spare registers to rename, {renamed} found')
+print(f'{dropped} physical cells dropped, {renamed} spare registers renamed', file=sys.stderr)
 EOF
 
 # reads past the end of an array are x in the text, and any value is allowed there
