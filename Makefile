@@ -256,6 +256,7 @@ ci:
 	$(MAKE) eco-src
 	cd $(ECO_SRC) && python3 -m pytest model -q -p no:cacheprovider
 	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(ECO_OUT)/function
+	$(MAKE) eco-bench-start
 	$(MAKE) eco ECO_PARASITICS=$(FLOW_PARASITICS) THREADS=$(THREADS)
 	$(ECO_MAKE) flow-check equivalence spare-check FLOW_CHECK_STAGE=9_final THREADS=$(THREADS)
 
@@ -274,6 +275,7 @@ signoff: final views
 	$(MAKE) eco-views THREADS=$(THREADS) ECO_PARASITICS=$(SIGNOFF_OUT)/whole/parasitics || status=1; \
 	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS) --out $(ECO_OUT)/whole || status=1; \
 	$(MAKE) eco-checks THREADS=$(THREADS) ECO_PARASITICS=$(SIGNOFF_OUT)/whole/parasitics || status=1; \
+	$(MAKE) eco-bench-start || status=1; \
 	exit $$status
 
 .PHONY: signoff
@@ -415,7 +417,7 @@ endif
 ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) LAYOUT_GIVEN=1 RTL="$(ECO_RTL)" BENCH_FILES=$(ECO_SRC)/files.f \
 	DESIGN_JSON=$(ECO_SRC)/design.json MODEL_DIR=$(ECO_SRC)/model CHECK_LAYOUT=$(ECO_BUILD)/9_final.odb CHECK_DEF=$(ECO_BUILD)/9_final.def \
 	RESET_BENCH=$(ECO_SRC)/tests/reset/tb_reset_x.sv SPARE_PLAN=$(BUILD)/spares.txt SPARE_DEF=$(ECO_BUILD)/9_final.def \
-	$(if $(filter metal,$(ECO_MODE)),SPARE_USED=$(ECO_BUILD)/eco_spares_used.txt)
+	$(if $(filter metal,$(ECO_MODE)),SPARE_USED=$(ECO_BUILD)/eco_spares_used.txt EQCHECK_RENAME=$(ECO_BUILD)/eco_registers.txt)
 .PHONY: eco eco-views eco-checks
 eco: $(ECO_BUILD)/9_final.odb
 	$(ECO_MAKE) $(ECO_BUILD)/9_final.gds $(ECO_BUILD)/ir_sources.toml
@@ -431,6 +433,21 @@ eco-picture: $(ECO_BUILD)/eco_cells.png
 $(ECO_BUILD)/eco_cells.png: $(ECO_BUILD)/9_final.odb scripts/eco_picture scripts/layout.py
 	$(PYTHON_EXE) scripts/eco_picture $(basename $(ECO_START)).def $(ECO_BUILD)/9_final.def '$(ECO_PREFIX)_cell_*' $@ \
 	    > $(ECO_BUILD)/logs/eco_picture.log 2>&1
+
+# The ECO's own bench runs on the release sources' RTL with the patched testbench and cases. Each must
+# fail there, or it can't tell the change from the release; the target fails if one passes.
+ECO_START_BENCH := $(ECO_BUILD)/checks/start_bench
+eco-bench-start: eco-src
+	@mkdir -p $(ECO_START_BENCH)
+	{ printf '%s\n' $(RTL_ORDERED); grep -v '/rtl/' $(ECO_SRC)/files.f; } > $(ECO_START_BENCH)/files.f
+	@status=0; for run in $(ECO_RUNS); do \
+	log=$(ECO_START_BENCH)/$$(echo "$$run" | tr -d '+' | tr ' =' ',-').log; echo "$$run on the release RTL"; \
+	$(call sim_cmd,$(ECO_START_BENCH)/files.f,tb_celle_ec,$$run,$$log); code=$$?; \
+	grep -E '^(MISMATCH|PASS|FAIL)' $$log | head -n 20; \
+	if [ $$code -eq 0 ]; then echo "$$run passes on the release RTL"; status=1; else echo "$$run fails on the release RTL"; fi; \
+	done; exit $$status
+
+.PHONY: eco-bench-start
 
 eco-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(ECO_MAKE) $$check THREADS=$(THREADS) \

@@ -352,8 +352,10 @@ foreach move $moves {
     set slack [pin_slack $inst/$pin slow]
     set through [find_timing_paths -through [get_pins $inst/$pin] -path_delay max -corner slow]
     set endpoint [get_full_name [get_property [lindex $through 0] endpoint]]
-    puts [format "eco: moved pin %s/%s ends at %s, whose slack at start is %.1f ps" $inst $pin $endpoint \
+    set line [format "eco: moved pin %s/%s ends at %s, whose slack at start is %.1f ps" $inst $pin $endpoint \
         [endpoint_slack $endpoint slow]]
+    puts $line
+    lappend judged $line
     set sink [center [find_inst $inst]]
     set worst_cost 0.0
     set worst_path {}
@@ -384,9 +386,16 @@ dict for {name source} $registers {
         set first [lindex $path 0]
         set arrival 0.0
         if {[string match net:* $first]} {
-            set net [get_nets [string range $first 4 end]]
-            foreach pin [get_pins -of_objects $net -filter "direction == output"] {
-                set arrival [expr {max($arrival, [get_property $pin arrival_max_rise] , [get_property $pin arrival_max_fall] )}]
+            set drivers [get_pins -of_objects [get_nets [string range $first 4 end]] -filter "direction == output"]
+        } else {
+            set drivers [get_pins $chosen($first)/QN]
+        }
+        foreach pin $drivers {
+            foreach edge {arrival_max_rise arrival_max_fall} {
+                set value [get_property $pin $edge]
+                if {[string is double -strict $value]} {
+                    set arrival [expr {max($arrival, $value)}]
+                }
             }
         }
         set cost [path_cost $path $sink]
@@ -438,25 +447,32 @@ proc path_pins {} {
     }
     return $pins
 }
+proc slack_of {paths} {
+    if {[llength $paths] == 0} {
+        return "none"
+    }
+    format "%.1f ps" [get_property [lindex $paths 0] slack]
+}
 proc timing_lines {stage} {
     set lines {}
     foreach pin [path_pins] {
-        lappend lines [format "eco: %s, through %s setup at slow %.1f ps, hold at fast %.1f ps" $stage $pin \
-            [expr {[get_property [lindex [find_timing_paths -through [get_pins $pin] -path_delay max -corner slow] 0] slack]}] \
-            [expr {[get_property [lindex [find_timing_paths -through [get_pins $pin] -path_delay min -corner fast] 0] slack]}]]
+        set through [get_pins $pin]
+        lappend lines [format "eco: %s, through %s setup at slow %s, hold at slow %s, hold at fast %s" $stage $pin \
+            [slack_of [find_timing_paths -through $through -path_delay max -corner slow]] \
+            [slack_of [find_timing_paths -through $through -path_delay min -corner slow]] \
+            [slack_of [find_timing_paths -through $through -path_delay min -corner fast]]]
     }
     foreach name [dict keys $::registers] {
         set pin $::chosen(register:$name)/D
         if {[llength [get_pins $pin]] == 0} continue
-        set setup [find_timing_paths -to [get_pins $pin] -path_delay max -corner slow]
-        set hold [find_timing_paths -to [get_pins $pin] -path_delay min -corner fast]
-        if {[llength $setup] && [llength $hold]} {
-            lappend lines [format "eco: %s, into %s setup at slow %.1f ps, hold at fast %.1f ps" $stage $pin \
-                [expr {[get_property [lindex $setup 0] slack]}] [expr {[get_property [lindex $hold 0] slack]}]]
-        }
+        set into [get_pins $pin]
+        lappend lines [format "eco: %s, into %s setup at slow %s, hold at slow %s, hold at fast %s" $stage $pin \
+            [slack_of [find_timing_paths -to $into -path_delay max -corner slow]] \
+            [slack_of [find_timing_paths -to $into -path_delay min -corner slow]] \
+            [slack_of [find_timing_paths -to $into -path_delay min -corner fast]]]
     }
-    lappend lines [format "eco: %s, design setup at slow wns %.1f ps, hold at fast %.1f ps" $stage \
-        [expr {[worst_slack -max -corner slow]}] [expr {[worst_slack -min -corner fast]}]]
+    lappend lines [format "eco: %s, design setup at slow wns %.1f ps, hold at slow %.1f ps, hold at fast %.1f ps" $stage \
+        [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
     return $lines
 }
 set start_timing [timing_lines "start on $eco_parasitics"]
@@ -660,4 +676,13 @@ set final_timing [timing_lines "final"]
 puts [join $final_timing \n]
 set channel [open $eco_dir/reports/eco_timing.rpt w]
 puts $channel [join [concat $judged $start_timing $routed_timing $final_timing] \n]
+close $channel
+
+# the register of the new netlist that each spare register stands for, which the project's equivalence
+# check pairs them by
+set channel [open $eco_dir/eco_registers.txt w]
+puts $channel "# spare register, the new netlist's register, written by flow/eco_metal.tcl"
+foreach name [dict keys $registers] {
+    puts $channel "$chosen(register:$name) $name"
+}
 close $channel
