@@ -969,15 +969,17 @@ database, with every start cell locked. ``make eco-views`` and
 =====================  ==============================================  ==================================
 variable               meaning                                         default
 =====================  ==============================================  ==================================
-``ECO_PATCHES``        patches, in the order of application            none, and ``eco-src`` stops
+``ECO_PATCHES``        patches, in the order of application            the five patches of release 1.5
+``ECO_MODE``           ``metal`` (spare cells only) or ``cells``       ``metal``
 ``ECO_START``          start database                                  ``build/celle_ec/9_final.odb``
 ``ECO_START_NETLIST``  routed netlist of the start                     beside the start database
-``ECO_RUNS``           bench runs that the ECO adds                    none
+``ECO_START_SUMS``     SHA-256 of the released final DEF and netlist   ``eco/start.sha256``
+``ECO_RUNS``           bench runs that the ECO adds                    ``+test=lms_symbol``
 ``ECO_PARASITICS``     SS and FF parasitics that time the start        sign-off's extraction of the
                                                                        release layout
-``ECO_NAME``           build folder ``build/ECO_NAME`` and sign-off    ``celle_ec_eco``
+``ECO_NAME``           build folder ``build/ECO_NAME`` and sign-off    ``celle_ec_eco2``
                        configuration ``signoff/ECO_NAME.toml``
-``ECO_PREFIX``         prefix of the new cells and nets                ``eco``
+``ECO_PREFIX``         prefix of the new nets (and new cells)          ``eco2``
 =====================  ==============================================  ==================================
 
 Each patch is applied with ``--forward``. In batch mode GNU patch takes a
@@ -1042,6 +1044,14 @@ lists the nets whose pins or wires changed and the GDS layers whose shapes
 differ from the start. The ECO's sign-off configuration keeps the start's base
 layers, placement and clock tree in its ``[frozen]`` table, with no layer named
 because every signal layer may carry a rerouted net.
+
+``make eco-try`` runs the stage alone on a given edits file and start, in a
+folder of its own, which is how each stop was tried on a bad input (run r28).
+``make eco-bench-start`` runs the ECO's own bench runs on the release sources'
+RTL and fails if one of them passes there, since such a run could not tell the
+change from the release (run r29). The project's equivalence check pairs each
+spare register with the register that it stands for by the list that the
+stage writes, and then proves the routed netlist equal to the patched RTL.
 
 Release 1.3 carries the function of release 1.2 in its sources, so no ECO ran
 in releases 1.3 and 1.4.
