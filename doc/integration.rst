@@ -17,6 +17,9 @@ along the south edge from x = 20.52 um, and the 2048x39 kernel table stands at
 the east end, at x = 312.12 to 332.45 um and y = 0.14 to 166.74 um. Positions
 in these notes are in um from the die's south-west corner, and the figures of
 the layout are those of release 1.4 (run r24) unless another run is named.
+Release 1.5 keeps every cell and pin of release 1.4 and changes 14 nets in the
+metal and via layers (section Release 1.5), so these figures hold for it too,
+and its own sign-off figures are those of run r30.
 Releases up to 1.2 had an
 outline of 338.04 x 169.02 um with the core inset by 1.08 um, and every
 position here moved with the new outline.

@@ -298,6 +298,50 @@ model and are estimates.
      - 0
      - 13,114
      - `r25_release.rst <r25_release.rst>`_
+   * - r26
+     - 3d0388b, and the 1.5 sources
+     - GDS of release 1.4 in a build folder of its own: the start sums of the release 1.5 ECO
+     - flow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r26_release_start.rst <r26_release_start.rst>`_
+   * - r27
+     - 8b8d041 to 352342e
+     - the metal-only ECO of release 1.5 on the release 1.4 layout: 8 spares, 14 nets, sign-off's frozen and equiv checks
+     - flow, and sign-off for frozen and equiv
+     - +19.2 (flow), +340.4 through the moved pin
+     - 0
+     - +10.1 (flow)
+     - 
+     - 0
+     - 13,114 (no cell changed)
+     - `r27_eco_trial.rst <r27_eco_trial.rst>`_
+   * - r28
+     - ee142ee
+     - the ECO stage's four stops, each on a bad input
+     - flow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r28_eco_stops.rst <r28_eco_stops.rst>`_
+   * - r29
+     - ee142ee
+     - the bench run ``lms_symbol``: passes on the patched RTL, fails on the release RTL on data and flags
+     - simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r29_lms_symbol.rst <r29_lms_symbol.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the
