@@ -342,6 +342,28 @@ model and are estimates.
      - 
      - 
      - `r29_lms_symbol.rst <r29_lms_symbol.rst>`_
+   * - r30
+     - 352342e
+     - clean checkout: release 1.4 layout and the metal-only ECO, both whole sign-off runs with ``--record`` and the own checks on both layouts, SIGNOFF PASS for ``celle_ec`` (rerun after a full disk) and for ``celle_ec_eco2`` (release 1.5)
+     - sign-off
+     - +26.2
+     - 0
+     - +9.7
+     - 410
+     - 0
+     - 13,114 (no cell changed)
+     - `r30_clean_checkout.rst <r30_clean_checkout.rst>`_
+   * - r31
+     - 352342e
+     - release run of ``celle_ec_eco2`` on the build of r30, SIGNOFF PASS
+     - sign-off
+     - +26.2
+     - 0
+     - +9.7
+     - 410
+     - 0
+     - 13,114
+     - `r31_release.rst <r31_release.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the

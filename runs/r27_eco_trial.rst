@@ -61,7 +61,7 @@ Timing
 The stage judged the path through the moved pin with the plan's reach table:
 99.7 ps for three gates and their wires, against +489.5 ps through that pin at
 the start (the ``b_lms`` endpoint itself has +80.3 ps, on its path from
-``a_k``). From the stage's report (start on sign-off's parasitics; global
+``a_k``). From the stage's report (start on sign-off's parasitics, global
 route and final on the flow's extraction):
 
 ==================================  ============  ============  ============
@@ -126,12 +126,12 @@ listed row), the floorplan check and the spare check (8 used, 1,162 free, the
 least served control register still with 32 free two-input gates and 2 free
 registers) passed. Three failed first, and were fixed:
 
-- the four-state reset check on the netlist (the descriptor queue's flush
-  requests, run r29);
-- the sounding-tail check, whose case the patched testbench looked for in the
-  ECO's case folder; the patched testbench now takes its case folder from
-  ``+cases=``;
-- the equivalence check, which found no partner for the spare register
+- The four-state reset check on the netlist (the descriptor queue's flush
+  requests, run r29).
+- The sounding-tail check, whose case the patched testbench looked for in the
+  ECO's case folder. The patched testbench now takes its case folder from
+  ``+cases=``.
+- The equivalence check, which found no partner for the spare register
   (``registers without partner (none found): golden _13546_[0], candidate
   spare_3_01_dffhqn_0``) and gave no answer. The stage now writes which spare
   register stands for which new register, and the check renames it in its

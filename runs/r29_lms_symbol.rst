@@ -3,17 +3,22 @@ r29: the bench run of the release 1.5 change
 
 The change gets a bench run of its own, ``+test=lms_symbol``, added to the
 bench runs of the ECO's design description. Its case (``model/make_cases.py``
-as patched) holds, in order: the first sounding symbol after reset; a write of
-``LMS_EN`` from 1 to 0 in the middle of a sounding symbol and from 0 to 1 in
-the middle of the next; a write while no upstream symbol is in flight; a
-reset of the core domain alone; the first sounding symbol after it, with a
-``CONTROL`` write accepted at edge ``n - 1`` (the last edge whose write
-applies to the symbol); and a write accepted at edge ``q - 2`` (the first
-whose write applies from the next symbol), with ``q`` measured on the previous
-symbol (``q = n + 3`` there, so the write was accepted at ``n + 1``). Each
-symbol's effect on ``H`` is checked by the residuals of the next symbol, and
-``res_flags`` on every beat, against the patched model. The bench checks the
-edge at which each boundary write was taken and fails if it is not the
+as patched) holds these steps in order:
+
+- the first sounding symbol after reset,
+- a write of ``LMS_EN`` from 1 to 0 in the middle of a sounding symbol, and
+  from 0 to 1 in the middle of the next,
+- a write while no upstream symbol is in flight,
+- a reset of the core domain alone, and the first sounding symbol after it,
+  with a ``CONTROL`` write accepted at edge ``n - 1`` (the last edge whose
+  write applies to the symbol),
+- a write accepted at edge ``q - 2`` (the first whose write applies from the
+  next symbol), with ``q`` measured on the previous symbol (``q = n + 3``
+  there, so the write was accepted at ``n + 1``).
+
+Each symbol's effect on ``H`` is checked by the residuals of the next symbol,
+and ``res_flags`` on every beat, against the patched model. The bench checks
+the edge at which each boundary write was taken and fails if it is not the
 intended one. The generator also checks that the release 1.4 rule would have
 given other residual data and other flags.
 

@@ -8,39 +8,42 @@ each upstream subcarrier with that estimate subtracted. Sounding symbols train
 the echo response by LMS, and an `LMS_STEP` field of 15 holds its subcarrier
 group. The block is hardened flat as `celle_ec` on ASAP7 with a 1.35 GHz core
 clock, 11 projection lanes and 14 SRAM macros, in an outline of 333.816 x
-166.908 um (55,717 um2). Release 1.4 (commit 3d0388b) adds 45 groups of
-tied-off spare cells, 1,170 cells in all, for fixes in the metal layers alone,
-to the layout of release 1.3. It gives **SIGNOFF PASS** in its whole sign-off
-run from a clean checkout (run r24) and again under the release bars (run
-r25). **The design is not yet signed off** as the specification defines it,
-because one of the project's own checks, the utilization target of 64%,
-fails by its listed row: 62.9% at the freeze area and 62.8% routed, since no
-2:1 core of 0.27 um rows that holds the upright kernel table reaches 64%. That
-miss and a pessimistic miss of the views read-back stand in
-`signoff/pending`. The tools that the project runs are named in
-`tools/README.rst`.
+166.908 um (55,717 um2). Release 1.5 (commit 352342e) reads `LMS_EN` once per
+upstream symbol. It is a metal-only ECO of release 1.4: 8 of the layout's
+1,170 spare cells are connected by changes to the metal and via layers M1 to
+M6 and V1 to V5, and no cell is added, moved or resized. Its whole sign-off
+run from a clean checkout gives **SIGNOFF PASS** for the release 1.4 layout
+(`celle_ec`, on a rerun of its whole run after the first stopped on a full
+disk) and **SIGNOFF PASS** for the ECO (`celle_ec_eco2`) (run r30), and the
+ECO's run under the release bars gives **SIGNOFF PASS** (run r31). **The design is not
+yet signed off** as the specification defines it, because one of the project's
+own checks, the utilization target of 64%, fails by its listed row: 62.9% at
+the freeze area and 62.8% routed, since no 2:1 core of 0.27 um rows that holds
+the upright kernel table reaches 64%. That miss and a pessimistic miss of the
+views read-back stand in `signoff/pending`. The tools that the project runs are
+named in `tools/README.rst`.
 
-![layout, cells coloured by unit, spare cells in red](runs/r24_units.png)
+![layout of release 1.5, cells coloured by unit, spare cells in red, the 8 used by the ECO in black and ringed](runs/r30_units.png)
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 22 ps uncertainty | setup slack >= 0 | +26.2 ps | r24, 3d0388b |
-| hold at SS, TT and FF | >= 0 | +23.2, +14.6, +9.7 ps | r24, 3d0388b |
-| lane cycles a symbol (`symbol_cycles` x `lanes`) | <= 126,600 | 11,240 x 11 = 123,640 | r24, 3d0388b |
-| residual latency | <= 4 cycles | 3 | r24, 3d0388b |
-| pass-through latency | exactly 2 | 2 | r24, 3d0388b |
-| synthesized cells | <= 170,000 | 67,730 | r24, 3d0388b |
-| placed instances | about 85,000 | 86,055 with taps: 78,515 cells without taps and fillers (1,170 spares and 1,444 hold-repair cells among them) and 7,540 taps | r24, 3d0388b |
-| static IR drop, fed at the assumed M8 crossings | <= 3% per rail | 1.40% (`VSS`), 1.28% (`VDD`) | r24, 3d0388b |
-| Vt mix of the routed netlist | SLVT <= 35%, RVT >= 30% | SLVT 6.0%, RVT 67.4% (6.1%, 68.3% without the spares) | r24, 3d0388b |
-| port registers against the mean clock arrival | within 30 ps | 13.4 ps (own script), 27.8 ps in sign-off's wider set against its bar of 37.0 ps | r24, 3d0388b |
-| clock-pin slew at TT | <= 60 ps | 21.5 ps | r24, 3d0388b |
-| die area | <= 55,780 um2 | 55,717 um2 | r24, 3d0388b |
-| utilization | 64% | 62.9% at the freeze area, 62.8% routed (miss) | r24, 3d0388b |
-| DRC, LVS, routing | clean | clean | r24, 3d0388b |
-| scan shift, four-state reset, lane gates, sounding tail, equivalence, spare cells | pass | pass | r24, 3d0388b |
-| views read back against flat timing | within 5 ps | within 5 ps at every pin but `us_valid` and the 32 `us_data` pins, whose hold is up to 16.2 ps pessimistic (listed) | r24, 3d0388b |
-| power of the workload | | 122.7 mW (estimate) | r24, 3d0388b |
+| core clock at SS, 5% OCV, 22 ps uncertainty | setup slack >= 0 | +26.2 ps | r30, 352342e |
+| hold at SS, TT and FF | >= 0 | +23.2, +14.6, +9.7 ps | r30, 352342e |
+| lane cycles a symbol (`symbol_cycles` x `lanes`) | <= 126,600 | 11,240 x 11 = 123,640 | r30, 352342e |
+| residual latency | <= 4 cycles | 3 | r30, 352342e |
+| pass-through latency | exactly 2 | 2 | r30, 352342e |
+| synthesized cells | <= 170,000 | 67,948 for the patched RTL (the layout keeps the 67,730 of release 1.4) | r30, 352342e |
+| placed instances | about 85,000 | 86,055 with taps: 78,515 cells without taps and fillers (1,170 spares and 1,444 hold-repair cells among them) and 7,540 taps | r30, 352342e |
+| static IR drop, fed at the assumed M8 crossings | <= 3% per rail | 1.40% (`VSS`), 1.28% (`VDD`) | r30, 352342e |
+| Vt mix of the routed netlist | SLVT <= 35%, RVT >= 30% | SLVT 6.0%, RVT 67.4% (6.1%, 68.3% without the spares) | r30, 352342e |
+| port registers against the mean clock arrival | within 30 ps | 13.4 ps (own script), 27.8 ps in sign-off's wider set against its bar of 37.0 ps | r30, 352342e |
+| clock-pin slew at TT | <= 60 ps | 21.5 ps | r30, 352342e |
+| die area | <= 55,780 um2 | 55,717 um2 | r30, 352342e |
+| utilization | 64% | 62.9% at the freeze area, 62.8% routed (miss) | r30, 352342e |
+| DRC, LVS, routing | clean | clean | r30, 352342e |
+| scan shift, four-state reset, lane gates, sounding tail, equivalence, spare cells, each on both layouts | pass | pass | r30, 352342e |
+| views read back against flat timing | within 5 ps | within 5 ps at every pin but `us_valid` and the 32 `us_data` pins, whose hold is up to 16.2 ps pessimistic (listed) | r30, 352342e |
+| power of the workload | | 122.7 mW (estimate) | r30, 352342e |
 
 The design is flat, so the sign-off timing is also the flat timing. Figures
 that involve the SRAMs rest on their typical-only timing model and the
@@ -55,13 +58,34 @@ specification's estimated SRAM powers, so they are estimates.
 | 1.2 | 91c1e77 | `make signoff` (both levels) | r11 (the ECO), r12 (clean checkout), r13 (`--release` of `celle_ec_eco1`) | SIGNOFF OPEN for both levels; SIGNOFF FAIL under the release bars, on the die-area goal alone |
 | 1.3 | f0651ad | `make signoff SIGNOFF_ARGS=--record`, then `signoff run signoff/celle_ec.toml --release` | r17 (clean checkout), r18 (`--release`) | SIGNOFF PASS; SIGNOFF PASS under the release bars |
 | 1.4 | 3d0388b | `make signoff SIGNOFF_ARGS=--record`, then `signoff run signoff/celle_ec.toml --release` | r24 (clean checkout), r25 (`--release`) | SIGNOFF PASS; SIGNOFF PASS under the release bars |
+| 1.5 | 352342e | `make signoff SIGNOFF_ARGS=--record` (both configurations), then `signoff run signoff/celle_ec_eco2.toml --release` | r30 (clean checkout), r31 (`--release` of `celle_ec_eco2`) | SIGNOFF PASS (`celle_ec`, rerun) and SIGNOFF PASS (`celle_ec_eco2`); SIGNOFF PASS under the release bars |
 
 Each release is rebuilt from a checkout of its commit with the command given.
-The specification's lock folder now holds the bench data of release 1.2 (the
-`lms` case changed and the `hold` case added), so a commit before release 1.3
-is rebuilt in a checkout that does not stand beside the present lock folder.
-Its sign-off's lock check then reads N/A, as in run r09, and every other check
-judges it against its own committed limits and bench data.
+The specification's lock folder now holds the limits of the release 1.5 ECO,
+which no earlier commit has, and the bench data of release 1.2, so every
+release before 1.5 is rebuilt in a checkout that does not stand beside the
+present lock folder. Its sign-off's lock check then reads N/A, as in run r09,
+and every other check judges it against its own committed limits and bench
+data.
+
+Release 1.5 changes the function as a chip team does once the masks exist.
+`rtl/`, `tb/`, `tests/`, `model/`, the constraints and the layout scripts stay
+those of release 1.4, so `make` rebuilds the 1.4 database exactly, and its
+final DEF and netlist must have the sums in `eco/start.sha256` (run r26). The
+change is five patches in `eco/` (RTL, model, case generator, testbench and
+four-state reset check), which `make eco-src` applies to a copy, and a
+metal-only stage, `make eco`, that builds it from free spare cells on the
+rebuilt 1.4 database: one pin of the `b_lms` cone moves to a tree of three
+spare gates, and a spare register, fed by four more, holds `LMS_EN` for the
+symbol (Design plan, section Functional ECO, and run r27). Its sign-off
+configuration `signoff/celle_ec_eco2.toml` holds the ports, pins, outline,
+clock tree, placement and base layers of 1.4 in its `[frozen]` table. The
+stage's stops were each seen on a bad input (run r28), and the new bench run
+`lms_symbol` fails on the release RTL on residual data and flags (run r29).
+The ECO's text views stand in `views/eco2/`, and its LEF, SDC views and Vt-mix
+report equal those of 1.4. CI's test command, `.ci/run` on a fresh clone in an
+empty environment, passed on the release commit in 23 minutes, with the ECO
+stage and its checks on the flow's own parasitics.
 
 Release 1.4 keeps the RTL, function, bench, constraints, outline, macro and
 pin placement and locked limits of release 1.3, which carries the function of
@@ -81,6 +105,25 @@ feed points are committed, and every whole sign-off run holds them equal to
 the build. The spares add no pin or arc to the LEF and Liberty views. CI's
 test command, `.ci/run` on a fresh clone in an empty environment, passed on
 commit a756712, whose build inputs are those of 3d0388b, in 12 minutes.
+
+| figure | release 1.4 (r24) | release 1.5 (r30) |
+|---|---|---|
+| setup slack at SS | +26.2 ps | +26.2 ps |
+| hold slack at SS, TT, FF | +23.2, +14.6, +9.7 ps | +23.2, +14.6, +9.7 ps |
+| `b_lms` endpoint: setup at SS; hold at SS, FF | +81.0 ps; +124.8, +53.2 ps | +81.0 ps; +131.6, +57.5 ps |
+| the spare register's D: setup at SS; hold at SS, FF | tied low | +398.3 ps; +118.0, +53.3 ps |
+| spare cells used, left free | 0, 1,170 | 8 (two groups), 1,162 |
+| least served control register, free spares within 50 um | 32 two-input gates, 2 registers | 32 two-input gates, 2 registers |
+| nets routed again | none | 14 whose pins changed, no neighbour moved |
+| masks made again | all | M1 to M6 and V1 to V5 (M7, V6 and the base layers unchanged) |
+| cells added, removed, moved, resized | | 0, 0, 0, 0 |
+| wire length, vias | 835,516 um, 822,390 | 835,656 um, 822,442 |
+| IR drop, `VSS` and `VDD` | 1.40%, 1.28% | 1.40%, 1.28% |
+| power of the workload | 122.7 mW | 122.7 mW |
+| port skew, own script (SS, FF); sign-off (SS) | 13.4, 9.8 ps; 27.8 ps | 13.4, 9.8 ps; 27.8 ps |
+| verdict, whole run; under the release bars | SIGNOFF PASS; SIGNOFF PASS | SIGNOFF PASS for both; SIGNOFF PASS (`celle_ec_eco2`) |
+
+Release 1.4 against release 1.3:
 
 | figure | release 1.3 (r17) | release 1.4 (r24) |
 |---|---|---|
@@ -106,19 +149,21 @@ freeze, and the spares are not logic of the freeze. The planned "about 85,000
 placed instances" was set on placed instances with taps (run r01), which are
 86,055 in release 1.4 and 84,753 in release 1.3.
 
-The ECO scripts of release 1.2 (`scripts/eco_patch`, `flow/eco.tcl`) stay for
-the next functional ECO, which gives its patches and start database to the
-ECO targets (Design plan, section Functional ECO). Their last run is r11, and
-nothing runs them at this commit. The group codes 60 to 63, which only beats
-after subcarrier 3839 reach, read a step of 0, and an assertion in the RTL with
-the sounding-tail check (`make tail-check`) guards those beats (run r14).
+The ECO scripts of release 1.2 (`scripts/eco_patch`, `flow/eco.tcl`), which
+place new cells, stay as `ECO_MODE=cells` and do not run at this commit. The
+group codes 60 to 63, which only beats after subcarrier 3839 reach, read a step
+of 0, and an assertion in the RTL with the sounding-tail check
+(`make tail-check`) guards those beats (run r14).
 
 ## Status
 
-Release 1.4 is signed off by the whole sign-off run r24 and by the release run
-r25, both SIGNOFF PASS. The project's own checks pass on the same layout
-except the utilization target, which fails by its listed row, so the design
-as a whole is not yet signed off.
+Release 1.5 is signed off by the whole sign-off run r30, SIGNOFF PASS for
+`celle_ec` (its whole run ran again on the same build after the first stopped
+on a full disk) and for `celle_ec_eco2`, and by the ECO's release run r31,
+SIGNOFF PASS. The project's own checks pass on both layouts, utilization and the
+views read-back by their listed rows, and `make eco-bench-start` finds the new
+bench run failing on the release RTL, as it must. The utilization target fails
+by its listed row, so the design as a whole is not yet signed off.
 
 Listed in `signoff/pending`:
 
@@ -156,18 +201,47 @@ Listed in `signoff/pending`:
   runs global and detailed routing in one go, so the layout was judged at
   global route only after its detailed route had run. Detailed routing is
   clean (run r20).
-- Sign-off's port skew is 27.8 ps against its bar of 37.0 ps, up from 13.1 ps.
-  A few read registers of history SRAM 7 stand in the south-west corner, far
-  from the rest of their gated branch, and their leaf comes 28 ps after the
-  mean. The project's port-skew script counts 740 registers against
-  sign-off's 755 and leaves them out, so the tree step that moves far port
-  registers does not reach them (run r24).
-- Against release 1.3 the layout with spares has 103 more hold cells and
-  3.7 ps less setup slack. With the north-field groups at the centres of their stretches they cost
-  about 750 hold cells, and the quarter-spacing rule that fixed it was found by
-  comparing builds, without tracing the mechanism in the tree (run r20).
-- No metal-only fix has used the spares yet, so their use under sign-off's
-  `frozen` check is untried.
+- Sign-off's port skew is 27.8 ps against its bar of 37.0 ps, up from 13.1 ps
+  in release 1.3 (review finding N1). Sign-off counts the first flop of each
+  of the 16 scan chains as a port register, because `scan_in` keeps its input
+  delay and setup check in functional mode, and three of those flops are read
+  registers of history SRAMs 7, 2 and 0, at +27.8, +22.0 and +21.5 ps from the
+  mean. The project's port-skew script and the tree's port-register step take
+  only the `tx_*`, `us_*`, `res_*`, `pt_*` and `ts_*` ports, 740 registers
+  against sign-off's 755, so the step never moves them. A metal-only release
+  cannot change the tree (Design plan, section Clock tree).
+- Against release 1.3 the layout with spares has 103 more hold cells (122 more
+  on register D inputs and 31 more on `u_cancel`) and 3.7 ps less setup slack
+  (review finding N2). With the north-field groups at the centres of their
+  stretches they cost about 750 hold cells, and the quarter-spacing rule that
+  fixed it was found by comparing builds, without tracing the mechanism in the
+  tree (run r20).
+- The metal-only stage judges each spare path against the slack through the
+  moved pin (+489.5 ps for this change), with the endpoint's slack printed
+  beside it. Against the `b_lms` endpoint's own +80.3 ps, the reach table's
+  99.7 ps for this change would have missed by 19.4 ps, although the moved
+  pin's paths start at registers and are far from that endpoint's worst path
+  (run r27).
+- The descriptor queue's two flush-request registers have no reset. The RTL
+  resolves their unknown start through its if-statements and a gate netlist
+  does not, so the netlist run of the four-state reset check starts the
+  queue's 36 pointer, handshake and synchronizer registers at 0 through the
+  end of reset (run r29). A reset for them needs a change of the base layers.
+- The project's equivalence check pairs the spare register with the new
+  register by a list that the ECO stage writes. Without it the proof gave no
+  answer (run r27). Sign-off's `equiv` pairs them by itself.
+- With `b_lms` fed from the held register alone, still loaded while the first
+  beat waits, every test passes, because the read then falls one edge later
+  but still inside the window that the interface gives. Only a register loaded
+  when the first beat leaves, the plan's former example, fails them (run r29).
+- The bench run `lms_symbol` holds `res_ready` at 1, runs one seed, and reads
+  back `H` after its last mid-symbol write for groups 0 to 6 only (run r29).
+- The spare register of release 1.5 and its seven gates stand outside the
+  scan chains, and no fault coverage was measured for them
+  (`doc/integration.rst`, section Release 1.5).
+- The stage measures a spare's distance from cell centres and the spare check
+  from cell origins, so the least served register's second spare register lies
+  within 50 um by one and 54.7 um away by the other (run r28).
 - A beat of a held group still counts toward the room in the LMS queue that
   gates `us_ready`, so a held group does not shorten a sounding symbol. This
   is on the safe side and changes no result.
@@ -192,13 +266,15 @@ pytest, and the ASAP7 platform of the OpenROAD flow scripts in `$FLOW_HOME`.
 | `make views` | GDS, LEF, Liberty at SS and FF, routed netlist, SPEF, the SDC of each mode and the Vt-mix report, with the text views committed in `views/` |
 | `make views-readback` | the LEF and Liberty views read back against the routed netlist and its flat timing |
 | `make gate-check` | the lane clock gates against their rule (Design plan, section Lane clock gates), in every run of the bench on the RTL |
-| `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate and sounding-tail checks, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off, the floorplan check and the spare check on the final layout |
-| `make signoff` | every stage, the views, the whole sign-off run of `celle_ec` and the project's own checks |
-| `make eco-src ECO_PATCHES=...` | the patched copy of the sources in `build/celle_ec_eco/src/`, with its cases and design description |
-| `make eco` | the ECO: the patched RTL synthesized, the patch worked out, and the ECO's routed database, netlist, DEF, SPEF and GDS in `build/celle_ec_eco/` |
-| `make eco-views` | the ECO's hand-off views in `build/celle_ec_eco/views/` |
+| `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate and sounding-tail checks, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off, the floorplan check and the spare check on the final layout, and for the ECO the patches, its model tests, lock, design and bench, its bench runs on the release RTL, the ECO itself, and its flow check, equivalence and spare check |
+| `make signoff` | every stage, the views, the whole sign-off runs of `celle_ec` and of the ECO `celle_ec_eco2`, and the project's own checks on both layouts |
+| `make eco-src` | the patched copy of the sources of release 1.5 in `build/celle_ec_eco2/src/`, with its cases and design description |
+| `make eco` | the metal-only ECO of release 1.5: the patched RTL synthesized, the change mapped onto spare kinds, and the ECO's routed database, netlist, DEF, SPEF and GDS in `build/celle_ec_eco2/` |
+| `make eco-views` | the ECO's hand-off views in `build/celle_ec_eco2/views/`, with the text views committed in `views/eco2/` |
 | `make eco-checks` | the project's own checks on the ECO's layout |
-| `make eco-picture` | the region of the ECO's new cells, with the places of the removed gates |
+| `make eco-bench-start` | the ECO's own bench runs on the release RTL, each of which must fail there |
+| `make eco-try ECO_EDITS=... ECO_TRY=...` | the metal-only stage alone on a given edits file, to try its stops |
+| `$PYTHON_EXE scripts/eco_diff START.def ECO.def START.gds ECO.gds --lyp LYP` | the nets and the GDS layers that an ECO changed |
 | `make scan-check`, `make reset-check`, `make tail-check`, `make equivalence`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan`, `make spare-check`, `make views-readback` | the project's own checks |
 | `make spare-reach` | the delay that two spare gates and a wire add, behind the reach of the spare grid |
 | `make hold-buffers` | the cells that hold repair put in, by what they protect |
@@ -216,4 +292,4 @@ committed files. Stages rebuild when the content of their inputs changes.
 - `doc/cancellation.rst`: cancellation depth against a time-domain reference
 - `doc/design_review.rst`: the review table
 - `runs/`: run records, and `runs/signoff.csv`, the figures of the whole
-  sign-off run that this README quotes
+  sign-off run that this README quotes, for both configurations
