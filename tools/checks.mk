@@ -59,7 +59,7 @@ gate-check:
 	$(call sim_result,$$log,lane gates) || failed=1; \
 	done < $(CHECKS)/gates.runs; [ $$failed -eq 0 ]
 
-EQCHECK_RENAME ?=
+EQUIVALENCE_RENAME ?=
 equivalence: $(CHECK_NETLIST)
-	EQCHECK=$(EQCHECK) THREADS=$(CHECK_THREADS) EQCHECK_RENAME=$(EQCHECK_RENAME) \
+	EQCHECK=$(EQCHECK) THREADS=$(CHECK_THREADS) EQCHECK_RENAME=$(EQUIVALENCE_RENAME) \
 	    tools/eqcheck_job.sh $(CHECK_NETLIST) $(CHECKS)/eqcheck $(SDC_FUNC) $(RTL)
