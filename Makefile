@@ -417,7 +417,7 @@ endif
 ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) LAYOUT_GIVEN=1 RTL="$(ECO_RTL)" BENCH_FILES=$(ECO_SRC)/files.f \
 	DESIGN_JSON=$(ECO_SRC)/design.json MODEL_DIR=$(ECO_SRC)/model CHECK_LAYOUT=$(ECO_BUILD)/9_final.odb CHECK_DEF=$(ECO_BUILD)/9_final.def \
 	RESET_BENCH=$(ECO_SRC)/tests/reset/tb_reset_x.sv SPARE_PLAN=$(BUILD)/spares.txt SPARE_DEF=$(ECO_BUILD)/9_final.def \
-	$(if $(filter metal,$(ECO_MODE)),SPARE_USED=$(ECO_BUILD)/eco_spares_used.txt EQCHECK_RENAME=$(ECO_BUILD)/eco_registers.txt)
+	$(if $(filter metal,$(ECO_MODE)),SPARE_USED=$(ECO_BUILD)/eco_spares_used.txt EQUIVALENCE_RENAME=$(ECO_BUILD)/eco_registers.txt)
 .PHONY: eco eco-views eco-checks
 eco: $(ECO_BUILD)/9_final.odb
 	$(ECO_MAKE) $(ECO_BUILD)/9_final.gds $(ECO_BUILD)/ir_sources.toml

@@ -132,12 +132,11 @@ registers) passed. Three failed first, and were fixed:
   ECO's case folder. The patched testbench now takes its case folder from
   ``+cases=``.
 - The equivalence check, which found no partner for the spare register
-  (``registers without partner (none found): golden _13546_[0], candidate
-  spare_3_01_dffhqn_0``) and gave no answer. The stage now writes which spare
-  register stands for which new register, and the check renames it in its
-  copy of the netlist, so that the search can pair them. The proof then
-  passed (``Verdict: EQUIVALENT``). A rename list that names a spare not in
-  the netlist stops the check.
+  among the RTL's registers and gave no answer. The stage now writes which
+  spare register stands for which new register, and the check renames it in
+  its copy of the netlist, so that the search can pair them. The proof then
+  passed. A rename list that names a spare not in the netlist stops the
+  check.
 
 After these fixes the reset check (RTL and netlist), the sounding-tail check
 and the equivalence check passed on the same layout. The views read-back was

@@ -134,7 +134,6 @@ routed netlist with the patched RTL. ``make eco-bench-start`` found
     PASS spares used: 8 spares and 1 moved pins as build/celle_ec_eco2/eco_spares_used.txt gives them, 0 faults
     PASS spare netlist: 1170 of 1170 in build/celle_ec_eco2/views/celle_ec.v, 0 faults
     spares left: 4305 control registers, the least served has 32 free two-input gates and 2 free registers within 50 um
-    eqcheck: PASS, .../celle_ec_eco2/9_final.v equals the RTL
     +test=lms_symbol fails on the release RTL
 
 Figures
