@@ -172,3 +172,7 @@ minutes, with the ECO's patches, model tests, lock, design and bench on the
 ECO configuration, its bench run on the release RTL, the ECO stage on the
 flow's own parasitics, and its flow check, equivalence and spare check. It ran
 beside this run, and its first try stopped on the full disk as well.
+
+A second dry run, on commit d193c71 after the records of r30 and r31 and a
+rename of the equivalence check's list variable, passed in 21 minutes, with
+the spare register paired by the list in the ECO's equivalence proof.

@@ -85,7 +85,9 @@ stage's stops were each seen on a bad input (run r28), and the new bench run
 The ECO's text views stand in `views/eco2/`, and its LEF, SDC views and Vt-mix
 report equal those of 1.4. CI's test command, `.ci/run` on a fresh clone in an
 empty environment, passed on the release commit in 23 minutes, with the ECO
-stage and its checks on the flow's own parasitics.
+stage and its checks on the flow's own parasitics, and again in 21 minutes on
+commit d193c71, which passes the equivalence check's rename list under a name
+of its own.
 
 Release 1.4 keeps the RTL, function, bench, constraints, outline, macro and
 pin placement and locked limits of release 1.3, which carries the function of
