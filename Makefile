@@ -253,12 +253,6 @@ ci:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_place.def --out $(SIGNOFF_OUT)/early
 	$(MAKE) check-floorplan THREADS=$(THREADS)
 	$(MAKE) spare-check THREADS=$(THREADS)
-	$(MAKE) eco-src
-	cd $(ECO_SRC) && python3 -m pytest model -q -p no:cacheprovider
-	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(ECO_OUT)/function
-	$(MAKE) eco-bench-start
-	$(MAKE) eco ECO_PARASITICS=$(FLOW_PARASITICS) THREADS=$(THREADS)
-	$(ECO_MAKE) flow-check equivalence spare-check FLOW_CHECK_STAGE=9_final THREADS=$(THREADS)
 
 .PHONY: ci
 
@@ -272,10 +266,6 @@ signoff: final views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/whole || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) CHECK_DEF=$(BUILD)/9_final.def \
 	    SPARE_DEF=$(BUILD)/9_final.def SPARE_NETLIST=$(VIEWS)/$(DESIGN).v || status=1; done; \
-	$(MAKE) eco-views THREADS=$(THREADS) ECO_PARASITICS=$(SIGNOFF_OUT)/whole/parasitics || status=1; \
-	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS) --out $(ECO_OUT)/whole || status=1; \
-	$(MAKE) eco-checks THREADS=$(THREADS) ECO_PARASITICS=$(SIGNOFF_OUT)/whole/parasitics || status=1; \
-	$(MAKE) eco-bench-start || status=1; \
 	exit $$status
 
 .PHONY: signoff
@@ -285,14 +275,16 @@ signoff: final views
 # of the sources), its start database and netlist, and the bench runs that it adds. Its sign-off
 # configuration is its own, named after ECO_NAME. ECO_MODE=metal builds the change from the spare cells
 # alone and changes only metal and vias; ECO_MODE=cells places new cells as release 1.2 did.
-# Release 1.5 is the metal-only ECO of release 1.4 that reads LMS_EN once per upstream symbol.
-ECO_NAME ?= $(DESIGN)_eco2
+# No ECO is defined in this release: release 1.5's change is in the sources, and its patches stay in the
+# history at release 1.5. The stage and its scripts stay for the next change, and each ECO target says
+# so and fails while ECO_PATCHES names no patch, rather than building nothing.
+ECO_NAME ?= $(DESIGN)_eco
 ECO_MODE ?= metal
-ECO_PREFIX ?= eco2
+ECO_PREFIX ?= eco
 ECO_BUILD ?= build/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES ?= eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch eco/reset.patch
-ECO_RUNS ?= +test=lms_symbol
+ECO_PATCHES ?=
+ECO_RUNS ?=
 ECO_OUT := $(ECO_BUILD)/signoff
 # the SHA-256 of the released layout's final DEF and netlist, which the metal-only stage starts from
 ECO_START_SUMS ?= eco/start.sha256
@@ -307,6 +299,18 @@ $(ECO_BUILD)/stamps/$(1): $(2) FORCE
 	if [ ! -f $$@ ] || [ "$$$$(cat $$@)" != "$$$$sum" ]; then echo $$$$sum > $$@; fi
 endef
 
+# Sign-off's parasitics of the released layout, which the ECO starts from. Without a whole sign-off run
+# these come from sign-off's extraction alone. ECO_PARASITICS=$(FLOW_PARASITICS) takes the flow's own.
+SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics/parasitics
+FLOW_PARASITICS := $(ECO_BUILD)/flow_parasitics
+ECO_PARASITICS ?= $(SIGNOFF_PARASITICS)
+
+ECO_TARGETS := eco-src eco eco-views eco-checks eco-bench-start eco-picture
+ifeq ($(strip $(ECO_PATCHES)),)
+.PHONY: $(ECO_TARGETS)
+$(ECO_TARGETS):
+	@echo "$@: no ECO is defined, because ECO_PATCHES names no patch; name the ECO's patches, runs and start (Design plan, section Functional ECO)"; exit 1
+else
 $(eval $(call eco_stamp,src,$(ECO_PATCHES) scripts/eco_design design.json $(ECO_TREES)))
 
 # The copy is patched without fuzz, and with --forward, because in batch mode GNU patch takes a patch
@@ -351,11 +355,7 @@ $(ECO_BUILD)/eco_edits.tcl: $(ECO_BUILD)/stamps/patch
 	mv $@.tmp $@
 endif
 
-# Sign-off's parasitics of the released layout, which the ECO starts from. Without a whole sign-off run
-# these come from sign-off's extraction alone. ECO_PARASITICS=$(FLOW_PARASITICS) takes the flow's own.
-SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics/parasitics
-FLOW_PARASITICS := $(ECO_BUILD)/flow_parasitics
-ECO_PARASITICS ?= $(SIGNOFF_PARASITICS)
+# Sign-off's parasitics of the released layout, which the ECO starts from (ECO_PARASITICS, above).
 $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef &: $(BUILD)/9_final.gds
 	signoff run signoff/$(DESIGN).toml --only parasitics --out $(SIGNOFF_OUT)/parasitics > $(BUILD)/logs/parasitics.log 2>&1 \
 	    || { tail -n 5 $(BUILD)/logs/parasitics.log; exit 1; }
@@ -390,15 +390,6 @@ $(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/stamps/eco
 	    $(call pnr_run_log,flow/eco_metal.tcl,$(ECO_BUILD)/logs/eco.log) || { grep -E '^(eco:|Error|\[ERROR)' $(ECO_BUILD)/logs/eco.log | tail -n 5; exit 1; }
 	@grep '^eco:' $(ECO_BUILD)/logs/eco.log
 
-# the stage alone on a given edits file and start, in a folder of its own, to try its stops
-ECO_TRY ?= $(ECO_BUILD)_try
-eco-try:
-	@mkdir -p $(ECO_TRY)/reports $(ECO_TRY)/logs
-	ECO_BUILD=$(ECO_TRY) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS) ECO_PARASITICS=$(ECO_PARASITICS) \
-	    ECO_PREFIX=$(ECO_PREFIX) ECO_START_SUMS=$(ECO_START_SUMS) \
-	    $(call pnr_run_log,flow/eco_metal.tcl,$(ECO_TRY)/logs/eco.log) || { grep -E '^(eco:|Error|\[ERROR)' $(ECO_TRY)/logs/eco.log | tail -n 5; exit 1; }
-
-.PHONY: eco-try
 else
 # the ECO on the start database: the new cells placed with every start cell locked, the changed nets
 # routed again, then fill
@@ -452,5 +443,17 @@ eco-bench-start: eco-src
 eco-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(ECO_MAKE) $$check THREADS=$(THREADS) \
 	    SPARE_NETLIST=$(ECO_BUILD)/views/$(DESIGN).v || status=1; done; exit $$status
+endif
+
+# the metal-only stage alone on a given edits file (ECO_EDITS) and start, in a folder of its own, to try its
+# stops; it needs no patches
+ECO_TRY ?= $(ECO_BUILD)_try
+eco-try:
+	@mkdir -p $(ECO_TRY)/reports $(ECO_TRY)/logs
+	ECO_BUILD=$(ECO_TRY) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS) ECO_PARASITICS=$(ECO_PARASITICS) \
+	    ECO_PREFIX=$(ECO_PREFIX) ECO_START_SUMS=$(ECO_START_SUMS) \
+	    $(call pnr_run_log,flow/eco_metal.tcl,$(ECO_TRY)/logs/eco.log) || { grep -E '^(eco:|Error|\[ERROR)' $(ECO_TRY)/logs/eco.log | tail -n 5; exit 1; }
+
+.PHONY: eco-try
 
 include tools/checks.mk

@@ -77,7 +77,8 @@
       "+test=smp_reset",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=hold"
+      "+test=hold",
+      "+test=lms_symbol"
     ]
   },
   "spec": "doc/interface.rst",

@@ -418,8 +418,10 @@ class Core:
             if taken["u"] == u:
                 descriptor = taken
 
+        # from release 1.5 LMS_EN is read once for the symbol, with its first subcarrier, as CANCEL_EN is
         cancelled = bool(self.control & 1) and descriptor is not None and "slots" in descriptor
-        self.symbol = {"u": u, "k": 0, "descriptor": descriptor, "cancelled": cancelled, "sounding": False}
+        self.symbol = {"u": u, "k": 0, "descriptor": descriptor, "cancelled": cancelled, "sounding": False,
+                       "lms_en": bool(self.control & 2)}
         if not cancelled:
             return
 
@@ -450,7 +452,7 @@ class Core:
 
         r = residual(np.array(y, dtype=np.int64), symbol["est"][k])
         flags = 0
-        if symbol["sounding"] and self.control & 2 and not self.holds(k):
+        if symbol["sounding"] and symbol["lms_en"] and not self.holds(k):
             self.h[k] = lms_update(self.h[k], r, symbol["x"][k], self.step(k))
             flags |= FLAG_ADAPTED
         return [int(r[0]), int(r[1])], flags

@@ -208,8 +208,35 @@ def test_lms_en_off_then_hold_by_group():
     assert [model.upstream(k == 0, 4, y)[1] for k in range(128)] == [0] * 128
     assert not model.core.h.any()
 
+    # from release 1.5 a write within the symbol acts from the next one
     model.transmit(m.TYPE_CONFIG, m.config_data(m.ADDRESS_CONTROL, 0x3))
     model.transmit(m.TYPE_CONFIG, m.config_data(m.ADDRESS_LMS_STEP, 0xF0F0))
-    assert [model.upstream(False, 4, y)[1] for _ in range(128)] == [m.FLAG_ADAPTED] * 64 + [0] * 64
+    assert [model.upstream(False, 4, y)[1] for _ in range(128)] == [0] * 128
+    assert not model.core.h.any()
+
+    model.timestamp(1, 5, 0, 256, 2)
+    flags = [model.upstream(k == 0, 5, y)[1] for k in range(256)]
+    assert flags == ([m.FLAG_ADAPTED] * 64 + [0] * 64) * 2
     assert model.core.h[128:192].tolist() == [[32767, 15]] * 64
     assert not model.core.h[192:256].any()
+
+
+def test_lms_en_read_once_for_each_symbol():
+    x = [2047, -2048]
+    y = [32767, -32768]
+    model = sounding_model([0] * m.STEP_REGISTERS, x)
+
+    # LMS_EN cleared after subcarrier 0 still lets the whole symbol adapt
+    flags = [model.upstream(k == 0, 4, y)[1] for k in range(2)]
+    model.transmit(m.TYPE_CONFIG, m.config_data(m.ADDRESS_CONTROL, 0x1))
+    flags += [model.upstream(False, 4, y)[1] for _ in range(126)]
+    assert flags == [m.FLAG_ADAPTED] * 128
+    assert model.core.h[:128].tolist() == [[32767, 15]] * 128
+
+    # the next symbol reads LMS_EN = 0, and setting it again within that symbol changes nothing
+    model.timestamp(1, 5, 0, 256, 2)
+    flags = [model.upstream(k == 0, 5, y)[1] for k in range(64)]
+    model.transmit(m.TYPE_CONFIG, m.config_data(m.ADDRESS_CONTROL, 0x3))
+    flags += [model.upstream(False, 5, y)[1] for _ in range(64)]
+    assert flags == [0] * 128
+    assert model.core.h[:128].tolist() == [[32767, 15]] * 128
