@@ -103,7 +103,10 @@ module ec_async_fifo #(
 
   // Flush request of the write side. A reset leaves a flush owed, which is requested only once the last acknowledgement
   // has fallen, because a request raised over a stale acknowledgement could pass unseen. The request is held until the
-  // pointer reads zero, so that the zero crosses ahead of the falling request.
+  // pointer reads zero, so that the zero crosses ahead of the falling request, and it never falls during the side's own
+  // reset, so that a second reset pulse during a flush keeps it up. The reset branch sets the request without reading
+  // it, so the request is known from the first edge of the reset that sees the flush owed and no acknowledgement, and
+  // it rises at the same edge as it would from a known start.
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
       wr_owed_q <= 1'b1;
@@ -111,8 +114,12 @@ module ec_async_fifo #(
       wr_owed_q <= 1'b0;
     end
 
-    if (wr_req_q) begin
-      if (rd_ack_sync && !wr_rst && (wr_gray_q == '0)) begin
+    if (wr_rst) begin
+      if (wr_owed_q && !rd_ack_sync) begin
+        wr_req_q <= 1'b1;
+      end
+    end else if (wr_req_q) begin
+      if (rd_ack_sync && (wr_gray_q == '0)) begin
         wr_req_q <= 1'b0;
       end
     end else if (wr_owed_q && !rd_ack_sync) begin
@@ -152,7 +159,7 @@ module ec_async_fifo #(
     end
   end
 
-  // flush request of the read side
+  // flush request of the read side, as on the write side
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
       rd_owed_q <= 1'b1;
@@ -160,8 +167,12 @@ module ec_async_fifo #(
       rd_owed_q <= 1'b0;
     end
 
-    if (rd_req_q) begin
-      if (wr_ack_sync && !rd_rst && (rd_gray_q == '0)) begin
+    if (rd_rst) begin
+      if (rd_owed_q && !wr_ack_sync) begin
+        rd_req_q <= 1'b1;
+      end
+    end else if (rd_req_q) begin
+      if (wr_ack_sync && (rd_gray_q == '0)) begin
         rd_req_q <= 1'b0;
       end
     end else if (rd_owed_q && !wr_ack_sync) begin
