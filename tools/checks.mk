@@ -13,7 +13,7 @@ RTL_ORDERED = $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
 sim_cmd = timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(1) --top $(2) $(3) --threads $(CHECK_THREADS) \
 	--build-threads $(CHECK_THREADS) --seed 1 > $(4) 2>&1
 scan_sim_cmd = $(call sim_cmd,$(1),tb_scan_shift,-nospecify -f $(GATE_SIM)/scan_chains.f,$(2))
-reset_sim_cmd = $(call sim_cmd,$(1),tb_reset_x,-nospecify -D GATE_LEVEL,$(2))
+reset_sim_cmd = $(call sim_cmd,$(1),tb_reset_x,-nospecify,$(2))
 rtl_reset_sim_cmd = $(call sim_cmd,$(1),tb_reset_x,,$(2))
 
 # a run passes only on exit 0 with its own PASS line, so a time-out or a crash fails
