@@ -28,8 +28,13 @@ module ec_reset_sync (
     rst_q <= !sync1_q;
   end
 
-  // scan drives the reset straight from the pin
-  assign rst = test_mode ? !rst_n : rst_q;
+  // Scan drives the reset straight from the pin. The pin passes a gate of its own with test_mode, which
+  // synthesis keeps, so that test_mode = 0 blocks every timing path from the pin in functional mode. A
+  // plain select was once built with a redundant term that let the pin through under that case analysis.
+  logic pin_reset;
+
+  assign pin_reset = test_mode & !rst_n;
+  assign rst = pin_reset | (!test_mode & rst_q);
 
   // the handshake output registers clear at the edge on which rst_q rises, so they need no gate behind them
   assign rst_next = !sync1_q;
