@@ -27,6 +27,11 @@ set_design_rules -same_polarity
 read_rtl -top celle_ec {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
+# the gate of each reset pin with test_mode stays a net of its own (rtl/ec_reset_sync.sv), so that case
+# analysis on test_mode blocks the pin in functional mode; merged into the select it once took a redundant
+# term that did not
+set_dont_touch [get_nets {u_core_reset.pin_reset u_smp_reset.pin_reset}]
+
 synthesize
 report_results
 report_cell_usage
