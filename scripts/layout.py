@@ -229,6 +229,15 @@ class Lef:
             else:
                 i += 1
 
+    def center(self, component, units):
+        """Centre of a placed component in database units, from its origin, size and orientation."""
+        if component["master"] not in self.macros or self.macros[component["master"]]["size"] is None:
+            raise LayoutError(f"no LEF size for {component['master']}")
+        width, height = self.macros[component["master"]]["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return component["x"] + width * units / 2, component["y"] + height * units / 2
+
     def area(self, master):
         if master not in self.macros or self.macros[master]["size"] is None:
             raise LayoutError(f"no LEF size for {master}")
