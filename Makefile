@@ -236,16 +236,50 @@ tail-check:
 
 .PHONY: tail-check
 
-# continuous integration: model tests, the bench on the RTL with mutants and coverage, the lane-gate and
-# sounding-tail checks, the flow through detailed routing and the final netlist with its checks, equivalence
-# of the routed netlist, scan shift and the four-state reset check, the early sign-off on the placed layout,
-# the floorplan check, and the spare check on the routed layout
+# the descriptor queue alone, through resets of either side, at the block's clock ratio and at the reverse
+QUEUE_RTL := rtl/ec_sync.sv rtl/ec_async_fifo.sv
+QUEUE_BENCH := tests/queue/tb_descriptor_queue.sv
+QUEUE_CHECK := $(BUILD)/checks/queue
+queue-check:
+	@mkdir -p $(QUEUE_CHECK)
+	printf '%s\n' $(QUEUE_RTL) $(QUEUE_BENCH) > $(QUEUE_CHECK)/queue.f
+	@$(call sim_cmd,$(QUEUE_CHECK)/queue.f,tb_descriptor_queue,,$(QUEUE_CHECK)/queue.log); \
+	$(call sim_result,$(QUEUE_CHECK)/queue.log,descriptor queue)
+
+# Each patch in tests/queue breaks a copy of the queue, and the bench has to fail on every copy. A copy
+# counts as caught only where the bench reached its own FAIL or ERROR verdict, so that a patch that no
+# longer applies, a build error or a time-out fails the target.
+QUEUE_PATCHES := $(sort $(wildcard tests/queue/*.patch))
+QUEUE_VARIANTS := $(BUILD)/checks/queue_variants
+queue-variants:
+	@test -n "$(QUEUE_PATCHES)" || { echo "queue-variants: no patch in tests/queue"; exit 1; }
+	@failed=0; for patch in $(QUEUE_PATCHES); do \
+	name=$$(basename $$patch .patch); dir=$(QUEUE_VARIANTS)/$$name; echo "queue variant $$name"; \
+	rm -rf $$dir && mkdir -p $$dir/rtl && cp $(QUEUE_RTL) $$dir/rtl/; \
+	if ! patch -d $$dir -p1 -F0 --forward --batch --no-backup-if-mismatch < $$patch > $$dir/patch.log 2>&1; then \
+	    cat $$dir/patch.log; echo "$$name: the patch does not apply"; failed=1; continue; fi; \
+	printf '%s\n' $(addprefix $$dir/,$(QUEUE_RTL)) $(QUEUE_BENCH) > $$dir/queue.f; \
+	$(call sim_cmd,$$dir/queue.f,tb_descriptor_queue,,$$dir/queue.log); \
+	if $(call sim_result,$$dir/queue.log,descriptor queue); then echo "$$name: passes, but has to fail"; failed=1; \
+	elif [ $$status -eq 124 ] || ! grep -qE '^(FAIL|ERROR) descriptor queue' $$dir/queue.log; then \
+	    tail -n 5 $$dir/queue.log; echo "$$name: no verdict from the bench"; failed=1; \
+	else echo "$$name: fails, as it has to"; fi; \
+	done; [ $$failed -eq 0 ]
+
+.PHONY: queue-check queue-variants
+
+# continuous integration: model tests, the bench on the RTL with mutants and coverage, the lane-gate,
+# sounding-tail and descriptor-queue checks, the queue's variants, the flow through detailed routing and the
+# final netlist with its checks, equivalence of the routed netlist, scan shift and the four-state reset check,
+# the early sign-off on the placed layout, the floorplan check, and the spare check on the routed layout
 SIGNOFF_OUT := $(BUILD)/signoff
 ci:
 	python3 -m pytest model -q
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 	$(MAKE) gate-check
 	$(MAKE) tail-check
+	$(MAKE) queue-check
+	$(MAKE) queue-variants
 	$(MAKE) final THREADS=$(THREADS)
 	$(MAKE) flow-check THREADS=$(THREADS)
 	$(MAKE) equivalence THREADS=$(THREADS)
