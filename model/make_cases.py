@@ -1185,8 +1185,18 @@ def updated(case, h, start, ks, x):
     return h
 
 
-def lms_symbol():
-    case = Case("lms_symbol", 1212)
+def groups_exposed(case, h, start, x, y, rule):
+    """A read-back symbol must tell H from H as the rule leaves it in every residual of every group."""
+    est = m.estimate(h, x, x, 0, 0, case.n0, case.kernel)
+    for group in range(m.GROUPS):
+        same = [k for k in group_range(group) if m.pack_iq16(m.residual(y[k], est[k])) == case.res[start + k][2]]
+        if same:
+            raise m.ScenarioError(f"{len(same)} residuals of group {group} are the same after {rule}")
+
+
+def lms_symbol_writes(case, read_back):
+    """CONTROL writes within and around sounding symbols. With read_back, H is read back in every group
+    after each symbol that adapts all of them, and the last symbol adapts all groups and is read back."""
     case.start()
     case.mark(1)
 
@@ -1259,16 +1269,21 @@ def lms_symbol():
     case.upstream_event(4, d1.window(0))
     case.settle()
     y = case.echo(d1, 0, h=echo)
+    h3 = case.model.core.h.copy()
     fourth = case.symbol_and_wait(4, y)
     case.wait_res()
     residuals_differ(case, legacy, fourth, range(24, short - 8), d1.x, y, old_rule)
     flags_are(case, fourth, range(m.SUBCARRIERS), m.FLAG_ADAPTED, "the 1.5 rule")
 
     # H after the fourth symbol, read on d0
+    read_count = m.SUBCARRIERS if read_back else short
+    y = case.echo(d0, 0, h=echo)
     case.upstream_event(5, d0.window(0))
     case.settle()
-    case.symbol_and_wait(5, case.echo(d0, 0, h=echo), count=short)
+    fifth = case.symbol_and_wait(5, y, count=read_count)
     case.wait_res()
+    if read_back:
+        groups_exposed(case, h3, fifth, d0.x, y, "the third symbol")
 
     # core reset alone, which sets LMS_EN again and clears H and the history; the first sounding symbol
     # after it has LMS_EN cleared one edge before its first beat, so none of its subcarriers adapt
@@ -1293,12 +1308,46 @@ def lms_symbol():
     case.upstream_event(7, d2.window(0))
     case.settle()
     y = case.echo(d2, 0, h=echo)
-    seventh = case.symbol_and_wait(7, y, count=short)
+    seventh = case.symbol_and_wait(7, y, count=read_count)
     case.wait_res()
-    if case.model.core.h[short:].any() or [case.res[seventh + k][2] for k in range(short)] != [
-            m.pack_iq16(y[k]) for k in range(short)]:
+    if case.model.core.h[read_count:].any() or [case.res[seventh + k][2] for k in range(read_count)] != [
+            m.pack_iq16(y[k]) for k in range(read_count)]:
         raise m.ScenarioError("H was not zero before the last symbol")
-    flags_are(case, seventh, range(short), m.FLAG_ADAPTED, "the 1.5 rule")
+    flags_are(case, seventh, range(read_count), m.FLAG_ADAPTED, "the 1.5 rule")
+    if not read_back:
+        return
+
+    # LMS_EN cleared while idle, and H of every group read back after its last update
+    case.mark(7)
+    case.config(m.ADDRESS_CONTROL, 0x1)
+    case.send_tx()
+    case.wait_tx()
+    case.upstream_event(8, d2.window(0))
+    case.settle()
+    y = case.echo(d2, 0, h=echo)
+    eighth = case.symbol_and_wait(8, y)
+    case.wait_res()
+    flags_are(case, eighth, range(m.SUBCARRIERS), 0, "the 1.5 rule")
+    groups_exposed(case, np.zeros_like(case.model.core.h), eighth, d2.x, y, "the core reset")
+
+
+def lms_symbol():
+    case = Case("lms_symbol", 1212)
+    lms_symbol_writes(case, read_back=False)
+    case.finish()
+    return case
+
+
+def lms_symbol_stalls():
+    """The writes of lms_symbol, run with residual stalls (+stall_res=1) and H read back in every group.
+
+    The stalls cover both writes in the middle of a symbol, where the residual port holds while LMS_EN
+    changes. The early and late writes are placed against a first beat that follows a wait for every
+    residual, so the residual path is empty, n and the first-beat latency do not depend on res_ready,
+    and the bench still checks the edges n - 1 and q - 2 exactly.
+    """
+    case = Case("lms_symbol_stalls", 1213)
+    lms_symbol_writes(case, read_back=True)
     case.finish()
     return case
 
@@ -1339,7 +1388,7 @@ SCENARIOS = (workload, cancel, lms, edges, timestamps, collisions, core_reset, s
              lms_symbol)
 
 # cases of the project's own checks, written only when named, never into tests/cases
-CHECK_SCENARIOS = (tail,)
+CHECK_SCENARIOS = (tail, lms_symbol_stalls)
 
 
 def main():
