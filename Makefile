@@ -236,6 +236,22 @@ tail-check:
 
 .PHONY: tail-check
 
+# the CONTROL writes of lms_symbol under residual stalls, with H read back in every group, on the RTL. Each
+# bench seed gives another stall pattern, and a run passes only with the bench's pass line and its own.
+LMS_SYMBOL := $(CURDIR)/$(BUILD)/checks/lms_symbol
+LMS_SYMBOL_SEEDS ?= 1 2 3
+lms-symbol-check:
+	@rm -rf $(LMS_SYMBOL) && mkdir -p $(LMS_SYMBOL)/tests/cases
+	python3 $(MODEL_DIR)/make_cases.py --out $(LMS_SYMBOL)/tests/cases lms_symbol_stalls > $(LMS_SYMBOL)/cases.log 2>&1
+	{ sed 's|^|$(CURDIR)/|' $(BENCH_FILES); echo $(CURDIR)/tests/lms_symbol/tb_lms_symbol_stalls.sv; } > $(LMS_SYMBOL)/lms_symbol.f
+	@cd $(LMS_SYMBOL) || exit 1; failed=0; for seed in $(LMS_SYMBOL_SEEDS); do echo "lms symbol stalls, seed $$seed"; \
+	$(call sim_cmd,lms_symbol.f,tb_lms_symbol_stalls,+test=lms_symbol_stalls +stall_res=1 +seed=$$seed +cases=tests/cases,seed_$$seed.log); \
+	$(call sim_result,seed_$$seed.log,lms symbol stalls) && grep -q '^BENCH PASS' seed_$$seed.log || failed=1; \
+	grep -E '^(BENCH|MISMATCH|LMS_EN change|lms symbol stalls:)' seed_$$seed.log; \
+	done; [ $$failed -eq 0 ]
+
+.PHONY: lms-symbol-check
+
 # the descriptor queue alone, through resets of either side, at the block's clock ratio and at the reverse
 QUEUE_RTL := rtl/ec_sync.sv rtl/ec_async_fifo.sv
 QUEUE_BENCH := tests/queue/tb_descriptor_queue.sv
@@ -269,7 +285,7 @@ queue-variants:
 .PHONY: queue-check queue-variants
 
 # continuous integration: model tests, the bench on the RTL with mutants and coverage, the lane-gate,
-# sounding-tail and descriptor-queue checks, the queue's variants, the flow through detailed routing and the
+# sounding-tail, LMS_EN stall and descriptor-queue checks, the queue's variants, the flow through detailed routing and the
 # final netlist with its checks, equivalence of the routed netlist, scan shift and the four-state reset check,
 # the early sign-off on the placed layout, the floorplan check, and the spare check on the routed layout
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -278,6 +294,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 	$(MAKE) gate-check
 	$(MAKE) tail-check
+	$(MAKE) lms-symbol-check
 	$(MAKE) queue-check
 	$(MAKE) queue-variants
 	$(MAKE) final THREADS=$(THREADS)
@@ -292,7 +309,7 @@ ci:
 
 # the whole sign-off and the project's own checks; every one runs, and any failure fails the target.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, for the run that the README quotes.
-OWN_CHECKS := scan-check reset-check gate-check tail-check port-skew vtmix util check-floorplan spare-check \
+OWN_CHECKS := scan-check reset-check gate-check tail-check lms-symbol-check queue-check queue-variants port-skew vtmix util check-floorplan spare-check \
 	equivalence views-readback
 SIGNOFF_ARGS ?=
 signoff: final views

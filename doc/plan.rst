@@ -706,6 +706,8 @@ lane clock gates                the rule of section Lane clock gates, in every r
                                 of the testbench on the RTL
 sounding tail                   no coefficient update from a beat after             met
                                 subcarrier 3839 of a sounding symbol
+LMS_EN under stalls             the ``CONTROL`` writes of ``lms_symbol`` under      met
+                                residual stalls, with H read back in every group
 spare cells                     every planned spare in place, tied and open, and    met
                                 two groups in reach of every control register
 ==============================  ==================================================  =======
@@ -749,6 +751,33 @@ and 64 beats after subcarrier 3839, written by the case generator into the
 check's build folder. An assertion in the cancel unit, which synthesis does
 not read, fails the run if such a beat reaches the LMS update, and the check
 fails unless the beats were seen. It takes a few seconds (run r14).
+
+The bench run ``lms_symbol`` holds ``res_ready`` at 1 and reads H back only in
+groups 0 to 6 after its last update. The LMS_EN stall check
+(``make lms-symbol-check``) runs the testbench on a case of its own,
+``lms_symbol_stalls``, with the same ``CONTROL`` writes: ``LMS_EN`` cleared in
+the middle of one sounding symbol and set in the middle of the next, a write
+while idle, a write at edge q - 2, and a core reset alone followed by a write
+at edge n - 1 of the first sounding symbol after it. The testbench stalls
+``res_ready`` at random (``+stall_res=1``) throughout, and the check runs three
+seeds of the stall pattern. The symbol after the fourth, which updates every
+group, is read back whole, and after the core reset a whole symbol updates
+every group and a last symbol with ``LMS_EN`` = 0 reads H back in all 60
+groups. The case generator fails unless every residual of each read-back group
+differs from the one that H before the last update would give.
+
+Under stalls a residual still queued can hold ``us_ready`` low and delay the
+first residual of the next symbol. The early and late writes are therefore
+placed against a first beat that follows a wait for every residual, so the
+edges n and q do not depend on ``res_ready`` and the testbench still checks
+them exactly. With ``+stall_res=1`` the testbench takes the first-beat latency
+only from a first beat that met an empty residual path, and it stops with an
+error if a boundary write finds a residual not yet taken. A wrapper fails the
+check unless each change of ``LMS_EN`` in the middle of a symbol has residual
+stalls within 64 cycles of it. The check fails on release 1.4's cancel unit
+from the subcarriers just past the first mid-symbol write, and passes on the
+sources of release 1.6 in about 12 seconds. Its status in the table is that of
+those sources, not of run r24.
 
 Figures that rest on the typical-only SRAM models are estimates: the macro
 access times and their derated arcs, the SRAM powers and each IR-drop figure

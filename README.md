@@ -249,9 +249,9 @@ Listed in `signoff/pending`:
   is on the safe side and changes no result.
 - A step of 15 written while a sounding symbol is running is not tested. The
   interface asks for register writes between symbols.
-- The sounding-tail check is the project's own simulation: its case is
-  generated in the build folder, not locked, and sign-off's bench does not run
-  it.
+- The sounding-tail and LMS_EN stall checks are the project's own
+  simulations. Their cases are generated in the build folder, not locked, and
+  sign-off's bench does not run them.
 - The descriptor-queue check (`make queue-check`) drives the queue at its
   ports alone, at the block's clock ratio and with the clocks swapped. The end
   of a flush cannot be seen there, so after a write-side reset an old word
@@ -279,7 +279,7 @@ pytest, and the ASAP7 platform of the OpenROAD flow scripts in `$FLOW_HOME`.
 | `make views` | GDS, LEF, Liberty at SS and FF, routed netlist, SPEF, the SDC of each mode and the Vt-mix report, with the text views committed in `views/` |
 | `make views-readback` | the LEF and Liberty views read back against the routed netlist and its flat timing |
 | `make gate-check` | the lane clock gates against their rule (Design plan, section Lane clock gates), in every run of the bench on the RTL |
-| `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate, sounding-tail and descriptor-queue checks, the queue's variants, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off, the floorplan check and the spare check on the final layout, and for the ECO the patches, its model tests, lock, design and bench, its bench runs on the release RTL, the ECO itself, and its flow check, equivalence and spare check |
+| `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate, sounding-tail, LMS_EN stall and descriptor-queue checks, the queue's variants, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off, the floorplan check and the spare check on the final layout, and for the ECO the patches, its model tests, lock, design and bench, its bench runs on the release RTL, the ECO itself, and its flow check, equivalence and spare check |
 | `make signoff` | every stage, the views, the whole sign-off runs of `celle_ec` and of the ECO `celle_ec_eco2`, and the project's own checks on both layouts |
 | `make eco-src` | the patched copy of the sources of release 1.5 in `build/celle_ec_eco2/src/`, with its cases and design description |
 | `make eco` | the metal-only ECO of release 1.5: the patched RTL synthesized, the change mapped onto spare kinds, and the ECO's routed database, netlist, DEF, SPEF and GDS in `build/celle_ec_eco2/` |
@@ -289,7 +289,7 @@ pytest, and the ASAP7 platform of the OpenROAD flow scripts in `$FLOW_HOME`.
 | `make eco-try ECO_EDITS=... ECO_TRY=...` | the metal-only stage alone on a given edits file, to try its stops |
 | `$PYTHON_EXE scripts/eco_diff START.def ECO.def START.gds ECO.gds --lyp LYP` | the nets and the GDS layers that an ECO changed |
 | `make queue-variants` | the queue check on copies of the queue broken by the patches in `tests/queue/`, each of which must fail |
-| `make scan-check`, `make reset-check`, `make tail-check`, `make queue-check`, `make equivalence`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan`, `make spare-check`, `make views-readback` | the project's own checks |
+| `make scan-check`, `make reset-check`, `make tail-check`, `make lms-symbol-check`, `make queue-check`, `make equivalence`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan`, `make spare-check`, `make views-readback` | the project's own checks |
 | `make spare-reach` | the delay that two spare gates and a wire add, behind the reach of the spare grid |
 | `make hold-buffers` | the cells that hold repair put in, by what they protect |
 | `python3 scripts/channel_demand build/celle_ec/8_route.def build/celle_ec/8_route.guide` | the nets that cross each SRAM channel on each layer, from the route guides |
