@@ -9,6 +9,7 @@ set results {}
 proc record {key ok detail} {
     global results
     lappend results [list $key $ok $detail]
+    puts "flow_check: $key [expr {$ok ? {pass} : {FAIL}}] $detail"
 }
 
 load_stage $stage
@@ -38,6 +39,23 @@ puts -nonewline $channel $text
 close $channel
 set lines [lsearch -all -inline -not [split [string trim $text] \n] {}]
 record flow_unconstrained [expr {![llength $lines]}] "[llength $lines] lines from check_setup [lindex $lines 0]"
+
+# In functional mode test_mode = 0 blocks the scan bypass, so a reset pin reaches the registers of its own
+# synchronizer alone. A path to any other endpoint means that synthesis merged the bypass into logic
+# where the case analysis no longer blocks it.
+set reset_paths [find_timing_paths -from [get_ports {core_rst_n smp_rst_n}] -path_delay max -group_path_count 20 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+set strays {}
+foreach path $reset_paths {
+    set pin [get_property $path endpoint]
+    set endpoint [get_full_name $pin]
+    if {[string match {u_*_reset.*} $endpoint]} continue
+    # the gate where the case analysis stops a path can show as its end
+    if {![$pin is_top_level_port] && ![regexp {^(SDF|DFF|ICG)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend strays $endpoint
+}
+record flow_reset_paths [expr {[llength $reset_paths] && ![llength $strays]}] \
+    "[llength $reset_paths] worst paths from the reset pins, [llength $strays] beyond their synchronizers [lindex $strays 0]"
 
 # macros fixed, inside the core, on the manufacturing grid and apart from each other
 set core [$block getCoreArea]

@@ -211,10 +211,16 @@ foreach inst $early_gates {
 }
 estimate_parasitics -placement
 
-# port registers that the tree clocks far from their mean move to a nearby leaf of the same
-# source whose arrival lies nearer the mean, because the tree builder balances all registers
-# and leaves a few of them at the far edges outside the port skew window
-set registers [port_registers $port_patterns]
+# the chains again, in the order of the clock leaves, so that most links join flops of one leaf and
+# need no hold buffer. The heads are port registers of scan_in, so they are
+# settled before the port-register step below.
+source flow/scan_stitch.tcl
+stitch_chains 1
+estimate_parasitics -placement
+
+# Port registers that the tree clocks far from the mean of their clock move to a nearby leaf of the
+# same source whose arrival lies nearer that mean, because the tree builder balances all registers
+# and leaves a few of them at the far edges outside the port skew window.
 set instances {}
 foreach inst [$block getInsts] {
     dict set instances [plain_name $inst] $inst
@@ -238,56 +244,52 @@ proc port_arrivals {registers} {
     set farthest [expr {max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values])}]
     list $arrivals $mean $farthest
 }
-lassign [port_arrivals $registers] arrivals mean spread_before
-set moves {}
-dict for {register arrival} $arrivals {
-    if {abs($arrival - $mean) <= $clock_port_window} continue
-    set clock_pin [[dict get $instances $register] findITerm CLK]
-    set current [$clock_pin getNet]
-    if {![dict exists $leaf_arrivals [$current getName]]} continue
-    set offset [expr {$arrival - [dict get $leaf_arrivals [$current getName]]}]
-    set source [[clock_source_net $current] getName]
-    lassign [lrange [$clock_pin getAvgXY] 1 2] x y
-    set best $current
-    set best_error [expr {abs($arrival - $mean)}]
-    # a leaf takes moved registers only up to its limit, which keeps the edges at its registers sharp
-    foreach leaf $leaves {
-        lassign $leaf net leaf_source leaf_x leaf_y
-        if {$leaf_source ne $source || abs($leaf_x - $x) + abs($leaf_y - $y) > $clock_port_reach * $dbu} continue
-        if {$net ne $current && [dict get $leaf_loads [$net getName]] >= $clock_leaf_limit} continue
-        set error [expr {abs([dict get $leaf_arrivals [$net getName]] + $offset - $mean)}]
-        if {$error < $best_error} {
-            set best $net
-            set best_error $error
+dict for {clock registers} [port_register_groups $port_patterns] {
+    lassign [port_arrivals $registers] arrivals mean spread_before
+    set moves {}
+    dict for {register arrival} $arrivals {
+        if {abs($arrival - $mean) <= $clock_port_window} continue
+        set clock_pin [[dict get $instances $register] findITerm CLK]
+        set current [$clock_pin getNet]
+        if {![dict exists $leaf_arrivals [$current getName]]} continue
+        set offset [expr {$arrival - [dict get $leaf_arrivals [$current getName]]}]
+        set source [[clock_source_net $current] getName]
+        lassign [lrange [$clock_pin getAvgXY] 1 2] x y
+        set best $current
+        set best_error [expr {abs($arrival - $mean)}]
+        # a leaf takes moved registers only up to its limit, which keeps the edges at its registers sharp
+        foreach leaf $leaves {
+            lassign $leaf net leaf_source leaf_x leaf_y
+            if {$leaf_source ne $source || abs($leaf_x - $x) + abs($leaf_y - $y) > $clock_port_reach * $dbu} continue
+            if {$net ne $current && [dict get $leaf_loads [$net getName]] >= $clock_leaf_limit} continue
+            set error [expr {abs([dict get $leaf_arrivals [$net getName]] + $offset - $mean)}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best ne $current} {
+            $clock_pin disconnect
+            $clock_pin connect $best
+            dict incr leaf_loads [$current getName] -1
+            dict incr leaf_loads [$best getName]
+            lappend moves $clock_pin $current
         }
     }
-    if {$best ne $current} {
-        $clock_pin disconnect
-        $clock_pin connect $best
-        dict incr leaf_loads [$current getName] -1
-        dict incr leaf_loads [$best getName]
-        lappend moves $clock_pin $current
-    }
-}
-estimate_parasitics -placement
-lassign [port_arrivals $registers] arrivals mean_after spread_after
-puts "cts: [dict size $registers] port registers, [expr {[llength $moves] / 2}] moved, farthest from the mean at slow [format %.1f $spread_before] ps before and [format %.1f $spread_after] ps after"
-
-# the moves load their new leaves and shift the mean, so they stay only if the spread narrowed
-if {$spread_after > $spread_before} {
-    foreach {clock_pin net} $moves {
-        $clock_pin disconnect
-        $clock_pin connect $net
-    }
     estimate_parasitics -placement
-    puts "cts: moves taken back"
-}
+    lassign [port_arrivals $registers] arrivals mean_after spread_after
+    puts "cts: $clock, [dict size $registers] port registers, [expr {[llength $moves] / 2}] moved, farthest from the mean at slow [format %.1f $spread_before] ps before and [format %.1f $spread_after] ps after"
 
-# the chains again, in the order of the clock leaves, so that most links join flops of one leaf and
-# need no hold buffer
-source flow/scan_stitch.tcl
-stitch_chains 1
-estimate_parasitics -placement
+    # the moves load their new leaves and shift the mean, so they stay only if the spread narrowed
+    if {$spread_after > $spread_before} {
+        foreach {clock_pin net} $moves {
+            $clock_pin disconnect
+            $clock_pin connect $net
+        }
+        estimate_parasitics -placement
+        puts "cts: $clock, moves taken back"
+    }
+}
 
 report_clock_skew -corner slow
 report_clock_skew -corner fast

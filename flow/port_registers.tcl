@@ -1,4 +1,6 @@
-set port_patterns {tx_* us_* res_* pt_*}
+# ports with an input or output delay against a clock in functional mode; the reset pins, scan_en and
+# test_mode reach nearly every register in shift mode and stay out
+set port_patterns {tx_* us_* res_* pt_* ts_* scan_in*}
 
 # the database escapes the brackets in instance names, the timer does not
 proc plain_name {inst} {
@@ -71,6 +73,55 @@ proc port_registers {patterns} {
         }
     }
     return $registers
+}
+
+# clock domain of a flop, traced back through clock gates and buffers to a port
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# the port registers of each clock, as a dict of clock port to a dict of register to clock pin
+proc port_register_groups {patterns} {
+    upvar port_count port_count
+    set registers [port_registers $patterns]
+    set groups {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [plain_name $inst]
+        if {![dict exists $registers $name]} continue
+        set clock [clock_port [$inst findITerm CLK]]
+        if {$clock eq ""} {
+            error "port register $name has no clock port"
+        }
+        dict set groups $clock $name [dict get $registers $name]
+    }
+    return $groups
 }
 
 # rising clock arrival at a pin, midway between the early and the late edge, or empty

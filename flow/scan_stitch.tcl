@@ -2,37 +2,7 @@
 # back down the east half, so both ends lie near the south pins. Once the tree stands, the chains are
 # stitched again in the order of their clock leaves.
 
-# clock domain of a flop, traced back through clock gates and buffers to a port
-proc clock_port {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set iterm [$inst findITerm CLK]
-        } elseif {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
-            set iterm [$inst findITerm A]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
+source flow/port_registers.tcl
 
 proc output_net {inst pin} {
     set block [ord::get_db_block]
@@ -131,25 +101,104 @@ proc chain_order {members {arrivals {}}} {
     return $order
 }
 
-# The two ends of a chain are port registers, held to the port skew window around the mean clock at
-# every corner, so each end takes the flop nearest that mean at both corners from among its
-# scan_end_choice neighbours.
-proc settle_ends {members corners means} {
-    global scan_end_choice
-    foreach end {head tail} {
-        set best 0
-        set best_error ""
-        for {set index 0} {$index < min($scan_end_choice, [llength $members])} {incr index} {
-            set leaf [[[[lindex $members $index 2] findITerm CLK] getNet] getName]
-            set error [tcl::mathfunc::max {*}[lmap times $corners mean $means { expr {abs([dict get $times $leaf] - $mean)} }]]
-            if {$best_error eq "" || $error < $best_error} {
-                set best $index
-                set best_error $error
+# a flop whose clock passes a clock gate
+proc behind_gate {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return 0
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
             }
         }
-        set members [lreverse [linsert [lreplace $members $best $best] 0 [lindex $members $best]]]
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![regexp {^(BUF|HB|CKINV|INV)} $master]} {
+            return 0
+        }
+        set iterm [$inst findITerm A]
     }
-    return $members
+    return 0
+}
+
+# The tail of a chain drives scan_out in shift mode alone, so it takes the flop nearest the mean clock of
+# all the domain's flops at both corners from among the scan_end_choice nearest the end of the chain.
+proc settle_tail {members corners means} {
+    global scan_end_choice
+    set members [lreverse $members]
+    set best 0
+    set best_error ""
+    for {set index 0} {$index < min($scan_end_choice, [llength $members])} {incr index} {
+        set leaf [[[[lindex $members $index 2] findITerm CLK] getNet] getName]
+        set error [tcl::mathfunc::max {*}[lmap times $corners mean $means { expr {abs([dict get $times $leaf] - $mean)} }]]
+        if {$best_error eq "" || $error < $best_error} {
+            set best $index
+            set best_error $error
+        }
+    }
+    lreverse [linsert [lreplace $members $best $best] 0 [lindex $members $best]]
+}
+
+# The head of a chain is the port register of its scan_in, held to the port skew window around the mean
+# clock of the functional port registers. Most strips hold only gated flops, whose branches may reach far
+# from that mean, so each head is taken from all the domain's flops that are neither gated, SRAM read
+# registers, synchronizer first stages nor tails: the one nearest the mean at both corners among the
+# scan_end_choice nearest the chain's start.
+# It leaves its own chain for the one that it heads.
+proc settle_heads {chains first last domain corners means} {
+    global scan_end_choice scan_head_exclude sync_pattern
+    set tails {}
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        dict set tails [lindex $chains $chain end 2] 1
+    }
+    set eligible {}
+    foreach flop $domain {
+        set inst [lindex $flop 2]
+        if {[dict exists $tails $inst] || [behind_gate $inst] || [string match $sync_pattern [$inst getName]]
+            || [string match $scan_head_exclude [plain_name $inst]]} continue
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        set error [tcl::mathfunc::max {*}[lmap times $corners mean $means { expr {abs([dict get $times $leaf] - $mean)} }]]
+        lappend eligible [list {*}$flop $error]
+    }
+    set taken {}
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        lassign [lindex $chains $chain 0] x y
+        set near {}
+        foreach flop $eligible {
+            if {[dict exists $taken [lindex $flop 2]]} continue
+            lappend near [list {*}$flop [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]]
+        }
+        if {![llength $near]} {
+            error "no flop is left to head chain $chain"
+        }
+        set best ""
+        foreach flop [lrange [lsort -integer -index 4 $near] 0 [expr {$scan_end_choice - 1}]] {
+            if {$best eq "" || [lindex $flop 3] < [lindex $best 3]} {
+                set best $flop
+            }
+        }
+        set head [lindex $best 2]
+        dict set taken $head 1
+        for {set other $first} {$other <= $last} {incr other} {
+            set members [lindex $chains $other]
+            set index [lsearch -exact -index 2 $members $head]
+            if {$index >= 0} {
+                lset chains $other [lreplace $members $index $index]
+            }
+        }
+        lset chains $chain [linsert [lindex $chains $chain] 0 [lrange $best 0 2]]
+    }
+    return $chains
 }
 
 # the net that a chain starts from: the scan_in port's net, or the output of its port buffer
@@ -255,18 +304,35 @@ proc stitch_chains {by_leaf} {
     lappend chains [chain_order $smp_flops $arrivals]
 
     if {$by_leaf} {
-        foreach domain [list $core_flops $smp_flops] first [list 0 $core_chains] last [list [expr {$core_chains - 1}] $core_chains] {
-            set means {}
+        # the functional port registers but the heads, by clock
+        global port_patterns
+        set head_groups [port_register_groups [lsearch -all -inline -not $port_patterns scan_in*]]
+        foreach domain [list $core_flops $smp_flops] clock {core_clk smp_clk} first [list 0 $core_chains] \
+                last [list [expr {$core_chains - 1}] $core_chains] {
+            set tail_means {}
             foreach times [list $arrivals $slow_arrivals] {
                 set sum 0.0
                 foreach flop $domain {
                     set sum [expr {$sum + [dict get $times [[[[lindex $flop 2] findITerm CLK] getNet] getName]]}]
                 }
-                lappend means [expr {$sum / [llength $domain]}]
+                lappend tail_means [expr {$sum / [llength $domain]}]
             }
+            if {![dict exists $head_groups $clock]} {
+                error "no functional port register of $clock"
+            }
+            set pins [dict values [dict get $head_groups $clock]]
+            set head_means {}
+            foreach corner {fast slow} {
+                set values [lmap pin $pins { clock_arrival $pin $corner }]
+                lappend head_means [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+            }
+            puts [format "scan: %s heads against the mean of %d port registers, %.1f ps at fast and %.1f ps at slow" \
+                $clock [llength $pins] {*}$head_means]
+            set corners [list $arrivals $slow_arrivals]
             for {set chain $first} {$chain <= $last} {incr chain} {
-                lset chains $chain [settle_ends [lindex $chains $chain] [list $arrivals $slow_arrivals] $means]
+                lset chains $chain [settle_tail [lindex $chains $chain] $corners $tail_means]
             }
+            set chains [settle_heads $chains $first $last $domain $corners $head_means]
         }
     }
 
@@ -347,7 +413,7 @@ proc stitch_chains {by_leaf} {
         $gate setLocation {*}[$last getLocation]
         $gate setPlacementStatus PLACED
         [$gate findITerm A] connect $net
-        puts "scan chain $chain: [llength $members] flops"
+        puts "scan chain $chain: [llength $members] flops, head [plain_name [lindex $members 0]]"
         incr chain
     }
     set removed [remove_dead_buffers [dict values $old]]

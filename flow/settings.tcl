@@ -151,6 +151,9 @@ set sync_pattern {*u_sync*stage1_q*}
 set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_band_height 20.0
 set scan_end_choice 200
+# A chain head is a port register of scan_in in functional mode, so it is no flop behind a clock gate
+# and no SRAM read register, whose gated branches may reach far from the mean clock.
+set scan_head_exclude {*.u_sram.rdata*}
 
 # spare cells
 # Groups stand on spare_lines lines over the core height and every spare_reach or less along each free
