@@ -37,7 +37,7 @@ endef
 # is then a plain input of the views and checks below.
 ifndef LAYOUT_GIVEN
 $(eval $(call stamp,synth,tools/synth.tcl $(SDC_FUNC) $(RTL)))
-$(eval $(call stamp,floorplan,flow/floorplan.tcl $(SETTINGS) $(BUILD)/1_synth.v))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pin_places.tcl $(SETTINGS) $(BUILD)/1_synth.v))
 $(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(SETTINGS) $(BUILD)/2_floorplan.odb))
 $(eval $(call stamp,tap,flow/tap.tcl $(SETTINGS) $(BUILD)/3_scan_swap.odb))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(SETTINGS) $(BUILD)/4_tap.odb))

@@ -171,45 +171,8 @@ foreach channel $channels {
 # routing layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# pins by side, on the part of each edge that no macro covers
-set spans [dict create left * right * top * bottom $core_x0-[expr {$field_start - $pin_clearance}]]
-# the pass-through outputs follow their inputs, below
-foreach {side patterns} $pin_sides {
-    set patterns [lsearch -all -inline -not $patterns pt_out*]
-    if {$patterns eq ""} continue
-    set_io_pin_constraint -region $side:[dict get $spans $side] -pin_names $patterns
-}
-# Each pass-through output stands at the height of its input, in bit order, so that instances side by
-# side join with straight wires.
-set pass_in {}
-set pass_mirror {}
-foreach port [lsort -dictionary [lmap pin [get_ports pt_in*] {get_full_name $pin}]] {
-    regsub {^pt_in} $port pt_out partner
-    lappend pass_in $port
-    lappend pass_mirror $port $partner
-}
-set_io_pin_constraint -group -order -pin_names $pass_in
-set_io_pin_constraint -mirrored_pins $pass_mirror
-# the clock enters at the middle of the free south edge
-set middle [expr {$die_width / 2}]
-if {[dict get $spans bottom] ne "*"} {
-    lassign [split [dict get $spans bottom] -] from to
-    set middle [expr {($from + $to) / 2}]
-}
-set_io_pin_constraint -region bottom:[expr {$middle - 6}]-[expr {$middle + 6}] -pin_names core_clk
-
-# The M5 straps reach the outer rails at the die edge, so no north or south pin may stand on their
-# columns. Over the kernel table the SRAM grid adds M5 straps at half the pitch, so no north pin
-# stands there either.
-set keepout 0.1
-set excluded {}
-for {set strap [expr {$core_x0 + $m5_offset}]} {$strap < $die_width} {set strap [expr {$strap + $m5_pitch}]} {
-    set from [expr {$strap - $m5_width / 2 - $keepout}]
-    set to [expr {min($strap + 1.5 * $m5_width + $m5_spacing + $keepout, $die_width)}]
-    lappend excluded -exclude top:$from-$to -exclude bottom:$from-$to
-}
-set kernel_west [expr {[[[$block findInst $kernel] getBBox] xMin] / double($dbu) - $macro_halo - $keepout}]
-lappend excluded -exclude top:$kernel_west-$die_width
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.144 {*}$excluded
+# Every signal pin stands where the abstract of release 1.4 has it, because the chip's top level is
+# built around that abstract. The places came from the pin rules of the Design plan, section Pins.
+source flow/pin_places.tcl
 
 save_stage 2_floorplan
