@@ -17,10 +17,19 @@ place_pass_registers
 source flow/spares.tcl
 place_spares
 
+# SRAM read registers in their channel when held, after the spares so that they take free sites
+source flow/read_registers.tcl
+if {$read_register_hold ne "none"} {
+    place_read_registers
+}
+
 # first placement, for the chain order only
 global_placement -density $place_density -skip_initial_place
 source flow/scan_stitch.tcl
 stitch_chains 0
+if {$read_register_hold eq "first"} {
+    release_read_registers
+}
 
 # a buffer at every port but the clocks, after the chains so that scan_out gets one behind its gate
 buffer_ports -buffer_cell $port_buffer
@@ -73,5 +82,6 @@ puts "place: setup at slow, wns [format %.1f $wns] ps, tns [format %.1f $tns] ps
 report_design_area
 puts "place: instances [llength [get_cells *]]"
 check_spares place
+report_read_registers place
 
 save_stage 6_place

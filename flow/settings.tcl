@@ -144,6 +144,21 @@ set pass_first_x 1.0
 set pass_second_gap 8.0
 set pass_reach 20.0
 
+# SRAM read registers. The placer puts them where their wires are shortest, which for up to a third of a
+# history SRAM's is beside the read-mux cells that they feed. Held in front of their SRAM's pins through
+# every global placement (place) or through the first alone (first), they cost setup slack, hold cells
+# and global-route overflow (Design plan, section Floorplan), so the release leaves them free (none).
+# READ_REGISTER_HOLD in the environment repeats those trials in a build folder of their own.
+set read_register_pattern {*.u_sram.rdata*}
+set read_register_reach 8.0
+set read_register_hold none
+if {[info exists ::env(READ_REGISTER_HOLD)]} {
+    set read_register_hold $::env(READ_REGISTER_HOLD)
+}
+if {$read_register_hold ni {none first place}} {
+    error "settings: read_register_hold is '$read_register_hold', not none, first or place"
+}
+
 # scan
 set scan_chains 16
 set smp_chain 15
