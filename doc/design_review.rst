@@ -17,8 +17,10 @@ release 1.3 change before it was made. L1 and L2 come from a reading of
 release 1.3, and M1 to M5 from a review of the spare-cell change of release
 1.4 before it was made. N1 and N2 come from a reading of release 1.4, Q1 to
 Q7 from a review of the metal-only ECO of release 1.5 before it was made, and
-Q8 and Q9 are hazards of the release 1.5 change itself. A later change to the
-architecture is reviewed in the same way before it is made.
+Q8 and Q9 are hazards of the release 1.5 change itself. T1 to T5 come from a
+review of release 1.5, and U1 to U5 from a review of the release 1.6 change
+before it was made. A later change to the architecture is reviewed in the
+same way before it is made.
 
 Bench runs are named by their ``test=`` setting. The status is that of the
 covering tests and runs.
@@ -707,25 +709,27 @@ covering tests and runs.
        tree's port-register step never sees it, and the README's 30 ps row
        is measured on the narrower set.
      - medium
-     - Sign-off also times the 16 ``scan_in`` ports, whose first chain
-       flops are port registers to it, while the script and the tree step
-       take only the ports named ``tx_*``, ``us_*``, ``res_*``, ``pt_*``
-       and ``ts_*`` (Design plan, section Clock tree). Three of those flops
-       are history SRAM read registers at +21.5 to +27.8 ps from the mean.
-       A metal-only release cannot change the tree, so the row stays open
-       for the next release that may change the base layers.
-     - sign-off's ``port_skew`` items in runs r24 and r30
-     - open
+     - The port registers are those of every port with a delay in
+       functional mode, ``scan_in*`` among them, grouped by clock, in the
+       tree's step and in the script. The chains are stitched before the
+       step, and the heads are ungated flops that are no SRAM read
+       registers, settled against the mean of the functional port
+       registers (Design plan, sections Scan and Clock tree). The read
+       register lies far from its SRAM because the first, wire-driven
+       global placement puts it beside the read-mux cells that it feeds,
+       before any chain link exists (run r33).
+     - sign-off's ``port_skew`` items and the port-skew script on the same
+       set (runs r33 and r34)
+     - done (r34)
    * - N2
      - With the spare cells, hold repair on register D inputs rose from 808
        to 930 cells and in ``u_cancel`` from 53 to 84 (run r24).
      - low
-     - Listed with its cause, the spare groups standing in the rows that
-       the flow's own spread would have given to the register clusters of
-       the north field (run r20). No action in release 1.5, which keeps the
-       base layers.
-     - runs r20 and r24
-     - open
+     - The spare groups are unchanged. In release 1.6 the layout has 1,437
+       hold cells against 1,444, 819 on register D inputs against 930 and 56
+       in ``u_cancel`` against 84 (run r33).
+     - ``make hold-buffers`` in runs r33 and r34
+     - done (r34)
    * - Q1
      - ``[frozen]`` ``layers`` names layers that must stay unchanged, so
        naming the signal layers fails every rerouted net, and sign-off
@@ -813,3 +817,107 @@ covering tests and runs.
      - ``test=lms_symbol`` (first symbol after a core reset) and the
        four-state reset check (run r29)
      - done (r29)
+   * - T1
+     - The netlist run of the four-state reset check started the
+       descriptor queue's 38 pointer, handshake and synchronizer registers
+       at 0 by force through reset, because its flush requests had no reset
+       and a gate netlist could not resolve their unknown start. It showed
+       one start value only.
+     - medium
+     - During its own reset each side sets its request without reading it,
+       once a flush is owed and no acknowledgement is up, with the edges of
+       a known start unchanged. The netlist run forces no register (Design
+       plan, section Registers without reset).
+     - the reset check without forces, failing on the routed netlist of
+       release 1.5 (run r32) and passing on the 1.6 netlist (run r34)
+     - done (r34)
+   * - T2
+     - The spare register of release 1.5 and its seven gates stood outside
+       the scan chains, and their fault coverage was never measured.
+     - low
+     - The register that holds ``LMS_EN`` for the symbol is an ordinary
+       register of the sources, stitched into a chain.
+     - the scan-shift check and sign-off's scan items (run r34)
+     - done (r34)
+   * - T3
+     - The metal-only stage measured a spare's distance from cell centres
+       and the spare check from cell origins, so one register counted
+       within 50 um by the check was 54.7 um away for the stage (run r28).
+     - low
+     - Both measure between cell centres (Design plan, section Spare
+       cells).
+     - the spare check on the layouts of releases 1.5 and 1.6 (runs r32
+       and r34)
+     - done (r34)
+   * - T4
+     - The bench run ``lms_symbol`` held ``res_ready`` at 1 on one seed and
+       read H back after its last write for groups 0 to 6 only.
+     - low
+     - ``make lms-symbol-check`` runs the same writes on its own case with
+       random ``res_ready`` stalls over three seeds and reads H back in all
+       60 groups, beside sign-off's bench (Design plan, section Sign-off).
+     - the check, failing on release 1.4's cancel unit and passing on the
+       1.6 sources (run r32)
+     - done (r32)
+   * - T5
+     - The record run r30 ended with exit code 2 on a full disk, and the
+       verdict of ``celle_ec`` came from a rerun on the same build.
+     - low
+     - The 1.6 record run started with room for every folder that it
+       writes, and ran through once.
+     - run r34
+     - done (r34)
+   * - U1
+     - A plain reset of the flush requests breaks the flush. A reset to 0
+       keeps the request low through a long reset, so the core pops
+       descriptors queued before it, and drops it on a second pulse while
+       the pointer is not zero. A reset to 1 raises it over a stale
+       acknowledgement. The locked ``smp_reset`` case, a pulse of one
+       period, would catch none of it.
+     - high
+     - The behaviour is stated (Design plan, section Registers without
+       reset), and ``make queue-check`` drives the queue alone at both
+       clock ratios through long resets, second pulses, resets of each
+       side alone and a four-state start. ``make queue-variants`` runs it
+       on a copy with each plain reset and must see it fail.
+     - the queue check and its variants, and the reset check without forces
+       (runs r32 and r34)
+     - done (r34)
+   * - U2
+     - Sign-off's bench holds twelve runs at most, and the eleven runs of
+       release 1.4 with ``lms_symbol`` are twelve, so a new bench run would
+       fail the design check.
+     - high
+     - New stimulus goes into the project's own checks (``make
+       lms-symbol-check``, ``make queue-check``).
+     - sign-off's design and bench checks (run r34)
+     - done (r34)
+   * - U3
+     - The chains were stitched again after the tree's port-register step,
+       with heads chosen against the mean of all the domain's flops, so
+       adding ``scan_in*`` to the step would move flops that then stop
+       being heads.
+     - medium
+     - The heads are settled before the step, against the mean of the
+       functional port registers, and gated flops and SRAM read registers
+       are kept off them.
+     - sign-off's clocks check and the port-skew script on the same set
+       (runs r33 and r34)
+     - done (r34)
+   * - U4
+     - Taking every register timed from a port in either mode brings in the
+       reset pins' shift-mode paths to nearly every register, mixes the
+       means of ``smp_clk`` and ``core_clk``, and would undo the slot-gate
+       raising.
+     - medium
+     - The set is the functional-mode ports with a delay, grouped by clock.
+     - the register counts of the record and the hold cells by class (runs
+       r33 and r34)
+     - done (r34)
+   * - U5
+     - The views read-back passes only through its listed row, which
+       nothing in this release changes.
+     - low
+     - The row stays, with figures no worse than in release 1.4.
+     - the read-back in run r34
+     - done (r34)

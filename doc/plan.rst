@@ -255,7 +255,15 @@ Each domain has its own active-low reset pin, ``core_rst_n`` and
 of any width acts, and both assertion and release then pass through the
 domain's synchronizer. These catch flops are the only asynchronous clears in
 the design, because ASAP7's scan flops have no asynchronous reset. All other
-registers take the synchronized reset synchronously.
+registers take the synchronized reset synchronously. In shift mode
+``test_mode`` passes the pin straight to the registers. The pin first meets an
+AND with ``test_mode`` on a net that synthesis keeps, so that the case
+analysis ``test_mode`` = 0 blocks every path from the pin in functional mode.
+Written as a plain select, the bypass was once built as one OA222 with a
+redundant term through which the pin stayed sensitized, and the layout then
+timed the pin to every reset load within its port budget (run r33). The flow
+check fails if a path from a reset pin ends at a register or clock gate
+outside its synchronizer.
 
 ``tx_ready``, ``us_ready`` and ``res_valid`` are forced low by the
 synchronized reset, so a neighbour sees them change only after a clock edge. A transfer taken at the
@@ -286,6 +294,194 @@ shift     both clocks at 100 MHz from the tester, ``scan_en`` = 1 opens
           every clock gate through its test input, ``test_mode`` = 1
           drives the resets straight from the pins
 ========  ==============================================================
+
+Registers without reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the synthesized netlist 2,616 of the 16,546 flops have a reset, four of
+them the asynchronously cleared catch flops of the reset synchronizers, and
+the other 13,930 have none. A register without reset starts unknown after
+power-up. The classes below give the reason why that start reaches no control
+output and no register with a reset. The reason must hold in a gate netlist
+too, where an unknown select or enable stays unknown, while RTL simulation
+takes an unknown ``if`` condition as false.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 37 45
+
+   * - class
+     - registers
+     - why the unknown start is safe
+   * - reset synchronizer stages
+     - ``u_core_reset`` and ``u_smp_reset``: ``sync1_q``, ``rst_q``
+     - Their input is the catch flop, which the pin clears asynchronously. The
+       synchronized reset is therefore known from the second edge after the
+       pin falls and stays asserted until four edges after the pin rises. In
+       shift mode the pin drives the reset directly.
+   * - synchronizer stages of the descriptor queue
+     - ``u_align.u_fifo``: ``u_sync_wr_flush``, ``u_sync_rd_flush``,
+       ``u_sync_wr_gray``, ``u_sync_rd_gray`` (``stage1_q``, ``stage2_q``)
+     - Each stage samples a register of the other domain that becomes known
+       during that domain's reset. The acknowledgements have a reset, the
+       requests are set during the reset and the Gray pointers are zeroed by
+       the flush. A stage is known two edges after its source, and the side
+       that reads it is busy until the flush is over.
+   * - pass-through
+     - ``u_passthrough``: ``first_q``, ``second_q``
+     - The stages have no reset by specification (Interface, section
+       Pass-through). No register of the block reads them, and ``pt_out`` is
+       known two ``core_clk`` edges after ``pt_in``.
+   * - pointers and words zeroed by the flush
+     - ``u_align.u_fifo``: ``wr_bin_q``, ``wr_gray_q``, ``rd_bin_q``,
+       ``rd_gray_q``, ``words_q``
+     - A reset of either domain starts a flush of both sides. Each side zeroes
+       its pointer, and the write side its words, when it sees the other
+       side's request or when its own request meets the acknowledgement. Both
+       sides stay busy from the reset until both handshakes are over, so
+       nothing is pushed or popped and ``rd_valid`` is 0 while a pointer is
+       unknown.
+   * - flush requests
+     - ``u_align.u_fifo``: ``wr_req_q``, ``rd_req_q``
+     - Set during the side's own reset once a flush is owed and the other
+       side's acknowledgement is low (see below).
+   * - pipeline data qualified by a valid bit
+     - ``u_capture``: ``in_type``, ``in_data`` (``in_valid``), ``hist_slot``,
+       ``hist_macro``, ``hist_addr``, ``hist_wdata`` (``hist_we``).
+       ``u_sequencer``: ``cmd_b``, ``cmd_start``, ``cmd_first``,
+       ``cmd_slot``, ``cmd_step`` (``cmd_valid``), ``delay_addr``,
+       ``delay_first``, ``delay_last``, ``delay_load_a``, ``delay_load_b``,
+       ``delay_inst`` (``delay_valid``). ``u_product``: stages ``s1_*`` to
+       ``s8_*`` (``valid``). ``u_cancel``: ``a_first``, ``a_y``, ``a_k``,
+       ``a_position`` (``a_valid``), ``b_k``, ``b_position``, ``b_shift``,
+       ``b_slot``, ``b_y``, ``b_biased`` (``b_valid``, ``b_lms``), ``spill``
+       (``spill_count``), ``g_slot[*].data`` (``slot_valid``). ``u_lms``:
+       ``queue`` (``count``), ``word_data`` (``word_valid``), stages ``s1_*``
+       to ``s6_*`` (``valid``). ``u_lanes``: ``tap_copy`` and the lanes'
+       ``k_neg``, ``k_one``, ``k_two``, ``product_sum_q``,
+       ``product_carry_q``, ``product_neg_q``, ``term_q`` (``valid`` of the
+       lane array).
+     - Each read is gated by the valid bit, count or state in parentheses,
+       which has a reset. The gated term is 0 in a gate netlist as in the RTL,
+       so no enable, clock-gate enable or state is taken from the data. The
+       sideband bits (``cmd_b``, ``cmd_start``, ``cmd_first``, ``delay_*``
+       and the product stages' ``_b``, ``_clear`` and ``_zero``) are also
+       known when the reset ends, because their inputs come from registers
+       with a reset and their clocks run in reset.
+   * - datapath loaded before it is read
+     - ``u_lanes``: the lanes' ``g_accumulate[*].value`` and ``hold``.
+       ``u_capture``: ``assembly``. ``u_cancel``: ``estimate``. ``u_lms``:
+       ``coef_buffer``. ``u_window``: the top entries of ``window_a`` and
+       ``window_b``, and ``chain``.
+     - Each is written as a whole before the first read that a valid bit
+       admits. The accumulator is loaded, not added to, at the first tap of a
+       group, and the hold register at the last tap, before ``landing``. A
+       history word is formed from fields that the same capture has written.
+       The estimate is taken while its beat waits in stage a, and a
+       coefficient word fills the buffer before ``coef_valid`` rises. The top
+       window entry takes the first product of a frame while ``write_clear``
+       zeroes the entries below it, and the chain is loaded from a window
+       before the lanes read it (it also shifts in zeros while the core is in
+       reset).
+   * - memory contents and SRAM read registers
+     - The macros of ``u_history.g_macro[*].u_sram``,
+       ``u_coef.g_macro[*].u_sram`` and ``u_kernel.u_sram``, and their read
+       registers ``rdata``.
+     - The coefficient macros are cleared after each core reset before the
+       ports accept a beat. A history slot is read only while it holds a
+       symbol that capture has completed. The kernel table keeps its contents
+       through reset and must be written after power-up (Interface, section
+       Configuration registers). A read register loads at the edge after a
+       read, through a gate enabled by ``read_q``, which has a reset, and its
+       user reads it at a fixed stage after the read.
+   * - held configuration
+     - ``u_cancel.lms_en_symbol``
+     - The register follows ``lms_en`` while the first beat of a symbol waits
+       in stage a. Its value counts only for later beats of a cancelled
+       symbol, and a beat is cancelled only after its symbol's first beat has
+       had its verdict, so the register is loaded before it counts
+       (Interface, section Reading LMS_EN). A beat taken with ``cancel_mode`` low forms ``b_lms`` = 0
+       whatever the register holds.
+   * - clock gates
+     - the enable latch of each ``ICGx1`` in ``ec_clock_gate``
+     - The enable is forced to 1 while the domain is in reset. Outside reset
+       each enable is a term of registers with a reset, or is gated by one.
+
+``out_word_q`` has a reset, but its data bits take the data of stage b at
+every edge while the port is empty. ``res_data`` is therefore unknown while
+``res_valid`` is 0 until the first residual, while ``res_first`` and
+``res_flags`` come from flag bits with a reset and are always known.
+
+The flush requests of the descriptor queue are control registers without
+reset. A side that is reset owes a flush and raises its request once the
+acknowledgement of any earlier flush has fallen, because a request raised
+over a stale acknowledgement could pass unseen. Until release 1.5 the request
+was raised only in the branch taken when a test of the request itself failed.
+RTL simulation took its unknown start as 0 and raised it, while a gate
+netlist kept it unknown, and the netlist run of the release 1.5 reset check
+forced the 38 flops of the queue other than its words to 0 through reset.
+From release 1.6 a side sets its request during its own reset without reading
+it, as soon as the flush is owed and the acknowledgement is low, and holds it
+there. For a known start the request rises and falls at the same edges as
+before.
+
+A variant of the check's bench dumped every flop of the RTL and of the
+netlist at the release of the resets, 400 cycles later and after the sounding
+symbol. No flop of the release 1.6 netlists is unknown where the RTL flop is
+known. The release 1.5 sources leave ``wr_req_q`` unknown at the release, and
+with it the read pointer and the synchronizers behind it (15 flops), and the
+events of the sounding symbol then make ``us_ready`` unknown. Every other
+register without reset reaches a control register or a control output only
+through a term that a register with a reset qualifies, so no other RTL change
+was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - netlist (both pins low together for 48 ``core_clk`` cycles)
+     - flops unknown only in the netlist
+     - result
+   * - release 1.5, routed (ECO layout, run r30)
+     - 15
+     - fails, with ``us_ready`` unknown from cycle 2,404 after the release,
+       not 1 within 5,000 cycles, and 0 of 3,840 residuals
+   * - release 1.5 sources, synthesized
+     - 15
+     - fails with the same lines
+   * - release 1.6, synthesized
+     - 0
+     - passes, 3,840 residuals with flags 10
+   * - release 1.6, routed
+     - 0
+     - passes, 3,840 residuals with flags 10
+
+On the release 1.6 netlists 10,795 flops are unknown when the resets are
+released, every one of them in a class above. After the sounding symbol 1,292
+remain unknown. They are history read registers that no read has loaded
+(720), product stages of the positions past subcarrier 3839, which the zero
+flag replaces by 0 at the window (470), spill entries that were never written
+(70), and the top entry of ``window_b``, since the check sends no symbol b
+(32).
+
+The check holds both reset pins low together. With the bench's reset
+sequence changed, a power-up in which one domain's reset ends before the
+other's begins leaves the flush handshake unknown in four-state simulation,
+in either order. A side raises its request only while it sees the other
+side's acknowledgement low, and that acknowledgement is unknown until the
+other domain has been reset, after which it follows the unknown request. The
+RTL then loses the descriptor and the symbol passes uncancelled
+(``res_flags`` 01), and the synthesized netlist makes ``us_ready`` unknown
+470 cycles after the second release. Random two-state starts of the RTL
+completed the flush and cancelled the symbol in both orders (three seeds
+each), so the loss is a limit of four-state simulation rather than of the
+logic. A change local to the queue would have to raise a request over an
+acknowledgement that may be stale, which alters the handshake for a known
+start. Pins held low together for 8 and 24 cycles passed after the release
+as 48 cycles do, while at 8 cycles the bench's checks in reset began before
+the synchronized reset had acted. These variants ran on the RTL and the
+synthesized netlist only, not on the routed netlist, and are not part of the
+check.
 
 Lane clock gates
 ~~~~~~~~~~~~~~~~
@@ -344,9 +540,19 @@ tree stands. The second time, the registers of each clock leaf follow each
 other, the leaves of one parent net stay together, and within each 20 um band
 of the strip the leaves run from the latest clock arrival to the earliest. A
 link between two leaves then launches no earlier than it captures, and a link
-within a leaf needs no hold cell. The two ends of each chain are port
-registers, so each end is the register nearest the mean clock arrival at SS
-and FF among the 200 nearest it in the chain.
+within a leaf needs no hold cell.
+
+``scan_in`` keeps its input delay and the setup check at the SI pins in
+functional mode, so the head of each chain is a port register. Most strips
+hold only gated flops, so the heads are taken from all the flops of the
+chain's clock that are not behind a clock gate, not SRAM read registers, not
+the first stage of a synchronizer and not a tail: each head is the one nearest
+the mean clock arrival of the functional port registers at SS and FF among the
+200 such flops nearest the chain's start, and it leaves its own chain. The
+tail drives ``scan_out`` in shift mode alone and is the flop nearest the mean
+of all the domain's flops among the 200 nearest the end of its chain. The
+heads are settled before the clock tree's port-register step, which then
+counts them.
 
 Floorplan
 ---------
@@ -468,6 +674,25 @@ carry at most about 350 nets and stay at 9.5 um. The west band pays for the
 wider channels. At placement its cells cover 13 to 16% of its area (run r16),
 because it holds only capture, configuration, alignment, the sequencer and the
 first pass-through stage with its hold cells.
+
+The placer, not the floorplan, puts the read registers. Most stand in their
+channel, but the first global placement, which is driven by wire length alone
+and runs before any chain link exists, puts up to a third of a history SRAM's
+read registers beside the read-mux cells that they feed, near their users in
+the west. In release 1.6 the farthest stands 198 um from its SRAM (history
+SRAM 8), and 8 to 34 of each history SRAM's 120 lie more than 40 um away
+(run r33). The read register ``rdata[27]`` of history SRAM 7, 190 um away in
+run r24, stood beside its read-mux cells after that first placement already,
+on the inputs of release 1.5, so the chain links were not the cause (run
+r33). The harm of run r24 was that such a register, on a gated
+branch far from its SRAM, became a chain head and so a port register; heads
+are now chosen from ungated flops that are no read registers (section Scan).
+Held in front of their SRAM's pins through every global placement, the read
+registers cost 30 ps of setup slack in the flow, 296 more hold cells (1,733,
+over the 1,444 of release 1.4) and twice the global-route overflow; held
+through the first placement alone, they still stood up to 102 um away, and
+the layout missed hold by 1.2 ps at FF with 1,710 tracks of overflow (run
+r33). The release therefore leaves them to the placer.
 
 The macros stand at these x ranges of the die, as placed by the floorplan
 script.
@@ -593,8 +818,21 @@ plan was a balanced trunk by hand to the centre of the core and on to taps in
 the lane field, the macro field and the port regions. The tree builder alone, bounded to 30 ps of
 skew on M5 wire resistance, already kept every port register within about
 18 ps of the mean at SS, so no hand trunk was built. After the tree, a port
-register far from the mean moves to a nearby leaf of the same source whose
-arrival is nearer the mean, at most 24 sinks a leaf.
+register far from the mean of its clock moves to a nearby leaf of the same
+source whose arrival is nearer that mean, at most 24 sinks a leaf, and the
+moves of a clock are taken back if they widen its spread.
+
+The port registers are the first registers behind the ports that carry an
+input or output delay against a clock in functional mode: ``tx_*``, ``us_*``,
+``res_*``, ``pt_*``, ``ts_*`` and ``scan_in*``. They are grouped by clock, and
+each group is held to its own mean. The reset pins, ``scan_en`` and
+``test_mode`` stay out, because their shift-mode paths reach nearly every
+register, which would mix the means of the two clocks and would move the
+cancel slot registers off the branches that the slot-gate step below raises.
+The port-skew script measures the same set. Until release 1.5 the set left
+out ``scan_in*``, whose first flops sign-off counts, and the stitching after
+the tree picked three gated SRAM read registers as heads, up to 27.8 ps from
+the mean (runs r24 and r33).
 
 Below the taps the tree builder balances gated and ungated branches together.
 A clock gate adds 65 to 100 ps at SS against 28 to 40 ps for a buffer, and the

@@ -364,6 +364,28 @@ model and are estimates.
      - 0
      - 13,114
      - `r31_release.rst <r31_release.rst>`_
+   * - r32
+     - 21b2d78
+     - sources of release 1.6: the folded change, the queue's flush requests known in reset, the queue check and the LMS_EN stall check, each seen failing on a bad copy; sign-off's function checks
+     - sign-off (function checks)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r32_sources.rst <r32_sources.rst>`_
+   * - r33
+     - ba6429a
+     - layout of release 1.6 with the pins of 1.4 and the new port-register set, two trials holding the SRAM read registers, and a whole sign-off trial (all but ``record`` pass)
+     - sign-off (trial)
+     - +40.3
+     - 0
+     - +7.4
+     - 370
+     - 0
+     - 13,106
+     - `r33_layout.rst <r33_layout.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the
