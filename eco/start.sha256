@@ -1,2 +1,2 @@
-3c5c217fb5a26971a260702ac29389cb10a82dd90f3362d478d26186b42c60b8  9_final.def
-ce5cf1d5cc41fb6453422a8fb7dcb8a429f51c41ae4e27f246cf11be7f1de7bc  9_final.v
+b3668c9732220c5329f8e01ee91fd6c6982e3e11c6612fc1ca7a322b9c4c310a  9_final.def
+d602c54ffd19183e26750810ddf32114a6da49d2c250872c7418cfba55fa394e  9_final.v
