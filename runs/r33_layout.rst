@@ -14,8 +14,10 @@ Flow figures are the flow's own; the sign-off figures come from a
 whole sign-off run on this build (``--out`` of its own), which is a trial of
 the record run r34, not a record.
 
-.. image:: r33_units.png
-   :alt: final layout of run r33, standard cells coloured by unit, spare cells in red
+.. image:: r34_units.png
+   :alt: final layout, standard cells coloured by unit, spare cells in red
+
+The picture is that of run r34, whose final DEF is byte for byte this one.
 
 Outline, macros, pins and LEF
 -----------------------------

@@ -345,3 +345,33 @@ SS, all pessimistic. They pass because ``signoff/pending`` lists
     PASS views readback slow: 0 optimistic and 33 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
     PASS views readback fast: 0 optimistic and 33 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
 
+
+Release 1.6 (run r34)
+---------------------
+
+``make views-readback`` ran in the record run r34 on the views of the 1.6
+layout. The LEF and both Liberty views have 717 pins whose names and
+directions equal those of the routed netlist, and the LEF is the one of
+release 1.4 byte for byte. Worst figure of each group at SS, in ps, as the
+check prints it (view, flat timing of the routed netlist on the SPEF view,
+their difference, and the largest difference at a single port)::
+
+    tx_*   setup                   -40.7    -41.5     +0.8  +0.8 tx_valid
+    tx_*   hold                    291.4    291.4     +0.1  +0.6 tx_data[41]
+    us_*   setup                   -74.9    -75.4     +0.4  +0.5 us_data[27]
+    us_*   hold                    301.2    300.0     +1.2  +16.1 us_data[31]
+    res_*  setup                   -91.1    -91.2     +0.0  +0.0 res_ready
+    res_*  clock to out, max       650.5    650.4     +0.2  +0.7 res_data[9]
+    pt_*   setup                  -142.9   -142.9     -0.0  +0.0 pt_in[80]
+    pt_*   clock to out, max       585.0    584.9     +0.1  +0.5 pt_out[256]
+    ts_*   setup                    31.3     32.6     -1.3  -1.4 ts_time[6]
+    ts_*   hold                     82.3     80.5     +1.8  +1.8 ts_time[6]
+
+The misses are the hold of 31 of the 32 ``us_data`` bits (all but
+``us_data[1]``), +9.7 to +16.1 ps at SS and +7.8 to +8.4 ps at FF, all
+pessimistic; ``us_valid`` now agrees within 5 ps. Against release 1.4 (+8.8 to
++16.2 ps and +7.2 to +8.5 ps at all 32 bits, and ``us_valid`` +5.4 ps at SS)
+no figure is worse::
+
+    PASS views readback slow: 0 optimistic and 31 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
+    PASS views readback fast: 0 optimistic and 31 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
