@@ -837,7 +837,9 @@ covering tests and runs.
      - low
      - The register that holds ``LMS_EN`` for the symbol is an ordinary
        register of the sources, stitched into a chain.
-     - the scan-shift check and sign-off's scan items (run r34)
+     - the scan-shift check through the 16 chains, with the register an
+       ``SDFHx1`` between ``u_cancel.a_first`` and ``u_cancel.b_k[11]`` in
+       its chain (run r34)
      - done (r34)
    * - T3
      - The metal-only stage measured a spare's distance from cell centres

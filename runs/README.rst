@@ -386,7 +386,29 @@ model and are estimates.
      - 0
      - 13,106
      - `r33_layout.rst <r33_layout.rst>`_
+   * - r34
+     - ec8a510
+     - clean checkout: the whole sign-off run with ``--record`` and the own checks, run once, SIGNOFF PASS (release 1.6)
+     - sign-off
+     - +40.3
+     - 0
+     - +7.4
+     - 370
+     - 0
+     - 13,106
+     - `r34_clean_checkout.rst <r34_clean_checkout.rst>`_
+   * - r35
+     - ec8a510
+     - release run on the build of r34, SIGNOFF PASS
+     - sign-off
+     - +40.3
+     - 0
+     - +7.4
+     - 370
+     - 0
+     - 13,106
+     - `r35_release.rst <r35_release.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the
-layouts of r04, r06 and releases 1.1, 1.3 and 1.4.
+layouts of r04, r06 and releases 1.1, 1.3, 1.4 and 1.6.

@@ -77,7 +77,9 @@ utilization and the views read-back by their listed rows:
 
 - scan shift through the 16 chains, lengths 416 to 1,077 (chains 0 to 14:
   1,075, 1,074, 1,071, eleven of 1,077 and 1,059; chain 15: 416), with the
-  register that holds ``LMS_EN`` for the symbol in a chain and no spare in any;
+  register that holds ``LMS_EN`` for the symbol (``u_cancel.lms_en_symbol``,
+  an ``SDFHx1``) linked from ``u_cancel.a_first`` to ``u_cancel.b_k[11]`` and
+  no spare in any chain;
 - the four-state reset check on the RTL and on the routed netlist, with no
   register forced, ``tx_ready`` and ``us_ready`` up 261 cycles after the
   release in both::
