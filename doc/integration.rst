@@ -16,11 +16,9 @@ chip's own routing is the chip's. The thirteen 256x128 SRAMs stand in one tier
 along the south edge from x = 20.52 um, and the 2048x39 kernel table stands at
 the east end, at x = 312.12 to 332.45 um and y = 0.14 to 166.74 um. Positions
 in these notes are in um from the die's south-west corner, and the figures of
-the layout are those of release 1.4 (run r24) unless another run is named.
-Release 1.5 keeps every cell and pin of release 1.4 and changes 14 nets in the
-metal and via layers (section Release 1.5), so these figures hold for it too,
-and its own sign-off figures are those of run r30.
-Releases up to 1.2 had an
+the layout are those of release 1.6 (run r34) unless another run is named.
+Release 1.6 builds every layer again with the outline, macros, pins and LEF
+of release 1.4 (section Release 1.6). Releases up to 1.2 had an
 outline of 338.04 x 169.02 um with the core inset by 1.08 um, and every
 position here moved with the new outline.
 
@@ -71,19 +69,22 @@ between them is assumed. All crossings between them are inside the block. In
 shift mode both clocks are driven from the tester at 100 MHz.
 
 The mean clock arrival at the registers behind the ports is the block's
-insertion delay. The table gives it for run r24 with the extracted
+insertion delay. The table gives it for run r34 with the extracted
 parasitics, together with the earliest and the latest of those registers
 against the mean, as ``make port-skew`` prints them. The ``core_clk`` rows
-cover the 740 registers behind the 642 ``tx_*``, ``us_*``, ``res_*`` and
-``pt_*`` ports, and the ``smp_clk`` rows the 37 registers behind ``ts_*``.
+cover the 749 registers behind the ``tx_*``, ``us_*``, ``res_*`` and ``pt_*``
+ports and ``scan_in[0]`` to ``scan_in[14]``, and the ``smp_clk`` rows the 37
+registers behind ``ts_*`` and ``scan_in[15]``, the ports with a delay in
+functional mode. Up to release 1.5 the rows left out the scan inputs, and
+gave 348.1 ps and 214.5 ps for ``core_clk`` (run r24).
 
 ============  ======  ============  ===================
 clock         corner  mean arrival  earliest, latest
 ============  ======  ============  ===================
-``core_clk``  SS      348.1 ps      -12.7 ps, +13.4 ps
-``core_clk``  FF      214.5 ps      -9.3 ps, +9.8 ps
-``smp_clk``   SS      126.8 ps      -1.4 ps, +1.5 ps
-``smp_clk``   FF      72.2 ps       -0.9 ps, +0.9 ps
+``core_clk``  SS      368.5 ps      -7.2 ps, +6.4 ps
+``core_clk``  FF      227.0 ps      -5.5 ps, +4.1 ps
+``smp_clk``   SS      126.9 ps      -4.2 ps, +1.7 ps
+``smp_clk``   FF      72.1 ps       -3.0 ps, +1.6 ps
 ============  ======  ============  ===================
 
 The limit on the port registers is 30 ps either side of the mean.
@@ -143,14 +144,14 @@ register stages have no reset and no enable, and the bus runs through either
 reset. The stage registers are scan flops in the chains, and while
 ``scan_en`` is 1 ``pt_out`` carries chain data instead of the bus.
 
-The stages stand at these places in run r24, given as the range of the
+The stages stand at these places in run r34, given as the range of the
 placement origins of their 257 registers each.
 
 ======================================  ==================  ==================
 stage                                   x (um)              y (um)
 ======================================  ==================  ==================
 first (``u_passthrough.first_q``)       0.4 to 3.0          129.1 to 165.8
-second (``u_passthrough.second_q``)     300.6 to 302.9      128.8 to 166.1
+second (``u_passthrough.second_q``)     300.5 to 303.0      128.8 to 166.1
 ======================================  ==================  ==================
 
 The first stage lies in the west band beside the ``pt_in`` pins, each
@@ -193,7 +194,8 @@ on-chip variation and hold at SS and FF (0.77 V, 0 C). Setup uncertainty is
 22 ps on ``core_clk`` and 150 ps on ``smp_clk``, and hold uncertainty is 8 ps
 on both.
 
-The worst hold slack inside the block at FF in run r24 is +9.7 ps. The views
+The worst hold slack inside the block at FF in run r34 is +7.4 ps (+9.7 ps
+in release 1.4). The views
 count the clock latency inside the block, and the hold checks at its ports
 include its clock tree. At every port the views agree with flat timing of the
 routed netlist within 5 ps, except for hold at the ``us_data`` pins and
@@ -239,7 +241,7 @@ edge (validation run before r06).
 
 The block takes the whole 3% static drop limit (21 mV at 0.7 V) for its grid,
 from the M7 straps down to the cells and macros, because the project has a
-single level. Its drop in run r24 is 1.40% on ``VSS`` and 1.28% on ``VDD``. The drop of the chip grid above M7
+single level. Its drop in run r34 is 1.40% on ``VSS`` and 1.44% on ``VDD``. The drop of the chip grid above M7
 adds to it and is the integrator's budget.
 
 Layers
@@ -269,7 +271,7 @@ cleared catch registers of the reset synchronizers.
 =========  ============  ===========================
 chains     clock         registers in each chain
 =========  ============  ===========================
-0 to 14    ``core_clk``  1,075
+0 to 14    ``core_clk``  1,059 to 1,077
 15         ``smp_clk``   416
 =========  ============  ===========================
 
@@ -283,6 +285,12 @@ latch belongs to the chip.
 
 In functional mode ``scan_en`` and ``test_mode`` must be 0. Each
 ``scan_out`` pin is gated with ``scan_en`` and stays 0 in functional mode.
+
+The chains of release 1.6 differ from those of releases 1.4 and 1.5 in their
+order and lengths, so the chip's patterns must be made again from the 1.6
+netlist. The register that holds ``LMS_EN`` for a symbol, a spare outside the
+chains in release 1.5, is an ordinary scan register in a chain from release
+1.6.
 
 The spare cells (next section) are in no chain. Their inputs are tied and
 their outputs open, so no pattern can reach them and none is needed. A spare
@@ -307,12 +315,27 @@ lines and seven on each northern line. Each spare register is clocked from
 pin and no arc in the LEF and Liberty views, and they are part of the routed
 netlist and the GDS.
 
-Release 1.5 uses 8 of the spares, in two groups, for a metal-only change of
-function (Interface, section Reading LMS_EN): a register (``spare_3_01_dffhqn_0``),
-an OAI21, an AOI21, an XOR2, two NOR2 and an XNOR2 of group ``spare_3_01`` and
-an XNOR2 of group ``spare_4_01``. The other 1,162 stay tied and open. The
-list of the spares used, with the net of every pin, is
-``build/celle_ec_eco2/eco_spares_used.txt``.
+Release 1.5 used 8 of the spares, in two groups, for a metal-only change of
+function (Interface, section Reading LMS_EN). Release 1.6 builds that change
+from the sources, so all 1,170 spares are free again, on the same grid and
+with the same names, and every control register has 32 free two-input gates
+and 2 free registers within 50 um (run r34).
+
+Release 1.6
+-----------
+
+Release 1.6 is a new revision of every layer, base layers included, built
+from the sources with the release 1.5 change folded in. The outline, the
+macros' places and orientations, and the pins' places and layers are those of
+release 1.4, and the LEF of release 1.6 equals that of release 1.4 byte for
+byte, so the chip's floorplan and top-level routing stand. No port changes in
+function or timing budget (Interface, section Reading LMS_EN). The Liberty and
+SDC views, the routed netlist, the SPEF and the GDS are new and replace those
+of releases 1.4 and 1.5, and every mask is made again. Inside, the flush
+requests of the descriptor queue are set during their own domain's reset, the
+register that holds ``LMS_EN`` for a symbol is scanned, and the clock tree
+holds the registers behind every port with a functional delay, the scan
+inputs included, to the mean of their clock.
 
 Release 1.5
 -----------
@@ -333,7 +356,8 @@ M7, V6         unchanged
 
 The router moved no neighbouring wire. The LEF, both SDC views and the Vt-mix
 report of release 1.5 equal those of release 1.4, and its Liberty views are
-built from the ECO layout (``make eco-views``, committed in ``views/eco2/``).
+built from the ECO layout (``make eco-views``, committed in ``views/eco2/`` at
+commit 352342e).
 
 The register that release 1.5 puts on a spare is the plain ``DFFHQNx1`` of
 its group and stands outside the scan chains, whose order and lengths are

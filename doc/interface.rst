@@ -521,10 +521,17 @@ Release 1.4 read ``LMS_EN`` as each update was formed.
      - follows the value read for its subcarrier
      - follows the value read for the symbol
 
+Release 1.6 keeps the rule of release 1.5 and changes nothing at any port:
+the same writes give the same residuals, flags and ``H`` read-back at the
+same edges. Its one change is inside, where the value held for a symbol is an
+ordinary scanned register of the sources rather than a spare register
+connected in the metal layers.
+
 A reset of the core domain alone sets ``CONTROL`` to its reset value and drops
 the symbol in flight, whose remaining beats pass uncancelled. The value held
-for a symbol has no reset, because in release 1.5 it is a spare register of
-the layout, which has no reset pin. It is never read before it is loaded: a
+for a symbol has no reset: in release 1.5 it was a spare register of the
+layout, which has no reset pin, and release 1.6 keeps it without one so that
+its function stays that of 1.5. It is never read before it is loaded: a
 symbol is cancelled, and can update, only from its subcarrier 0, whose update
 takes ``LMS_EN`` itself from the reset register, and the held value is loaded
 from ``LMS_EN`` no later than that same edge. No control output can therefore

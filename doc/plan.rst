@@ -936,10 +936,15 @@ check                           target                                          
 Vt mix                          SLVT at most 35%, RVT at least 30% of the routed    met
                                 netlist's cells
 utilization                     64% at RTL freeze, or the floor with its figure     missed
-port skew                       port registers within 30 ps of the mean arrival,    met
-                                at SS and FF
+port skew                       port registers within 30 ps of the mean arrival     met
+                                of their clock, at SS and FF
 scan shift                      a pattern through each of the 16 chains             met
-four-state reset                no control output unknown after either reset        met
+four-state reset                no control output unknown after either reset, no    met
+                                register forced in the netlist run
+descriptor queue                the queue alone through long resets, second         met
+                                pulses, resets of each side and a four-state
+                                start, and failing on both plain resets of its
+                                flush requests
 lane clock gates                the rule of section Lane clock gates, in every run  met
                                 of the testbench on the RTL
 sounding tail                   no coefficient update from a beat after             met
@@ -950,25 +955,19 @@ spare cells                     every planned spare in place, tied and open, and
                                 two groups in reach of every control register
 ==============================  ==================================================  =======
 
-The status is that of run r24 (release 1.4): SLVT 6.0% and RVT 67.4% of the
-cells with the spares, port registers within 13.4 ps of the mean at SS and
-9.8 ps at FF, 16 chains shifted, no unknown control output, the lane gates as
-specified, no coefficient update from the sounding tail, and all 1,170 spares
-in place with 32 two-input gates and 2 registers in reach of every control
-register. The utilization is 62.9% at the freeze area and 62.8% in the routed
-layout, a miss of 64% that the row count of the kernel table causes.
-Sign-off's own port-skew item counts 755 ``core_clk`` registers against the
-script's 740 and reads 27.8 ps at SS against its bar of 37 ps (13.1 ps in
-release 1.3). The 15 more, with one ``smp_clk`` register, are the first flops
-of the 16 scan chains. Sign-off times every input that is not a clock, and
-``scan_in`` keeps its input delay and the setup check at the SI pins in
-functional mode, while the script and the tree's port-register step take only
-the ports of ``port_patterns`` (``tx_*``, ``us_*``, ``res_*``, ``pt_*``) and
-``ts_*``. Three of the 15 are read registers of history SRAMs 7, 2 and 0
-(``rdata[27]``, ``rdata[35]`` and ``rdata[62]``), at +27.8, +22.0 and
-+21.5 ps from the mean at SS, and the other twelve lie within 8.3 ps (run r24,
-review finding N1). The tree step would need the scan inputs in its list to
-move them, which changes the base layers, so release 1.5 leaves it.
+The status is that of run r34 (release 1.6): SLVT 5.2% and RVT 71.8% of the
+cells with the spares, the 749 ``core_clk`` port registers within 7.2 ps of
+their mean at SS and 5.5 ps at FF and the 37 ``smp_clk`` ones within 4.2 and
+3.0 ps, 16 chains shifted, no unknown control output with no register forced,
+the lane gates as specified, no coefficient update from the sounding tail, the
+descriptor queue through its resets, and all 1,170 spares in place with 32
+two-input gates and 2 registers in reach of every control register. The
+utilization is 62.9% at the freeze area and 62.8% in the routed layout, a
+miss of 64% that the row count of the kernel table causes. Sign-off's own
+port-skew item counts the same 749 and 37 registers and reads 8.2 ps at SS
+against its bar of 37 ps (13.1 ps in release 1.3, 27.8 ps in release 1.4,
+whose set took the first flops of the chains in while the script's and the
+tree's did not, review finding N1).
 
 No port shows a lane gate that opens more often than its rule, so neither the
 testbench nor sign-off's mutant runs can see such a fault. The lane-gate check
@@ -1014,8 +1013,7 @@ error if a boundary write finds a residual not yet taken. A wrapper fails the
 check unless each change of ``LMS_EN`` in the middle of a symbol has residual
 stalls within 64 cycles of it. The check fails on release 1.4's cancel unit
 from the subcarriers just past the first mid-symbol write, and passes on the
-sources of release 1.6 in about 12 seconds. Its status in the table is that of
-those sources, not of run r24.
+sources of release 1.6 in about 12 seconds (runs r32 and r34).
 
 Figures that rest on the typical-only SRAM models are estimates: the macro
 access times and their derated arcs, the SRAM powers and each IR-drop figure
@@ -1236,17 +1234,17 @@ database, with every start cell locked. ``make eco-views`` and
 =====================  ==============================================  ==================================
 variable               meaning                                         default
 =====================  ==============================================  ==================================
-``ECO_PATCHES``        patches, in the order of application            the five patches of release 1.5
+``ECO_PATCHES``        patches, in the order of application            none (no ECO is defined)
 ``ECO_MODE``           ``metal`` (spare cells only) or ``cells``       ``metal``
 ``ECO_START``          start database                                  ``build/celle_ec/9_final.odb``
 ``ECO_START_NETLIST``  routed netlist of the start                     beside the start database
 ``ECO_START_SUMS``     SHA-256 of the released final DEF and netlist   ``eco/start.sha256``
-``ECO_RUNS``           bench runs that the ECO adds                    ``+test=lms_symbol``
+``ECO_RUNS``           bench runs that the ECO adds                    none
 ``ECO_PARASITICS``     SS and FF parasitics that time the start        sign-off's extraction of the
                                                                        release layout
-``ECO_NAME``           build folder ``build/ECO_NAME`` and sign-off    ``celle_ec_eco2``
+``ECO_NAME``           build folder ``build/ECO_NAME`` and sign-off    ``celle_ec_eco``
                        configuration ``signoff/ECO_NAME.toml``
-``ECO_PREFIX``         prefix of the new nets (and new cells)          ``eco2``
+``ECO_PREFIX``         prefix of the new nets (and new cells)          ``eco``
 =====================  ==============================================  ==================================
 
 Each patch is applied with ``--forward``. In batch mode GNU patch takes a
