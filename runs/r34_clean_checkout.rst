@@ -124,9 +124,10 @@ The views read-back misses are the hold of 31 ``us_data`` bits, at most
 16.1 ps at SS and 8.4 ps at FF, against 33 misses and 16.2 and 8.5 ps in
 release 1.4 (record Views read-back).
 
-Hold cells, by ``make hold-buffers`` on the same final layout (run r33,
-whose final DEF is this one): 1,437, of them 819 on register D inputs, 56 on
-those of ``u_cancel``, 128 at SRAM inputs and 252 at scan inputs.
+Hold cells, by ``make hold-buffers`` on this build after the run: 1,437 of
+78,596 cells, of them 819 on register D inputs, 56 on those of ``u_cancel``,
+128 at SRAM inputs and 252 at scan inputs, as in run r33. The 16 chain heads
+are those that run r33 names, since the final DEF is the same.
 
 The ECO stage's start
 ---------------------
