@@ -25,6 +25,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top celle_ec {*}$rtl_files
+# the constraints take the grade's period from CORE_PERIOD, and an SDC line that fails only warns here
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "synthesis: CORE_PERIOD is not set, so the speed grade is unknown"
+}
 read_sdc -read_dir /opt/signoff $sdc
 
 # the gate of each reset pin with test_mode stays a net of its own (rtl/ec_reset_sync.sv), so that case
