@@ -1,6 +1,11 @@
 # times in ps, capacitance in fF
 
-set core_period 740.7
+# The speed grade sets the core period (740.7 ps for celle_ec, 666.7 ps for celle_ec_1500), and the
+# build, sign-off and the views all pass it in CORE_PERIOD, so that one file serves both grades.
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "constraints: CORE_PERIOD is not set, so the speed grade is unknown"
+}
+set core_period $::env(CORE_PERIOD)
 set smp_period 4882.8
 
 # clocks

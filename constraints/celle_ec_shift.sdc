@@ -82,8 +82,12 @@ set_false_path -hold -from [get_ports {core_rst_n smp_rst_n}]
 
 # clock crossing
 # descriptor fifo gray pointers, fifo data and the flush handshake are synchronized, so only their skew is bounded, to one functional core period
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks core_clk] -to [get_clocks smp_clk]
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks smp_clk] -to [get_clocks core_clk]
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "constraints: CORE_PERIOD is not set, so the speed grade is unknown"
+}
+set functional_period $::env(CORE_PERIOD)
+set_max_delay -ignore_clock_latency $functional_period -from [get_clocks core_clk] -to [get_clocks smp_clk]
+set_max_delay -ignore_clock_latency $functional_period -from [get_clocks smp_clk] -to [get_clocks core_clk]
 # the same crossings have no hold relation between the asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]

@@ -147,15 +147,19 @@ foreach sdc [lrange $constraint_files 1 end] {
     read_checked $sdc
 }
 
-# open items in signoff/pending, keyed by the check alone or after the design name
+# Open items in signoff/pending are keyed by the grade and the check (celle_ec_1500.flow_setup_slack),
+# so that a row of one grade never passes a miss of the other.
+if {![info exists ::env(GRADE)]} {
+    error "flow check: GRADE is not set, so no row of signoff/pending can be matched"
+}
+set grade_prefix "$::env(GRADE)."
 set pending {}
 if {[file exists $pending_file]} {
     set channel [open $pending_file]
     while {[gets $channel line] >= 0} {
         set key [lindex [split [string trim $line]] 0]
-        if {$key eq "" || [string index $key 0] eq "#"} continue
-        regsub "^${design}:" $key {} key
-        dict set pending $key 1
+        if {[string first $grade_prefix $key] != 0} continue
+        dict set pending [string range $key [string length $grade_prefix] end] 1
     }
     close $channel
 }

@@ -290,17 +290,20 @@ def pending_keys(path):
     return {line.split()[0] for line in lines if line.strip() and not line.startswith("#")}, None
 
 
-def utilization_verdict(percent, pending):
-    """Whether a utilization passes against the target, and why."""
+def utilization_verdict(percent, pending, grade):
+    """Whether a utilization passes against the target, and why. A miss passes only under the grade's
+    own row (celle_ec_1500.utilization), never under another grade's.
+    """
     target = f"{UTILIZATION_TARGET:g}% target"
     if percent >= UTILIZATION_TARGET:
         return True, f"at or above the {target}"
     keys, problem = pending_keys(pending)
+    key = f"{grade}.utilization"
     if problem:
         return False, f"below the {target}, and {shown(pending)} cannot be read ({problem}), so the miss is not listed"
-    if "utilization" not in keys:
-        return False, f"below the {target} and not listed in {shown(pending)}"
-    return True, f"below the {target}, a miss listed in {shown(pending)} that passes for that reason"
+    if key not in keys:
+        return False, f"below the {target} and {key} is not listed in {shown(pending)}"
+    return True, f"below the {target}, a miss listed as {key} in {shown(pending)} that passes for that reason"
 
 
 def fail(message):
