@@ -12,3 +12,4 @@ DOCSIS 4.0 node, hardened on ASAP7 as the level ``celle_ec``.
    integration
    cancellation
    design_review
+   release_notes
