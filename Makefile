@@ -237,6 +237,45 @@ spare-reach: scripts/spare_reach
 
 .PHONY: spare-reach
 
+# Vt mix after placement repair, the tree, routing and fill, one line a stage
+VTMIX_STAGES := 6_place 7_cts 8_route 9_final
+vtmix-stages: $(foreach stage,$(VTMIX_STAGES),$(BUILD)/$(stage).odb) scripts/vtmix
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports; rm -f $(BUILD)/reports/vtmix_stages.rpt; status=0; \
+	for stage in $(VTMIX_STAGES); do \
+	    if [ ! -f $(BUILD)/$$stage.def ]; then echo "vtmix $$stage: no DEF $(BUILD)/$$stage.def"; status=1; continue; fi; \
+	    python3 scripts/vtmix $(BUILD)/$$stage.def > $(BUILD)/logs/vtmix_$$stage.log 2>&1; \
+	    awk -v stage=$$stage '$$1 ~ /^(SLVT|LVT|RVT)$$/ && NF == 5 { share[$$1] = $$3; rows++ } $$1 == "total" { cells = $$2 } \
+	        /^FAIL:/ { verdict = "FAIL" } /^PASS:/ && verdict == "" { verdict = "PASS" } \
+	        END { if (rows != 3 || cells == "" || verdict == "") exit 1; \
+	            printf "vtmix %-8s SLVT %6s LVT %6s RVT %6s of %6d cells, %s\n", stage, share["SLVT"], share["LVT"], share["RVT"], cells, verdict }' \
+	        $(BUILD)/logs/vtmix_$$stage.log || { echo "vtmix $$stage: no shares in $(BUILD)/logs/vtmix_$$stage.log"; status=1; }; \
+	done >> $(BUILD)/reports/vtmix_stages.rpt; cat $(BUILD)/reports/vtmix_stages.rpt; exit $$status
+
+# leakage of the final layout at SS and TT, by Vt
+leakage: $(BUILD)/9_final.odb scripts/leakage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(call pnr_run,scripts/leakage,leakage); status=$$?; \
+	grep -E '^(leakage|PASS|FAIL)' $(BUILD)/logs/leakage.log | tee $(BUILD)/reports/leakage.rpt; \
+	grep -q '^PASS leakage' $(BUILD)/logs/leakage.log || status=1; exit $$status
+
+.PHONY: vtmix-stages leakage
+
+# setup slack at SS by path class, and the census of the control units' endpoints behind the spare
+# reach, both from sign-off's timing table of the grade's whole run unless SLACK_TABLE names another
+SLACK_TABLE ?= $(SIGNOFF_OUT)/whole/timing/func/SS/sta.tsv
+SLACK_LEVEL ?= 100
+slack-classes:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/slack_classes --period-ps $(CORE_PERIOD) $(SLACK_TABLE) > $(BUILD)/reports/slack_classes.rpt; \
+	status=$$?; cat $(BUILD)/reports/slack_classes.rpt; exit $$status
+
+slack-census:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/slack_census --level-ps $(SLACK_LEVEL) $(SLACK_TABLE) > $(BUILD)/reports/slack_census.rpt; \
+	status=$$?; cat $(BUILD)/reports/slack_census.rpt; exit $$status
+
+.PHONY: slack-classes slack-census
+
 util: $(CHECK_LAYOUT)
 	python3 scripts/utilization --pending $(CHECK_PENDING) --grade $(GRADE) $(CHECK_DEF)
 
@@ -337,7 +376,7 @@ ci-layout:
 # grade. SIGNOFF_ARGS=--record writes the grade's rows of runs/signoff.csv, for the run that the README quotes.
 RTL_CHECKS := gate-check tail-check lms-symbol-check queue-check queue-variants
 LAYOUT_CHECKS := scan-check reset-check port-skew vtmix vtmix-stages leakage util check-floorplan spare-check \
-	equivalence views-readback
+	equivalence views-readback hold-buffers slack-classes slack-census
 SIGNOFF_ARGS ?=
 signoff:
 	@status=0; \
