@@ -41,29 +41,37 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set smp_edge [at_mean_arrival smp_clk]
 
+# The outside budgets are shares of the core period, 40% at the transmit port, 45% upstream and for
+# the residual, 55% for the pass-through, so that each grade gets its own (296.3, 333.3 and 407.4 ps at
+# 740.7 ps, 266.7, 300.0 and 366.7 ps at 666.7 ps).
+set tx_budget [expr {0.40 * $core_period}]
+set us_budget [expr {0.45 * $core_period}]
+set res_budget [expr {0.45 * $core_period}]
+set pt_budget [expr {0.55 * $core_period}]
+
 # transmit and configuration
 set_input_delay {*}$core_edge -min 0 [get_ports {tx_valid tx_type[*] tx_data[*]}]
-set_input_delay {*}$core_edge -max 296 [get_ports {tx_valid tx_type[*] tx_data[*]}]
+set_input_delay {*}$core_edge -max $tx_budget [get_ports {tx_valid tx_type[*] tx_data[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports tx_ready]
-set_output_delay {*}$core_edge -max 296 [get_ports tx_ready]
+set_output_delay {*}$core_edge -max $tx_budget [get_ports tx_ready]
 
 # upstream subcarriers
 set_input_delay {*}$core_edge -min 0 [get_ports {us_valid us_first us_tag[*] us_data[*]}]
-set_input_delay {*}$core_edge -max 333 [get_ports {us_valid us_first us_tag[*] us_data[*]}]
+set_input_delay {*}$core_edge -max $us_budget [get_ports {us_valid us_first us_tag[*] us_data[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports us_ready]
-set_output_delay {*}$core_edge -max 333 [get_ports us_ready]
+set_output_delay {*}$core_edge -max $us_budget [get_ports us_ready]
 
 # residual
 set_input_delay {*}$core_edge -min 0 [get_ports res_ready]
-set_input_delay {*}$core_edge -max 333 [get_ports res_ready]
+set_input_delay {*}$core_edge -max $res_budget [get_ports res_ready]
 set_output_delay {*}$core_edge -min 0 [get_ports {res_valid res_first res_flags[*] res_data[*]}]
-set_output_delay {*}$core_edge -max 333 [get_ports {res_valid res_first res_flags[*] res_data[*]}]
+set_output_delay {*}$core_edge -max $res_budget [get_ports {res_valid res_first res_flags[*] res_data[*]}]
 
 # pass-through
 set_input_delay {*}$core_edge -min 0 [get_ports {pt_in[*]}]
-set_input_delay {*}$core_edge -max 407 [get_ports {pt_in[*]}]
+set_input_delay {*}$core_edge -max $pt_budget [get_ports {pt_in[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {pt_out[*]}]
-set_output_delay {*}$core_edge -max 407 [get_ports {pt_out[*]}]
+set_output_delay {*}$core_edge -max $pt_budget [get_ports {pt_out[*]}]
 
 # timestamps
 set_input_delay {*}$smp_edge -min 0 [get_ports {ts_valid ts_kind ts_tag[*] ts_cp[*] ts_time[*]}]
