@@ -223,9 +223,10 @@ SPARE_DEF ?= $(BUILD)/9_final.def
 SPARE_NETLIST ?=
 SPARE_PLAN ?= $(BUILD)/spares.txt
 SPARE_USED ?=
+SPARE_REPORT_REACH ?=
 spare-check: $(basename $(SPARE_DEF)).odb scripts/check_spares
 	python3 scripts/check_spares --plan $(SPARE_PLAN) $(if $(SPARE_NETLIST),--netlist $(SPARE_NETLIST)) \
-	    $(if $(SPARE_USED),--used $(SPARE_USED)) $(SPARE_DEF) $(SETTINGS)
+	    $(if $(SPARE_USED),--used $(SPARE_USED)) $(addprefix --report-reach ,$(SPARE_REPORT_REACH)) $(SPARE_DEF) $(SETTINGS)
 
 .PHONY: spare-check
 
