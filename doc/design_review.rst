@@ -19,7 +19,8 @@ release 1.3, and M1 to M5 from a review of the spare-cell change of release
 Q7 from a review of the metal-only ECO of release 1.5 before it was made, and
 Q8 and Q9 are hazards of the release 1.5 change itself. T1 to T5 come from a
 review of release 1.5, and U1 to U5 from a review of the release 1.6 change
-before it was made. A later change to the architecture is reviewed in the
+before it was made. W1 and W2 come from a reading of release 1.6, and V1 to
+V5 from a review of the 1.5 GHz grade of release 1.7 before it was made. A later change to the architecture is reviewed in the
 same way before it is made.
 
 Bench runs are named by their ``test=`` setting. The status is that of the
@@ -923,3 +924,73 @@ covering tests and runs.
      - The row stays, with figures no worse than in release 1.4.
      - the read-back in run r34
      - done (r34)
+   * - W1
+     - The README had grown to 320 lines of release narratives and
+       comparison tables, where the deliverable asks for a short README
+       with the design, one picture and the targets against results.
+     - low
+     - The README keeps the design, the picture, the targets of each grade,
+       the release table, what is open and how to build. The narratives
+       and older tables are in the release notes.
+     - the README of release 1.7
+     - done (r39)
+   * - W2
+     - The queue variant whose flush requests are reset to 1 was caught at
+       one spacing only, two read-side resets 37 core cycles apart, which
+       another order of the stimulus could lose.
+     - low
+     - The queue check has a directed case, ``stale_ack``, of a read-side
+       request raised over a stale acknowledgement, and the variant fails
+       on it by name in all six rounds.
+     - ``make queue-variants`` (runs r39 and CI)
+     - done (r39)
+   * - V1
+     - Sign-off gives every bench run the 740.7 ps of ``design.json``, so the
+       grade's workload would run at the 1.35 GHz clock, its power check
+       would fail on the period against the 666.7 ps SDC, and its IR check
+       would have no power. Setting ``design.json`` to 666.7 ps breaks
+       ``celle_ec`` the same way.
+     - high
+     - The grade's configuration gives its workload run
+       ``+period_ns=0.6667`` ahead of sign-off's own, and ``design.json``
+       stays as it is.
+     - the grade's power and IR checks (run r39)
+     - done (r39)
+   * - V2
+     - The flow check took rows keyed by the check alone or after the top's
+       name, so the only row that could excuse the grade's slack would also
+       excuse ``celle_ec``'s, and a change that cost the 1.35 GHz layout
+       45 ps would pass CI.
+     - medium
+     - The project's own rows are keyed ``GRADE.check`` and matched by the
+       grade that make passes.
+     - the flow check failing for ``celle_ec`` under a row of the grade
+       alone (run r36)
+     - done (r36)
+   * - V3
+     - The stage stamps held file names and contents only, so a folder
+       built at one period would be taken as built at the other.
+     - medium
+     - The period is a file in the build folder, rewritten only when it
+       changes, and an input of every stage's stamp and of the views.
+     - a folder of ``celle_ec`` made for ``celle_ec_1500``, rerun from
+       synthesis to the grade's own sums (run r36)
+     - done (r36)
+   * - V4
+     - The spare check counts gates within 50 um whatever the slack, while
+       the 50 um reach rests on 100 ps of control-path slack at 740.7 ps,
+       which becomes 26 ps at 666.7 ps.
+     - medium
+     - The census is taken on the grade's own sign-off timing, and the plan
+       states the reach that it supports and which grade metal-only fixes
+       serve.
+     - the census of run r39 (Design plan, section Spare cells)
+     - done (r39)
+   * - V5
+     - The plan said that a recovery pass after routing moves every cell
+       with slack to spare to RVT, but the flow has none.
+     - low
+     - The plan says so, and the Vt shares are reported by stage for both
+       grades.
+     - ``make vtmix-stages`` (runs r37 and r39)
+     - done (r39)

@@ -22,6 +22,32 @@ of release 1.4 (section Release 1.6). Releases up to 1.2 had an
 outline of 338.04 x 169.02 um with the core inset by 1.08 um, and every
 position here moved with the new outline.
 
+Speed grades
+------------
+
+The block comes in two speed grades with the same function, outline, macros,
+pins and LEF, so either drops into the same place on the chip. The chip picks
+one grade for all six instances by the core clock that it runs, and takes
+that grade's views, which stand in ``views/GRADE/`` and are built in
+``build/GRADE/views`` by ``make views GRADE=GRADE``.
+
+=================  ========  ==========  ======================================
+grade              core_clk  period      views
+=================  ========  ==========  ======================================
+``celle_ec``       1.35 GHz  740.7 ps    ``views/celle_ec/``
+``celle_ec_1500``  1.5 GHz   666.7 ps    ``views/celle_ec_1500/``
+=================  ========  ==========  ======================================
+
+The module and the LEF macro are ``celle_ec`` in both grades, and the files
+of each folder have the same names, so a chip swaps grades by the folder
+alone. The two grades are separate layouts from separate netlists: their
+Liberty views, SDC views, routed netlists, SPEF and GDS differ, their base
+layers differ, and a mask set serves one grade only. The faster grade has
+more SLVT cells and leaks more (section Power grid). Running
+``celle_ec_1500`` below 1.5 GHz is safe for setup, and its hold checks do
+not depend on the period, but its views are characterized at 666.7 ps, and a
+chip that runs at 1.35 GHz should take ``celle_ec``.
+
 Pins
 ----
 
@@ -171,19 +197,19 @@ clock latency, and the chip times its side of each port against the budget
 below. The inputs are characterized with a ``BUFx4_ASAP7_75t_R`` driver and
 the outputs with an 8 fF load. The minimum delay at each port is 0 ps.
 
-==============================================  ========  ==============  ===============
-ports                                           clock     outside budget  share of period
-==============================================  ========  ==============  ===============
-``tx_*``                                        core_clk  296 ps          40%
-``us_*``, ``res_*``                             core_clk  333 ps          45%
-``pt_*``                                        core_clk  407 ps          55%
-``ts_*`` (inputs only)                          smp_clk   2,440 ps        50%
-``scan_en``, ``test_mode``, chains 0 to 14      core_clk  296 ps          40%
-chain 15 (``scan_in[15]``, ``scan_out[15]``)    smp_clk   1,953 ps        40%
-``core_rst_n``                                  core_clk  296 ps          40%
-``smp_rst_n``                                   smp_clk   1,953 ps        40%
-all ports, shift mode                           100 MHz   4,000 ps        40%
-==============================================  ========  ==============  ===============
+==============================================  ========  ===============  ==============  ===================
+ports                                           clock     share of period  ``celle_ec``    ``celle_ec_1500``
+==============================================  ========  ===============  ==============  ===================
+``tx_*``                                        core_clk  40%              296 ps          266.7 ps
+``us_*``, ``res_*``                             core_clk  45%              333 ps          300.0 ps
+``pt_*``                                        core_clk  55%              407 ps          366.7 ps
+``ts_*`` (inputs only)                          smp_clk   50%              2,440 ps        2,440 ps
+``scan_en``, ``test_mode``, chains 0 to 14      core_clk  40%              296.3 ps        266.7 ps
+chain 15 (``scan_in[15]``, ``scan_out[15]``)    smp_clk   40%              1,953 ps        1,953 ps
+``core_rst_n``                                  core_clk  40%              296.3 ps        266.7 ps
+``smp_rst_n``                                   smp_clk   40%              1,953 ps        1,953 ps
+all ports, shift mode                           100 MHz   40%              4,000 ps        4,000 ps
+==============================================  ========  ===============  ==============  ===================
 
 Every row but the last holds in functional mode. The pass-through has the
 largest outside share because its far endpoints are in the neighbouring
@@ -194,8 +220,8 @@ on-chip variation and hold at SS and FF (0.77 V, 0 C). Setup uncertainty is
 22 ps on ``core_clk`` and 150 ps on ``smp_clk``, and hold uncertainty is 8 ps
 on both.
 
-The worst hold slack inside the block at FF in run r34 is +7.4 ps (+9.7 ps
-in release 1.4). The views
+The worst hold slack inside the block at FF in run r39 is +7.4 ps for
+``celle_ec`` (+9.7 ps in release 1.4) and +9.2 ps for ``celle_ec_1500``. The views
 count the clock latency inside the block, and the hold checks at its ports
 include its clock tree. At every port the views agree with flat timing of the
 routed netlist within 5 ps, except for hold at the ``us_data`` pins and
@@ -232,7 +258,7 @@ assumption of the block, not figures of the chip grid, and the chip must place
 its M8 straps at them, or the drop of the block must be analysed again at the
 crossings of the chip grid. Nothing is assumed of M9. ``scripts/ir_sources``
 writes the feed points from the routed layout, and sign-off compares them with
-the committed copy in ``signoff/celle_ec_sources.toml``.
+the committed copy in ``signoff/GRADE_sources.toml``, which are the same points for both grades.
 
 With ``VDD`` straps at 10, 50, 90 and 130 um only, as the same rule placed
 from the south edge gives, the top 39 um of the block were furthest from a
@@ -241,8 +267,28 @@ edge (validation run before r06).
 
 The block takes the whole 3% static drop limit (21 mV at 0.7 V) for its grid,
 from the M7 straps down to the cells and macros, because the project has a
-single level. Its drop in run r34 is 1.40% on ``VSS`` and 1.44% on ``VDD``. The drop of the chip grid above M7
-adds to it and is the integrator's budget.
+single level. The drop of the chip grid above M7 adds to it and is the
+integrator's budget. Power and drop come from the workload run at each
+grade's period, with the specification's SRAM estimates scaled with the
+clock for the faster grade (1.667 mW for each 256x128 and 2.778 mW for the
+2048x39). Leakage is sign-off's at TT, weighed by the workload, and the
+project's own (``make leakage``) at SS, where each cell is weighed at an
+input duty of 0.5 and the SRAMs have their typical figure. All figures are
+of run r39 and are estimates.
+
+=====================  ==============  =================
+figure                 ``celle_ec``    ``celle_ec_1500``
+=====================  ==============  =================
+power of the workload  122.5 mW        137.0 mW
+drop on ``VDD``        1.44%           1.43%
+drop on ``VSS``        1.40%           1.53%
+leakage at TT          1.884 mW        1.954 mW
+leakage at SS          2.388 mW        2.795 mW
+=====================  ==============  =================
+
+The SRAMs leak 1.805 mW of each figure. The faster grade's SLVT cells leak
+0.594 mW at SS against 0.245 mW in ``celle_ec``, which is the price of its
+speed for the always-on node's budget.
 
 Layers
 ------
@@ -321,6 +367,16 @@ from the sources, so all 1,170 spares are free again, on the same grid and
 with the same names, and every control register has 32 free two-input gates
 and 2 free registers within 50 um (run r34).
 
+Release 1.7
+-----------
+
+Release 1.7 adds the grade ``celle_ec_1500`` and changes nothing of
+``celle_ec``: its final DEF and netlist are those of release 1.6 byte for
+byte (run r39), and its views are the same files, now in
+``views/celle_ec/``. The faster grade has the same LEF byte for byte, with
+its own Liberty and SDC views, netlist, SPEF and GDS in
+``views/celle_ec_1500/`` and ``build/celle_ec_1500/views``.
+
 Release 1.6
 -----------
 
@@ -383,11 +439,12 @@ all. The following figures rest on them and are estimates as well:
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the routed database into
-``build/celle_ec/views``. The views of release 1.2 came from the ECO's
+``make views GRADE=GRADE`` builds the hand-off views of a grade from its
+routed database into ``build/GRADE/views``, and ``make views`` those of
+``celle_ec``. The views of release 1.2 came from the ECO's
 database, with the LEF of release 1.1 and Liberty figures within 0.8 ps of
 1.1's (run r11). From release 1.3 the hold is in the sources, and the views
-come from the release layout alone. The text views are committed in ``views/`` as well,
+come from the release layout alone. The text views are committed in ``views/GRADE/`` as well,
 and sign-off fails while a committed view differs from the one just built, so
 after a new layout they are copied from the build folder and committed again.
 The first line of each text view names the make target and the script that

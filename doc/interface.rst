@@ -46,7 +46,7 @@ Ports
    * - ``core_clk``
      - in
      - 
-     - core clock, 1.35 GHz
+     - core clock, 1.35 GHz (``celle_ec``) or 1.5 GHz (``celle_ec_1500``)
    * - ``core_rst_n``
      - in
      - 

@@ -12,7 +12,8 @@ subcarrier ``k`` has the same frequency as upstream subcarrier ``k``. For each
 upstream symbol the block estimates the echo at each subcarrier from the
 downstream symbols that overlap the upstream FFT window, subtracts the
 estimate, and on sounding symbols adapts its model of the echo. It is hardened
-flat on ASAP7 as the level ``celle_ec`` with a 1.35 GHz core clock. The
+flat on ASAP7 as the level ``celle_ec`` with a 1.35 GHz core clock, and from
+the same sources as a 1.5 GHz speed grade, ``celle_ec_1500``. The
 placed design is expected to hold about 85,000 instances (estimate) and 14
 SRAM macros.
 
@@ -161,7 +162,8 @@ Throughput
 Groups and symbols follow each other without idle cycles beyond the first
 group's fill, so a symbol's estimates take ``32 ceil(3840 / LANES)`` cycles
 plus the fill. An upstream symbol lasts 21.25 us, which is 28,688 cycles of
-``core_clk`` (about 28,700).
+``core_clk`` (about 28,700) at 1.35 GHz and 31,875 at 1.5 GHz, where the
+11,240 cycles of a symbol at 11 lanes (the testbench's count) take 35.3%.
 
 =====  ======  ==============  ===============  ==========================
 LANES  groups  cycles (a + b)  share of symbol  last group
@@ -239,7 +241,7 @@ Clocks, resets and modes
 =============  ==================  ========================  ==========================================
 clock          frequency           period                    registers
 =============  ==================  ========================  ==========================================
-``core_clk``   1.35 GHz            740.7 ps                  all except the timestamp side
+``core_clk``   1.35 GHz, 1.5 GHz   740.7 ps, 666.7 ps        all except the timestamp side
 ``smp_clk``    204.8 MHz           4,882.8 ps                timestamp events, offset and phase
                                                              arithmetic, descriptor forming
 =============  ==================  ========================  ==========================================
@@ -829,7 +831,9 @@ each group is held to its own mean. The reset pins, ``scan_en`` and
 ``test_mode`` stay out, because their shift-mode paths reach nearly every
 register, which would mix the means of the two clocks and would move the
 cancel slot registers off the branches that the slot-gate step below raises.
-The port-skew script measures the same set. Until release 1.5 the set left
+The port-skew script measures the same set, against 30 ps at SS and FF in
+both grades. Sign-off's own bar is 5% of the period, 37.0 ps for
+``celle_ec`` and 33.3 ps for ``celle_ec_1500``. Until release 1.5 the set left
 out ``scan_in*``, whose first flops sign-off counts, and the stitching after
 the tree picked three gated SRAM read registers as heads, up to 27.8 ps from
 the mean (runs r24 and r33).
@@ -864,9 +868,25 @@ hundred registers near the south pins through a separate local tree.
 Timing and Vt plan
 ------------------
 
-The period is 740.7 ps, and setup uncertainty leaves 718.7 ps. With the 5%
-on-chip variation derate a register-to-register path may take about 684 ps of
-SS delay. The paths expected to be critical are:
+The block comes in two speed grades from the same sources, floorplan, pins
+and spare grid. Only the core period differs, and ``smp_clk``, the shift mode
+and every other limit are the same.
+
+=================  ==========  ======  ==================  =====================
+grade              core_clk    period  after uncertainty   SS delay at 5% OCV
+=================  ==========  ======  ==================  =====================
+``celle_ec``       1.35 GHz    740.7   718.7 ps            about 684 ps
+``celle_ec_1500``  1.5 GHz     666.7   644.7 ps            about 614 ps
+=================  ==========  ======  ==================  =====================
+
+``make GRADE=celle_ec_1500`` builds the faster grade in
+``build/celle_ec_1500``, and ``make`` alone builds ``celle_ec``. The grade's
+period is passed to the constraints in ``CORE_PERIOD`` and is an input of
+every stage, so a build folder made at one period is rebuilt from synthesis
+at the other (run r36). Synthesis maps for the grade's period, so the two
+grades have different netlists.
+
+The paths expected to be critical are:
 
 - the lane's reduction stage, and the merge with the final add,
 - the accumulator loop,
@@ -889,26 +909,53 @@ At most 35% of the standard cells may be SLVT and at least 30% must be RVT,
 with setup and hold met. The count covers all cells of the routed netlist
 except physical-only cells (taps, fill and decaps), which carry an RVT name
 but no logic. Synthesis maps to LVT and RVT only. SLVT enters only through
-timing repair on paths that need it, and after routing a recovery pass moves
-every cell with slack to spare to RVT.
+timing repair on paths that need it. The flow has no recovery pass after
+routing: the one that was tried (run r09) moved no cell, so the RVT share is
+the one that synthesis gives, and every SLVT cell that setup repair brings in
+stays to sign-off. ``make vtmix-stages`` reports the shares after placement
+repair, after the tree, after routing and in the final layout of each
+grade.
+
+========================  =========  =========  ==========  ==========
+grade                     placement  tree       routed      RVT final
+========================  =========  =========  ==========  ==========
+``celle_ec``              4.6%       4.4%       5.2%        71.8%
+``celle_ec_1500``         8.5%       8.0%       10.7%       56.4%
+========================  =========  =========  ==========  ==========
+
+The table gives the SLVT share after each repair and the RVT share of the
+final layout (run r39). Both grades are repaired with the same margins.
+Setup repair aims at 10 ps at SS. Hold is repaired to 10 ps at FF on the
+global routes, because the flow reads hold a few ps more kindly than
+sign-off: in release 1.6 the flow's final hold at FF was +10.4 ps and
+sign-off's +7.4 ps at the same ``ts_cp[0]`` input (run r34), 3.0 ps apart,
+so a 10 ps margin leaves about 7 ps. At 1.5 GHz the flow read +9.5 ps and
+sign-off +9.2 ps (run r39). No path of either grade needed a change of the
+RTL, and the slack of each path class at 1.5 GHz is given in run r39.
 
 Port budgets
 ~~~~~~~~~~~~
 
 Input and output delays are taken against the mean clock arrival at the port
 registers. The inside share is what remains of the period after the outside
-budget and the setup uncertainty.
+budget and the setup uncertainty. Each outside budget is a share of its
+clock's period. For ``celle_ec`` the budgets are the specification's figures,
+which are those shares rounded down to the ps, and ``celle_ec_1500`` takes the
+exact shares of 666.7 ps. The 1.35 GHz grade keeps its figures because the
+exact shares (0.3 to 0.4 ps more) gave a different and worse layout (run
+r38).
 
-=====================  ==========  ==============  ===============  ==============
-ports                  clock       outside budget  share of period  inside share
-=====================  ==========  ==============  ===============  ==============
-``tx_*``               core_clk    296 ps          40%              422.7 ps
-``us_*``, ``res_*``    core_clk    333 ps          45%              385.7 ps
-``pt_*``               core_clk    407 ps          55%              311.7 ps
-``ts_*`` (input)       smp_clk     2,440 ps        50%              2,292.8 ps
-scan and test, func    core_clk    296 ps          40%              422.7 ps
-all ports, shift       100 MHz     4,000 ps        40%              about 5.9 ns
-=====================  ==========  ==============  ===============  ==============
+=====================  ==========  ===============  =====================  =====================
+ports                  clock       share of period  ``celle_ec`` outside,  ``celle_ec_1500``
+                                                    inside                 outside, inside
+=====================  ==========  ===============  =====================  =====================
+``tx_*``               core_clk    40%              296, 422.7 ps          266.7, 378.0 ps
+``us_*``, ``res_*``    core_clk    45%              333, 385.7 ps          300.0, 344.7 ps
+``pt_*``               core_clk    55%              407, 311.7 ps          366.7, 278.0 ps
+``ts_*`` (input)       smp_clk     50%              2,440, 2,292.8 ps      2,440, 2,292.8 ps
+scan and test, func    core_clk    40%              296.3, 422.4 ps        266.7, 378.0 ps
+all ports, shift       100 MHz     40%              4,000, about 5,900 ps  the same
+=====================  ==========  ===============  =====================  =====================
 
 The minimum delay at every port is 0 ps, so each clocked port keeps a hold
 check. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 8 fF. Hold
@@ -918,9 +965,14 @@ with 5% on-chip variation, and hold at SS and FF.
 Sign-off
 --------
 
-The level ``celle_ec`` is signed off by the installed ``signoff`` command in
-the modes ``func`` and ``shift`` at the SS, TT and FF corners. Its locked
-limits hold the clocks, the port budgets, the IR-drop limit, the routing
+Each grade is signed off by the installed ``signoff`` command as a
+configuration of its own, ``signoff/celle_ec.toml`` and
+``signoff/celle_ec_1500.toml``, in the modes ``func`` and ``shift`` at the
+SS, TT and FF corners. Both run the same testbench at the 740.7 ps of
+``design.json``, and the faster grade's workload, which sets its power and IR
+drop, takes ``+period_ns=0.6667`` ahead of the period that sign-off adds. The
+locked limits of the two grades differ only in the core period, the port
+budgets as shares of it and the SRAM powers scaled with the clock. They hold the clocks, the port budgets, the IR-drop limit, the routing
 layers, the cell ceiling and the goals on ``symbol_cycles x lanes``,
 ``residual_latency``, the pass-through latency and the die area of the 64%
 outline (at most 55,780 um2). With a single level, the flat timing is the
@@ -955,10 +1007,15 @@ spare cells                     every planned spare in place, tied and open, and
                                 two groups in reach of every control register
 ==============================  ==================================================  =======
 
-The status is that of run r34 (release 1.6): SLVT 5.2% and RVT 71.8% of the
+Every check of the table runs on each grade's layout, those on the RTL
+alone once. The status is that of run r39 (release 1.7). For ``celle_ec``,
+whose layout is that of release 1.6, it is SLVT 5.2% and RVT 71.8% of the
 cells with the spares, the 749 ``core_clk`` port registers within 7.2 ps of
 their mean at SS and 5.5 ps at FF and the 37 ``smp_clk`` ones within 4.2 and
-3.0 ps, 16 chains shifted, no unknown control output with no register forced,
+3.0 ps. For ``celle_ec_1500`` it is SLVT 10.7% and RVT 56.4%, the 752
+``core_clk`` port registers within 8.2 ps at SS and 5.7 ps at FF and the 38
+``smp_clk`` ones within 1.2 and 0.8 ps, and a utilization of 63.0% routed.
+In both, 16 chains shifted, no unknown control output with no register forced,
 the lane gates as specified, no coefficient update from the sounding tail, the
 descriptor queue through its resets, and all 1,170 spares in place with 32
 two-input gates and 2 registers in reach of every control register. The
@@ -967,7 +1024,8 @@ miss of 64% that the row count of the kernel table causes. Sign-off's own
 port-skew item counts the same 749 and 37 registers and reads 8.2 ps at SS
 against its bar of 37 ps (13.1 ps in release 1.3, 27.8 ps in release 1.4,
 whose set took the first flops of the chains in while the script's and the
-tree's did not, review finding N1).
+tree's did not, review finding N1), and for the faster grade the same 752
+and 38 registers at 9.7 ps against 33.3 ps.
 
 No port shows a lane gate that opens more often than its rule, so neither the
 testbench nor sign-off's mutant runs can see such a fault. The lane-gate check
@@ -1130,6 +1188,41 @@ is the sequencer's command register ``cmd_b`` into the echo product unit's
 ``s1_distance`` (+29.9 ps, the block's worst path), followed by ``cmd_b`` into
 the history SRAM addresses and the sequencer's ``pstate`` and
 ``entry_hold`` into the transmit capture's slot registers (+79 to +99 ps).
+
+Reach of the 1.5 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 666.7 ps every control path has 74 ps less of the period, and the grade
+keeps the spare grid of ``celle_ec``, so its reach is taken again from its
+own sign-off timing. ``make slack-census`` reads the SS table of a grade's
+whole sign-off run and counts each of the 4,292 control endpoints once (the
+count of release 1.3 took an endpoint twice where two path groups reach it).
+In run r39:
+
+==============  ======================  ======================
+slack at least  ``celle_ec``            ``celle_ec_1500``
+==============  ======================  ======================
+50 ps           4,292 (100.0%)          4,246 (98.9%)
+75 ps           4,274 (99.6%)           4,074 (94.9%)
+100 ps          4,126 (96.1%)           3,787 (88.2%)
+150 ps          3,399 (79.2%)           3,105 (72.3%)
+==============  ======================  ======================
+
+For ``celle_ec`` the 100 ps level and the 50 um reach stand. For
+``celle_ec_1500`` the level is 75 ps, which 94.9% of the endpoints keep.
+Two LVT gates and 30 um of wire cost 62.3 ps (table above, r19), which leaves
+12.7 ps for a slower gate, as 50 um does at 1.35 GHz. Metal-only fixes of
+the faster grade are therefore planned at a reach of 30 um. On the grade's
+layout 92.8% of the control registers have a whole group (16 two-input gates
+and a register) within 30 um and all of them within 40 um (``make spare-check
+SPARE_REPORT_REACH='30 40'``, run r39), where two LVT gates and the group's
+buffer cost 69.4 ps. A fix of that grade at a register without a group in
+30 um takes the buffer, and only at an endpoint of 75 ps or more. The
+metal-only stage judges each spare path against the slack through the moved
+pin on the grade's own sign-off parasitics, so a fix beyond this stops there.
+The slowest control endpoint of the grade is ``u_cancel.b_biased[67]`` at
++36.0 ps, and 505 endpoints lie below 100 ps, led by ``u_lms.coef_buffer``
+(120) and ``u_lms.s2_sum`` (53).
 
 Grid
 ~~~~
