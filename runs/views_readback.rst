@@ -375,3 +375,34 @@ no figure is worse::
 
     PASS views readback slow: 0 optimistic and 31 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
     PASS views readback fast: 0 optimistic and 31 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
+
+Release 1.7, celle_ec_1500 (run r39)
+------------------------------------
+
+``make views-readback GRADE=celle_ec_1500`` ran in the record run r39 on the
+views of the 1.5 GHz grade. The LEF and both Liberty views have 717 pins
+whose names and directions equal those of the routed netlist, and the LEF is
+that of ``celle_ec`` byte for byte. The views of ``celle_ec`` are those of
+release 1.6 and read back as above. Worst figure of each group at SS, in ps::
+
+    tx_*   setup                   -71.9    -71.9     +0.1  +0.5 tx_data[21]
+    tx_*   hold                    293.4    288.4     +5.1  +5.1 tx_type[0]
+    us_*   setup                   -90.0    -90.2     +0.3  +0.5 us_data[22]
+    us_*   hold                    291.3    291.0     +0.3  +15.1 us_data[11]
+    res_*  setup                   -91.2    -90.5     -0.6  -0.6 res_ready
+    res_*  clock to out, max       634.8    634.2     +0.5  +0.6 res_data[1]
+    pt_*   setup                  -155.5   -155.6     +0.1  +0.1 pt_in[142]
+    pt_*   clock to out, max       577.3    577.1     +0.2  +0.3 pt_out[54]
+    ts_*   setup                    23.0     24.4     -1.3  -1.5 ts_time[9]
+    ts_*   hold                     78.4     76.9     +1.6  +2.0 ts_time[9]
+
+The misses are all pessimistic: at SS the hold of 30 ``us_data`` bits, the
+four ``us_tag`` bits and ``tx_type[0]`` and ``tx_type[1]`` (+5.1 ps), up to
++15.1 ps, and at FF 32 ``us_data`` and four ``us_tag`` bits, up to +8.3 ps.
+The largest miss is below that of ``celle_ec`` (16.1 and 8.4 ps), but the
+grade's misses reach six more pins. The cells on the paths of those six were
+not traced, so their cause is taken to be that of the ``us_data`` misses
+without proof::
+
+    PASS views readback slow: 0 optimistic and 37 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
+    PASS views readback fast: 0 optimistic and 36 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
