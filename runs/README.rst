@@ -408,7 +408,74 @@ model and are estimates.
      - 0
      - 13,106
      - `r35_release.rst <r35_release.rst>`_
+   * - r36
+     - fc04c29
+     - plumbing of the two grades: ``celle_ec`` rebuilt with the sums of r34, a folder of one grade made for the other rerun from synthesis, pending rows by grade
+     - flow
+     - +33.2
+     - 0
+     - +10.4
+     - 370
+     - 0
+     - 13,106
+     - `r36_two_grades.rst <r36_two_grades.rst>`_
+   * - r37
+     - fc04c29
+     - first trial of ``celle_ec_1500`` at 666.7 ps with the 1.35 GHz port budgets in ps, routed, sign-off timing only (exceptions failed on an SDC edited during the run)
+     - sign-off
+     - +17.1
+     - 0
+     - +9.8
+     - 312
+     - 0
+     - not measured
+     - `r37_first_trial.rst <r37_first_trial.rst>`_
+   * - r38
+     - 1633335
+     - port budgets as exact shares of the period: ``celle_ec`` worse (kept at the specification's figures in fa54382), ``celle_ec_1500`` routed
+     - flow
+     - +13.9 (``celle_ec``), +23.3 (grade)
+     - 0
+     - +4.7, +9.5
+     - 720, 651
+     - 0
+     - not measured
+     - `r38_port_shares.rst <r38_port_shares.rst>`_
+   * - r39
+     - 30eb583
+     - clean checkout: both grades, whole sign-off runs with ``--record`` and the own checks, run once, SIGNOFF PASS for both (release 1.7)
+     - sign-off
+     - +40.3 (``celle_ec``), +27.9 (grade)
+     - 0
+     - +7.4, +9.2
+     - 370, 651
+     - 0
+     - 13,106, 13,203
+     - `r39_clean_checkout.rst <r39_clean_checkout.rst>`_
+   * - r40
+     - 30eb583
+     - release run of ``celle_ec`` on the build of r39
+     - sign-off
+     - +40.3
+     - 0
+     - +7.4
+     - 370
+     - 0
+     - 13,106
+     - `r40_release.rst <r40_release.rst>`_
+   * - r41
+     - 30eb583
+     - release run of ``celle_ec_1500`` on the build of r39
+     - sign-off
+     - +27.9
+     - 0
+     - +9.2
+     - 651
+     - 0
+     - 13,203
+     - `r40_release.rst <r40_release.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the
-layouts of r04, r06 and releases 1.1, 1.3, 1.4 and 1.6.
+layouts of r04, r06 and releases 1.1, 1.3, 1.4 and 1.6, and for both grades
+of release 1.7 in run r39.
