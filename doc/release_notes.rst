@@ -1,9 +1,61 @@
 Release notes
 =============
 
-``celle_ec`` is released as a complete flat layout on ASAP7. Each release is
+``celle_ec`` is released as a complete flat layout on ASAP7, from release
+1.7 in two speed grades. Each release is
 signed off by a whole sign-off run from a clean checkout of its commit and by
 a run under the release bars, which allow nothing open.
+
+Release 1.7
+-----------
+
+Release 1.7 (commit 30eb583) adds a 1.5 GHz speed grade, ``celle_ec_1500``,
+built from the same RTL, testbench, floorplan, pins and spare grid as
+``celle_ec``, which stays the 1.35 GHz grade with the layout of release 1.6
+byte for byte. ``make GRADE=celle_ec_1500`` builds the grade in a folder of
+its own, and ``make signoff`` and CI build and check both. The grade's LEF
+equals that of ``celle_ec``, and its other views stand in
+``views/celle_ec_1500/``. The views of ``celle_ec`` moved to
+``views/celle_ec/``.
+
+One variable of the Makefile, ``GRADE``, sets the core period and the build
+folder. The constraints read the period from ``CORE_PERIOD``, which the
+Makefile passes to every stage and sign-off's configurations pass to their
+modes, and the period is an input of every stage's content stamp (run r36).
+The port budgets are the same shares of the period in both grades, with the
+specification's rounded figures at 740.7 ps (run r38). The grade's workload
+takes its own period ahead of the bench's, and the project's pending rows and
+checks are keyed by grade (``celle_ec_1500.utilization``).
+
+The first trial at 666.7 ps closed setup with the flow of release 1.6
+unchanged (+17.1 ps at SS, run r37). The grade's port budgets gave the port
+paths back 29 to 40 ps, and no path class needed a change of the RTL, the
+margins or the Vt rules. The queue check gained the directed case
+``stale_ack``, and the README was shortened to the design, its targets and
+how to build, with the release narratives moved here.
+
+==================================  ======================  ======================
+figure, run r39                     ``celle_ec``            ``celle_ec_1500``
+==================================  ======================  ======================
+setup SS                            +40.3 ps                +27.9 ps
+hold SS, TT, FF                     +28.9, +15.6, +7.4 ps   +26.6, +15.8, +9.2 ps
+hold-repair cells                   1,437                   1,609
+port skew, own script at SS         7.2 ps (749), 4.2 (37)  8.2 ps (752), 1.2 (38)
+port skew, sign-off at SS           8.2 ps, bar 37.0        9.7 ps, bar 33.3
+SLVT, RVT                           5.2%, 71.8%             10.7%, 56.4%
+leakage TT, SS                      1.884, 2.388 mW         1.954, 2.795 mW
+power, IR VDD, IR VSS               122.5 mW, 1.44, 1.40%   137.0 mW, 1.43, 1.53%
+overflow, router violations         370, 0                  651, 0
+cells synthesized, placed           67,857, 78,596          68,640, 79,584
+wire length                         804,782 um              823,612 um
+utilization, routed                 62.8%                   63.0%
+==================================  ======================  ======================
+
+Verdicts: SIGNOFF PASS for both grades from a clean checkout (run r39), and
+SIGNOFF PASS for each under the release bars (runs r40 and r41). The design
+is not signed off by the specification's definition, because utilization
+misses 64% in both grades, which stand in ``signoff/pending`` with the views
+read-back of each.
 
 Release 1.6
 -----------
@@ -650,11 +702,12 @@ Rebuilding a release
 --------------------
 
 Each release is rebuilt from a checkout of its commit with the command given
-in its section. The specification's lock folder now holds the limits and
-bench data of release 1.6 (the case ``lms_symbol`` among them, and no limits
-of the retired ECO configuration ``celle_ec_eco2``), which no earlier commit
-has. Every release before 1.6 is therefore rebuilt in a checkout that does
-not stand beside the present lock folder. Its sign-off's lock check then
+in its section. The specification's lock folder now holds the limits of
+both grades of release 1.7 with the bench data of release 1.6 (the case
+``lms_symbol`` among them, and no limits of the retired ECO configuration
+``celle_ec_eco2``), and no commit before release 1.7 has the limits of
+``celle_ec_1500``. Every release before 1.7 is therefore rebuilt in a
+checkout that does not stand beside the present lock folder. Its sign-off's lock check then
 reads N/A, as in run r09, and every other check judges it against its own
 committed limits and bench data. The final DEF and netlist of release 1.4
 rebuild on the present machine with the sums that release 1.5's

@@ -6,45 +6,52 @@ forms the echo that they leave in the upstream band from an adaptive echo
 response and a 32-tap leakage kernel chosen by the window offset, and returns
 each upstream subcarrier with that estimate subtracted. Sounding symbols train
 the echo response by LMS, and an `LMS_STEP` field of 15 holds its subcarrier
-group. The block is hardened flat as `celle_ec` on ASAP7 with a 1.35 GHz core
-clock, 11 projection lanes and 14 SRAM macros, in an outline of 333.816 x
-166.908 um (55,717 um2). Release 1.6 (commit ec8a510) is a new revision of
-every layer, built from the sources with the metal-only change of release 1.5
-folded in: `LMS_EN` is still read once per upstream symbol, and no port
-changes. The outline, macros, pins and LEF are those of release 1.4. Its whole
-sign-off run from a clean checkout gives **SIGNOFF PASS** (run r34), and its
-run under the release bars gives **SIGNOFF PASS** (run r35). **The design is
-not yet signed off** as the specification defines it, because one of the
-project's own checks, the utilization target of 64%, fails by its listed row:
-62.9% at the freeze area and 62.8% routed, since no 2:1 core of 0.27 um rows
-that holds the upright kernel table reaches 64%. That miss and a pessimistic
-miss of the views read-back stand in `signoff/pending`.
+group. The block is hardened flat as `celle_ec` on ASAP7 with 11 projection
+lanes and 14 SRAM macros, in an outline of 333.816 x 166.908 um (55,717 um2),
+in two speed grades from the same sources, floorplan, pins and spare grid:
+`celle_ec` with a 1.35 GHz core clock and `celle_ec_1500` with 1.5 GHz.
+Release 1.7 (commit 30eb583) adds the faster grade and leaves `celle_ec` as
+release 1.6 built it, byte for byte. Both grades give **SIGNOFF PASS** in
+their whole sign-off runs from a clean checkout (run r39) and under the
+release bars (runs r40 and r41), and their LEF views are the same file.
+**The design is not yet signed off** as the specification defines it,
+because one of the project's own checks, the utilization target of 64%,
+fails in both grades by its listed rows (62.8% and 63.0% routed), since no
+2:1 core of 0.27 um rows that holds the upright kernel table reaches 64%.
+Those misses and a pessimistic miss of the views read-back in each grade
+stand in `signoff/pending`.
 
-![layout of release 1.6, cells coloured by unit, spare cells in red](runs/r34_units.png)
+![layout of celle_ec_1500, cells coloured by unit, spare cells in red](runs/r39_1500_units.png)
 
-| target | specification | `celle_ec` (1.35 GHz), run r34 at ec8a510 |
-|---|---|---|
-| core clock at SS, 5% OCV, 22 ps uncertainty | setup slack >= 0 | +40.3 ps |
-| hold at SS, TT and FF | >= 0 | +28.9, +15.6, +7.4 ps |
-| lane cycles a symbol (`symbol_cycles` x `lanes`) | <= 126,600 | 11,240 x 11 = 123,640 |
-| residual latency | <= 4 cycles | 3 |
-| pass-through latency | exactly 2 | 2 |
-| synthesized cells | <= 170,000 | 67,857 |
-| placed instances | about 85,000 | 86,136 with taps (78,596 cells and 7,540 taps) |
-| static IR drop, fed at the assumed M8 crossings | <= 3% per rail | 1.44% (`VDD`), 1.40% (`VSS`) |
-| Vt mix of the routed netlist | SLVT <= 35%, RVT >= 30% | SLVT 5.2%, RVT 71.8% (5.3%, 72.7% without the spares) |
-| port registers against the mean clock arrival of their clock | within 30 ps | 7.2 ps (own script, 749 `core_clk` and 37 `smp_clk` registers), 8.2 ps in sign-off's count of the same registers against its bar of 37.0 ps |
-| clock-pin slew at TT | <= 60 ps | 31.8 ps |
-| die area | <= 55,780 um2 | 55,717 um2 |
-| utilization | 64% | 62.9% at the freeze area, 62.8% routed (miss) |
-| DRC, LVS, routing | clean | clean |
-| scan shift, four-state reset (no register forced), lane gates, sounding tail, LMS_EN under stalls, descriptor queue and its variants, equivalence, spare cells | pass | pass |
-| views read back against flat timing | within 5 ps | within 5 ps at every pin but 31 of the 32 `us_data` pins, whose hold is up to 16.1 ps pessimistic (miss, listed) |
-| power of the workload | | 122.5 mW (estimate) |
+| target | specification | `celle_ec` (1.35 GHz) | `celle_ec_1500` (1.5 GHz) |
+|---|---|---|---|
+| core clock at SS, 5% OCV, 22 ps uncertainty | setup slack >= 0 | +40.3 ps at 740.7 ps | +27.9 ps at 666.7 ps |
+| hold at SS, TT and FF | >= 0 | +28.9, +15.6, +7.4 ps | +26.6, +15.8, +9.2 ps |
+| hold-repair cells | | 1,437 | 1,609 |
+| port registers against the mean arrival of their clock, own script at SS | within 30 ps | 7.2 ps (749 `core_clk`), 4.2 ps (37 `smp_clk`) | 8.2 ps (752), 1.2 ps (38) |
+| the same in sign-off's count, at SS | within 5% of the period | 8.2 ps (749), 4.0 ps (37), bar 37.0 ps | 9.7 ps (752), 0.9 ps (38), bar 33.3 ps |
+| static IR drop, fed at the assumed M8 crossings | <= 3% per rail | 1.44% (`VDD`), 1.40% (`VSS`) | 1.43% (`VDD`), 1.53% (`VSS`) |
+| Vt mix of the routed netlist | SLVT <= 35%, RVT >= 30% | SLVT 5.2%, RVT 71.8% | SLVT 10.7%, RVT 56.4% |
+| leakage at TT (sign-off) and SS (own, estimate) | | 1.884, 2.388 mW | 1.954, 2.795 mW |
+| power of the workload (estimate) | | 122.5 mW | 137.0 mW |
+| global-route overflow after repair | | 370 tracks | 651 tracks |
+| synthesized cells | <= 170,000 | 67,857 | 68,640 |
+| placed instances | about 85,000 | 86,136 (78,596 cells and 7,540 taps) | 87,124 (79,584 cells and 7,540 taps) |
+| wire length | | 804,782 um | 823,612 um |
+| clock-pin slew at TT | <= 60 ps | 31.8 ps | 20.2 ps |
+| lane cycles a symbol (`symbol_cycles` x `lanes`) | <= 126,600 | 11,240 x 11 = 123,640 | the same |
+| residual latency, pass-through latency | <= 4, exactly 2 cycles | 3, 2 | 3, 2 |
+| die area | <= 55,780 um2 | 55,717 um2 | 55,717 um2 |
+| utilization | 64% | 62.8% routed (miss) | 63.0% routed (miss) |
+| DRC, LVS, routing | clean | clean | clean |
+| scan shift, four-state reset, equivalence, spare cells, floorplan | pass | pass | pass |
+| lane gates, sounding tail, LMS_EN under stalls, descriptor queue and its variants | pass | pass, on the RTL that both grades share | the same run |
+| views read back against flat timing | within 5 ps | 31 `us_data` pins up to 16.1 ps pessimistic (miss, listed) | 37 pins at SS and 36 at FF (`us_data`, `us_tag`, two `tx_type`), up to 15.1 ps pessimistic (miss, listed) |
 
-The design is flat, so the sign-off timing is also the flat timing. Figures
-that involve the SRAMs rest on their typical-only timing model and the
-specification's estimated SRAM powers, so they are estimates.
+Every figure is of run r39. The design is flat, so the sign-off timing is
+also the flat timing. Figures that involve the SRAMs rest on their
+typical-only timing model and the specification's estimated SRAM powers
+(scaled with the clock for the faster grade), so they are estimates.
 
 ## Releases
 
@@ -57,24 +64,26 @@ specification's estimated SRAM powers, so they are estimates.
 | 1.4 | 3d0388b | `make signoff SIGNOFF_ARGS=--record`, then `signoff run signoff/celle_ec.toml --release` | r24 (clean checkout), r25 (`--release`) | SIGNOFF PASS; SIGNOFF PASS under the release bars |
 | 1.5 | 352342e | `make signoff SIGNOFF_ARGS=--record` (both configurations), then `signoff run signoff/celle_ec_eco2.toml --release` | r30 (clean checkout), r31 (`--release` of `celle_ec_eco2`) | SIGNOFF PASS (`celle_ec`, rerun) and SIGNOFF PASS (`celle_ec_eco2`); SIGNOFF PASS under the release bars |
 | 1.6 | ec8a510 | `make signoff SIGNOFF_ARGS=--record`, then `signoff run signoff/celle_ec.toml --release` | r34 (clean checkout), r35 (`--release`) | SIGNOFF PASS; SIGNOFF PASS under the release bars |
+| 1.7 | 30eb583 | `make signoff SIGNOFF_ARGS=--record` (both grades), then `signoff run signoff/celle_ec.toml --release` and `signoff run signoff/celle_ec_1500.toml --release` | r39 (clean checkout), r40 and r41 (`--release`) | SIGNOFF PASS for both grades; SIGNOFF PASS for both under the release bars |
 
 Each release is rebuilt from a checkout of its commit with the command given,
-away from the present lock folder for releases before 1.6 (Release notes).
+away from the present lock folder for releases before 1.7 (Release notes).
 
 ## Open points
 
-Release 1.6 passes both sign-off runs, but the design is not yet signed off.
-Each point is given in full in the Release notes, section Release 1.6.
+Release 1.7 passes every sign-off run of both grades, but the design is not
+yet signed off. The points below hold for both grades unless one is named,
+and each point of release 1.6 is given in full in the Release notes.
 
-- Utilization is 62.9% at the freeze area and 62.8% routed against the 64% target, a miss listed in `signoff/pending`.
-- The views read-back misses its 5 ps bar at 31 of the 32 `us_data` pins, up to 16.1 ps (SS) and 8.4 ps (FF) of pessimistic hold, listed in `signoff/pending`.
+- Utilization is 62.8% routed in `celle_ec` (62.9% at the freeze area) and 63.0% in `celle_ec_1500`, against the 64% target, misses listed in `signoff/pending`.
+- The views read-back misses its 5 ps bar at 31 of the 32 `us_data` pins in `celle_ec`, up to 16.1 ps (SS) and 8.4 ps (FF) of pessimistic hold, and at 37 pins (SS) and 36 (FF) in `celle_ec_1500`, up to 15.1 and 8.3 ps, listed in `signoff/pending`. The grade's misses reach two more kinds of pin, the four `us_tag` pins and, by 5.1 ps at SS, two `tx_type` pins.
 - The rows are inset by 24 nm for the strap vias, so the die is 55,717 um2 rather than 55,697 um2, still under the goal.
 - Text labels of the pins on the outer rows lie up to 39 nm outside the die in the GDS, while the drawn shapes stay within it.
 - Two mutants of the lane clock gates survive in sign-off's draw, within the bar. `make gate-check` fails on both, but sign-off does not count it.
 - A window that spans two downstream symbols is cancelled by only 15 to 17 dB (Cancellation depth). The specification sets no depth.
 - The IR-drop result holds only while the chip's M8 straps stand at the assumed positions (Integration notes, section Power grid).
-- Hold at FF is +7.4 ps in sign-off against the flow's 10 ps repair target, and the pass-through register D inputs take 513 of the 1,437 hold cells.
-- Global-route overflow is 370 tracks, all in the SRAM tier. Detailed routing is clean.
+- Hold at FF is +7.4 ps (`celle_ec`) and +9.2 ps (`celle_ec_1500`) in sign-off against the flow's 10 ps repair target. The faster grade takes 1,609 hold cells, 172 more than release 1.6, most of them at the history SRAM inputs (232 against 123), and the pass-through register D inputs take 514 of them.
+- Global-route overflow is 370 tracks in `celle_ec` and 651 in `celle_ec_1500`. Detailed routing is clean in both.
 - Up to a third of each history SRAM's read registers stand beside the read muxes, up to 198 um from the SRAM, and are left to the placer.
 - The spares cost hold cells against release 1.3, and the spacing rule that limits the loss was found by comparing builds, without tracing the mechanism.
 - The metal-only stage judges a spare path by the moved pin, and in release 1.5 the reach table would have missed the `b_lms` endpoint's slack by 19.4 ps.
@@ -86,7 +95,10 @@ Each point is given in full in the Release notes, section Release 1.6.
 - A step of 15 written while a sounding symbol is running is not tested.
 - The sounding-tail, LMS_EN stall and descriptor-queue checks are the project's own simulations, which sign-off's bench does not run.
 - The queue check cannot see the end of a flush, so an old word may be read for 25.5 ns after a write-side reset, or a new word lost for 42.0 ns after a read-side reset.
-- The queue variant whose requests reset to 1 is caught at one pulse spacing only, and the swapped clock ratio does not catch it.
+- The queue variant whose requests reset to 1 now fails on the directed case `stale_ack` by name, but its write-side half alone passes the queue check, and the case cannot be built at the swapped clock ratio.
+- Metal-only fixes of `celle_ec_1500` are planned at a reach of 30 um, within which 92.8% of the control registers have a whole spare group. The grid was laid for the 50 um of `celle_ec` (Design plan, section Spare cells).
+- The faster grade leaks more: 0.594 mW of SLVT leakage at SS against 0.245 mW, with RVT at 56.4% of its cells.
+- Sign-off's bench and netlist runs of `celle_ec_1500` run at the 740.7 ps of `design.json`. They have no delays, and only the grade's workload, which sets its power and IR drop, runs at 666.7 ps.
 
 ## Building
 
@@ -99,14 +111,14 @@ with NumPy and pytest, and the ASAP7 platform of the OpenROAD flow scripts in
 
 | command | result |
 |---|---|
-| `make final` | synthesis to the routed netlist and GDS in `build/celle_ec/` |
+| `make final`, `make final GRADE=celle_ec_1500` | synthesis to the routed netlist and GDS of a grade in `build/GRADE/`, `celle_ec` when no grade is given |
 | `make pictures` | pictures of the placed and the final layout, plain and with the cells coloured by unit |
-| `make views` | GDS, LEF, Liberty at SS and FF, routed netlist, SPEF, the SDC of each mode and the Vt-mix report, with the text views committed in `views/` |
+| `make views` | GDS, LEF, Liberty at SS and FF, routed netlist, SPEF, the SDC of each mode and the Vt-mix report, with the text views committed in `views/GRADE/` |
 | `make views-readback` | the LEF and Liberty views read back against the routed netlist and its flat timing |
 | `make gate-check` | the lane clock gates against their rule (Design plan, section Lane clock gates), in every run of the bench on the RTL |
-| `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate, sounding-tail, LMS_EN stall and descriptor-queue checks, the queue's variants, the flow with its checks, equivalence, scan shift, four-state reset, early sign-off, the floorplan check and the spare check on the final layout |
-| `make signoff` | every stage, the views, the whole sign-off run of `celle_ec`, and the project's own checks on the layout |
-| `make eco-src`, `make eco`, `make eco-views`, `make eco-checks`, `make eco-bench-start` | a functional ECO on the released layout, once `ECO_PATCHES`, `ECO_RUNS` and `ECO_NAME` name one (Design plan, section Functional ECO). No ECO is defined in release 1.6, and while `ECO_PATCHES` names no patch each target says so and fails |
+| `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate, sounding-tail, LMS_EN stall and descriptor-queue checks and the queue's variants, then for each grade the flow with its checks, equivalence, scan shift, four-state reset, early sign-off, the floorplan check and the spare check on the final layout |
+| `make signoff` | the checks on the RTL, then for each grade every stage, the views, the whole sign-off run and the project's own checks on the layout, with the leakage, the Vt mix by stage, the slack by path class and the census of the control endpoints |
+| `make eco-src`, `make eco`, `make eco-views`, `make eco-checks`, `make eco-bench-start` | a functional ECO on the released layout, once `ECO_PATCHES`, `ECO_RUNS` and `ECO_NAME` name one (Design plan, section Functional ECO). No ECO is defined in release 1.7, and while `ECO_PATCHES` names no patch each target says so and fails |
 | `make eco-try ECO_EDITS=... ECO_TRY=...` | the metal-only stage alone on a given edits file, to try its stops |
 | `$PYTHON_EXE scripts/eco_diff START.def ECO.def START.gds ECO.gds --lyp LYP` | the nets and the GDS layers that an ECO changed |
 | `make scan-check`, `make reset-check`, `make tail-check`, `make lms-symbol-check`, `make queue-check`, `make equivalence`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan`, `make spare-check` | the project's own checks, with `make views-readback` and `make queue-variants` (the queue check on copies of the queue broken by the patches in `tests/queue/`, each of which must fail) |
