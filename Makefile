@@ -1,16 +1,45 @@
 DESIGN := celle_ec
 
-# Speed grades of the one design, by core period in ps. A grade has its own build folder, views and
-# sign-off configuration, and everything else is shared.
+# Speed grades of the one design. A grade has its own build folder, views and sign-off configuration,
+# and everything else is shared.
 GRADES := celle_ec celle_ec_1500
 GRADE ?= celle_ec
-core_period_celle_ec := 740.7
-core_period_celle_ec_1500 := 666.7
-CORE_PERIOD := $(core_period_$(GRADE))
-ifeq ($(CORE_PERIOD),)
+ifneq ($(words $(GRADE))$(filter $(GRADE),$(GRADES)),1$(GRADE))
 $(error GRADE is '$(GRADE)', and the grades are $(GRADES))
 endif
-export GRADE CORE_PERIOD
+export GRADE
+
+# The grade's core period and port budgets in ps stand only in the vars of its sign-off modes, and
+# are exported from there for the constraints. The func mode must give every one, and each other
+# mode CORE_PERIOD, with no figure that differs from the func mode's.
+GRADE_CONFIG := signoff/$(GRADE).toml
+GRADE_VARS := CORE_PERIOD TX_BUDGET UPSTREAM_BUDGET RESIDUAL_BUDGET PASS_THROUGH_BUDGET SCAN_BUDGET
+define grade_reader
+import re, sys, tomllib
+path, names = sys.argv[1], sys.argv[2:]
+with open(path, "rb") as source:
+    modes = {mode["name"]: mode.get("vars", {}) for mode in tomllib.load(source).get("mode", [])}
+func = modes.get("func", {})
+errors = [f"the func mode gives no {name}" for name in names if name not in func]
+errors += [f"the func mode gives {name} as {func[name]!r}, where a number in ps is written as a string" for name in names
+           if name in func and not (isinstance(func[name], str) and re.fullmatch(r"[0-9]+(\.[0-9]+)?", func[name]))]
+for mode, values in modes.items():
+    if "CORE_PERIOD" not in values:
+        errors.append(f"the {mode} mode gives no CORE_PERIOD")
+    errors += [f"the {mode} mode gives {name} as {value!r}, and the func mode as {func[name]!r}"
+               for name, value in values.items() if name in func and value != func[name]]
+for error in errors:
+    print(f"{path}: {error}", file=sys.stderr)
+print(" ".join(f"{name}={func[name]}" for name in names) if not errors else "")
+sys.exit(1 if errors else 0)
+endef
+GRADE_SETTINGS := $(shell python3 -c '$(value grade_reader)' $(GRADE_CONFIG) $(GRADE_VARS))
+ifneq ($(.SHELLSTATUS),0)
+$(error $(GRADE_CONFIG) does not give the grade's $(GRADE_VARS) as the constraints need them)
+endif
+$(foreach setting,$(GRADE_SETTINGS),$(eval export $(setting)))
+$(foreach name,$(GRADE_VARS),$(if $($(name)),,$(error $(name) is empty, and the grade's figure is in $(GRADE_CONFIG))))
+
 BUILD ?= build/$(GRADE)
 export BUILD
 THREADS ?= 8
@@ -38,12 +67,13 @@ pictures: $(BUILD)/6_place.png $(BUILD)/9_final.png $(BUILD)/6_place_units.png $
 # A stage depends on the content of its inputs, not on their dates. Each stamp
 # holds a checksum of its inputs and is rewritten only when that changes. The
 # names go into the sum without the build folder, so that a moved build keeps it.
-# The grade's period is one of those inputs, through a file that is rewritten only when it changes,
-# so that a folder built at one period is never taken as built at the other.
-PERIOD_FILE := $(BUILD)/core_period
-$(PERIOD_FILE): FORCE
+# The grade's period and budgets are among those inputs, through a file that is rewritten only when
+# they change, so that a folder built for one grade is never taken as built for another.
+GRADE_FILE := $(BUILD)/grade
+$(GRADE_FILE): FORCE
 	@mkdir -p $(@D)
-	@if [ "$$(cat $@ 2>/dev/null)" != "$(CORE_PERIOD)" ]; then echo $(CORE_PERIOD) > $@; fi
+	@printf '%s\n' $(foreach name,$(GRADE_VARS),$(name)=$($(name))) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 define stamp
 $(BUILD)/stamps/$(1): $(2) FORCE
@@ -55,15 +85,15 @@ endef
 # A build whose layout comes from another stage (the ECO's) gives LAYOUT_GIVEN=1, and its database
 # is then a plain input of the views and checks below.
 ifndef LAYOUT_GIVEN
-$(eval $(call stamp,synth,tools/synth.tcl $(PERIOD_FILE) $(SDC_FUNC) $(RTL)))
-$(eval $(call stamp,floorplan,flow/floorplan.tcl $(PERIOD_FILE) flow/pin_places.tcl $(SETTINGS) $(BUILD)/1_synth.v))
-$(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(PERIOD_FILE) $(SETTINGS) $(BUILD)/2_floorplan.odb))
-$(eval $(call stamp,tap,flow/tap.tcl $(PERIOD_FILE) $(SETTINGS) $(BUILD)/3_scan_swap.odb))
-$(eval $(call stamp,pdn,flow/pdn.tcl $(PERIOD_FILE) $(SETTINGS) $(BUILD)/4_tap.odb))
-$(eval $(call stamp,place,flow/place.tcl $(PERIOD_FILE) flow/spares.tcl flow/scan_stitch.tcl flow/port_registers.tcl flow/pass_through.tcl flow/read_registers.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/5_pdn.odb))
-$(eval $(call stamp,cts,flow/cts.tcl $(PERIOD_FILE) flow/spares.tcl flow/port_registers.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/6_place.odb))
-$(eval $(call stamp,route,flow/route.tcl $(PERIOD_FILE) flow/spares.tcl flow/pass_through.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/7_cts.odb))
-$(eval $(call stamp,final,flow/final.tcl $(PERIOD_FILE) flow/spares.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/8_route.odb))
+$(eval $(call stamp,synth,tools/synth.tcl $(GRADE_FILE) $(SDC_FUNC) $(RTL)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(GRADE_FILE) flow/pin_places.tcl $(SETTINGS) $(BUILD)/1_synth.v))
+$(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(GRADE_FILE) $(SETTINGS) $(BUILD)/2_floorplan.odb))
+$(eval $(call stamp,tap,flow/tap.tcl $(GRADE_FILE) $(SETTINGS) $(BUILD)/3_scan_swap.odb))
+$(eval $(call stamp,pdn,flow/pdn.tcl $(GRADE_FILE) $(SETTINGS) $(BUILD)/4_tap.odb))
+$(eval $(call stamp,place,flow/place.tcl $(GRADE_FILE) flow/spares.tcl flow/scan_stitch.tcl flow/port_registers.tcl flow/pass_through.tcl flow/read_registers.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/5_pdn.odb))
+$(eval $(call stamp,cts,flow/cts.tcl $(GRADE_FILE) flow/spares.tcl flow/port_registers.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/6_place.odb))
+$(eval $(call stamp,route,flow/route.tcl $(GRADE_FILE) flow/spares.tcl flow/pass_through.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/7_cts.odb))
+$(eval $(call stamp,final,flow/final.tcl $(GRADE_FILE) flow/spares.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/8_route.odb))
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 	$(call synth_cmd,$@.tmp,$(SDC_FUNC),$(RTL))
@@ -118,7 +148,7 @@ views: $(VIEW_TEXT) $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESI
 	@cat $(VIEWS)/$(DESIGN)_vtmix.rpt
 	@tail -n 1 $(VIEWS)/$(DESIGN)_vtmix.rpt | grep -q '^PASS'
 
-$(BUILD)/$(DESIGN)_model.sdc: $(SDC_FUNC) $(PERIOD_FILE)
+$(BUILD)/$(DESIGN)_model.sdc: $(SDC_FUNC) $(GRADE_FILE)
 	@mkdir -p $(@D)
 	{ echo "# generated by make views from $<, without set_driving_cell"; grep -v '^set_driving_cell' $<; } > $@.tmp
 	mv $@.tmp $@
@@ -137,7 +167,7 @@ $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN).lef &: $(BUILD)/9_final.odb $(VIEWS
 $(VIEWS)/$(DESIGN)_ff.lib: $(BUILD)/9_final.odb $(VIEWS)/$(DESIGN).spef flow/views.tcl $(BUILD)/$(DESIGN)_model.sdc
 	VIEW_CORNER=fast VIEW_SDC=$(BUILD)/$(DESIGN)_model.sdc $(call pnr_run,flow/views.tcl,views_fast)
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/9_final.odb $(VIEWS)/$(DESIGN).spef flow/views.tcl constraints/$(DESIGN)_%.sdc $(PERIOD_FILE)
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/9_final.odb $(VIEWS)/$(DESIGN).spef flow/views.tcl constraints/$(DESIGN)_%.sdc $(GRADE_FILE)
 	VIEW_MODE=$* $(call pnr_run,flow/views.tcl,views_$*)
 
 $(VIEWS)/$(DESIGN).v: $(BUILD)/9_final.odb

@@ -37,12 +37,22 @@ built = "build/celle_ec/views/celle_ec_shift.sdc"
 committed = "views/celle_ec/celle_ec_vtmix.rpt"
 built = "build/celle_ec/views/celle_ec_vtmix.rpt"
 
-# the grade's core period, which both constraint files read
+# the grade's core period and port budgets in ps, which make also reads for the build and the views
 [[mode]]
 name = "func"
 sdc = ["constraints/celle_ec_func.sdc"]
-vars = { CORE_PERIOD = "740.7" }
 
+[mode.vars]
+CORE_PERIOD = "740.7"
+# the specification's figures, 40%, 45% and 55% of the period rounded down to the ps
+TX_BUDGET = "296"
+UPSTREAM_BUDGET = "333"
+RESIDUAL_BUDGET = "333"
+PASS_THROUGH_BUDGET = "407"
+# scan ports and core_rst_n, at 40% of the period, not rounded
+SCAN_BUDGET = "296.28"
+
+# the shift constraints bound the clock crossings by the functional period
 [[mode]]
 name = "shift"
 sdc = ["constraints/celle_ec_shift.sdc"]

@@ -37,12 +37,22 @@ built = "build/celle_ec_1500/views/celle_ec_shift.sdc"
 committed = "views/celle_ec_1500/celle_ec_vtmix.rpt"
 built = "build/celle_ec_1500/views/celle_ec_vtmix.rpt"
 
-# the grade's core period, which both constraint files read
+# the grade's core period and port budgets in ps, which make also reads for the build and the views
 [[mode]]
 name = "func"
 sdc = ["constraints/celle_ec_func.sdc"]
-vars = { CORE_PERIOD = "666.7" }
 
+[mode.vars]
+CORE_PERIOD = "666.7"
+# the exact shares of the period, 40%, 45% and 55%
+TX_BUDGET = "266.68"
+UPSTREAM_BUDGET = "300.015"
+RESIDUAL_BUDGET = "300.015"
+PASS_THROUGH_BUDGET = "366.685"
+# scan ports and core_rst_n, at 40% of the period
+SCAN_BUDGET = "266.68"
+
+# the shift constraints bound the clock crossings by the functional period
 [[mode]]
 name = "shift"
 sdc = ["constraints/celle_ec_shift.sdc"]
