@@ -25,9 +25,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top celle_ec {*}$rtl_files
-# the constraints take the grade's period from CORE_PERIOD, and an SDC line that fails only warns here
-if {![info exists ::env(CORE_PERIOD)]} {
-    error "synthesis: CORE_PERIOD is not set, so the speed grade is unknown"
+# the constraints take the grade's period and port budgets from the environment, and an SDC line that
+# fails only warns here
+foreach setting {CORE_PERIOD TX_BUDGET UPSTREAM_BUDGET RESIDUAL_BUDGET PASS_THROUGH_BUDGET SCAN_BUDGET} {
+    if {![info exists ::env($setting)]} {
+        error "synthesis: $setting is not set, so the speed grade is unknown"
+    }
 }
 read_sdc -read_dir /opt/signoff $sdc
 
