@@ -1,9 +1,12 @@
 # times in ps, capacitance in fF
 
-# The speed grade sets the core period (740.7 ps for celle_ec, 666.7 ps for celle_ec_1500), and the
-# build, sign-off and the views all pass it in CORE_PERIOD, so that one file serves both grades.
-if {![info exists ::env(CORE_PERIOD)]} {
-    error "constraints: CORE_PERIOD is not set, so the speed grade is unknown"
+# The speed grade sets the core period and the port budgets. They stand in the grade's sign-off
+# configuration, and the build, sign-off and the views all pass them in the environment, so that one
+# file serves both grades.
+foreach setting {CORE_PERIOD TX_BUDGET UPSTREAM_BUDGET RESIDUAL_BUDGET PASS_THROUGH_BUDGET SCAN_BUDGET} {
+    if {![info exists ::env($setting)]} {
+        error "constraints: $setting is not set, so the speed grade is unknown"
+    }
 }
 set core_period $::env(CORE_PERIOD)
 set smp_period 4882.8
@@ -42,20 +45,13 @@ set core_edge [at_mean_arrival core_clk]
 set smp_edge [at_mean_arrival smp_clk]
 
 # The outside budgets are shares of the core period, 40% at the transmit port, 45% upstream and for
-# the residual, 55% for the pass-through. At 740.7 ps they are the specification's figures of the
-# 1.35 GHz grade, those shares rounded down to the ps, and any other period takes the exact shares
-# (266.7, 300.0 and 366.7 ps at 666.7 ps).
-if {$core_period == 740.7} {
-    set tx_budget 296
-    set us_budget 333
-    set res_budget 333
-    set pt_budget 407
-} else {
-    set tx_budget [expr {0.40 * $core_period}]
-    set us_budget [expr {0.45 * $core_period}]
-    set res_budget [expr {0.45 * $core_period}]
-    set pt_budget [expr {0.55 * $core_period}]
-}
+# the residual, 55% for the pass-through. celle_ec takes the specification's figures, those shares
+# rounded down to the ps (296, 333 and 407 ps), and celle_ec_1500 the exact shares (266.68, 300.015
+# and 366.685 ps). They are read as the grade gives them and never derived here from the period.
+set tx_budget $::env(TX_BUDGET)
+set us_budget $::env(UPSTREAM_BUDGET)
+set res_budget $::env(RESIDUAL_BUDGET)
+set pt_budget $::env(PASS_THROUGH_BUDGET)
 
 # transmit and configuration
 set_input_delay {*}$core_edge -min 0 [get_ports {tx_valid tx_type[*] tx_data[*]}]
@@ -85,7 +81,7 @@ set_output_delay {*}$core_edge -max $pt_budget [get_ports {pt_out[*]}]
 set_input_delay {*}$smp_edge -min 0 [get_ports {ts_valid ts_kind ts_tag[*] ts_cp[*] ts_time[*]}]
 set_input_delay {*}$smp_edge -max 2440 [get_ports {ts_valid ts_kind ts_tag[*] ts_cp[*] ts_time[*]}]
 
-# scan ports, at 40% of the clock of their chain
+# scan ports, at 40% of the clock of their chain (296.28 ps in celle_ec, 266.68 ps in celle_ec_1500)
 # chain 15 holds the smp_clk registers
 set core_scan_in {}
 set core_scan_out {}
@@ -93,7 +89,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set core_scan [expr {0.4 * $core_period}]
+set core_scan $::env(SCAN_BUDGET)
 set smp_scan [expr {0.4 * $smp_period}]
 set_input_delay {*}$core_edge -min 0 [get_ports [concat scan_en test_mode $core_scan_in]]
 set_input_delay {*}$core_edge -max $core_scan [get_ports [concat scan_en test_mode $core_scan_in]]
