@@ -200,14 +200,14 @@ the outputs with an 8 fF load. The minimum delay at each port is 0 ps.
 ==============================================  ========  ===============  ==============  ===================
 ports                                           clock     share of period  ``celle_ec``    ``celle_ec_1500``
 ==============================================  ========  ===============  ==============  ===================
-``tx_*``                                        core_clk  40%              296 ps          266.7 ps
-``us_*``, ``res_*``                             core_clk  45%              333 ps          300.0 ps
-``pt_*``                                        core_clk  55%              407 ps          366.7 ps
+``tx_*``                                        core_clk  40%              296 ps          266.68 ps
+``us_*``, ``res_*``                             core_clk  45%              333 ps          300.015 ps
+``pt_*``                                        core_clk  55%              407 ps          366.685 ps
 ``ts_*`` (inputs only)                          smp_clk   50%              2,440 ps        2,440 ps
-``scan_en``, ``test_mode``, chains 0 to 14      core_clk  40%              296.3 ps        266.7 ps
-chain 15 (``scan_in[15]``, ``scan_out[15]``)    smp_clk   40%              1,953 ps        1,953 ps
-``core_rst_n``                                  core_clk  40%              296.3 ps        266.7 ps
-``smp_rst_n``                                   smp_clk   40%              1,953 ps        1,953 ps
+``scan_en``, ``test_mode``, chains 0 to 14      core_clk  40%              296.28 ps       266.68 ps
+chain 15 (``scan_in[15]``, ``scan_out[15]``)    smp_clk   40%              1,953.12 ps     1,953.12 ps
+``core_rst_n``                                  core_clk  40%              296.28 ps       266.68 ps
+``smp_rst_n``                                   smp_clk   40%              1,953.12 ps     1,953.12 ps
 all ports, shift mode                           100 MHz   40%              4,000 ps        4,000 ps
 ==============================================  ========  ===============  ==============  ===================
 

@@ -881,10 +881,10 @@ grade              core_clk    period  after uncertainty   SS delay at 5% OCV
 
 ``make GRADE=celle_ec_1500`` builds the faster grade in
 ``build/celle_ec_1500``, and ``make`` alone builds ``celle_ec``. The grade's
-period is passed to the constraints in ``CORE_PERIOD`` and is an input of
-every stage, so a build folder made at one period is rebuilt from synthesis
-at the other (run r36). Synthesis maps for the grade's period, so the two
-grades have different netlists.
+period and port budgets are passed to the constraints in the environment and
+are an input of every stage (section Port budgets), so a build folder made
+for one grade is rebuilt from synthesis for the other (run r36). Synthesis
+maps for the grade's period, so the two grades have different netlists.
 
 The paths expected to be critical are:
 
@@ -939,21 +939,37 @@ Port budgets
 Input and output delays are taken against the mean clock arrival at the port
 registers. The inside share is what remains of the period after the outside
 budget and the setup uncertainty. Each outside budget is a share of its
-clock's period. For ``celle_ec`` the budgets are the specification's figures,
-which are those shares rounded down to the ps, and ``celle_ec_1500`` takes the
-exact shares of 666.7 ps. The 1.35 GHz grade keeps its figures because the
-exact shares (0.3 to 0.4 ps more) gave a different and worse layout (run
-r38).
+clock's period. For the data ports of ``celle_ec`` the budgets are the
+specification's figures, which are those shares rounded down to the ps, and
+its scan ports and ``core_rst_n`` take the exact 40%. ``celle_ec_1500`` takes
+the exact shares of 666.7 ps at every port. The 1.35 GHz grade keeps its
+figures because the exact shares (0.3 to 0.4 ps more) gave a different and
+worse layout (run r38). The locked limits of ``celle_ec_1500`` are the shares
+themselves, so a budget rounded below its share (300.0 ps upstream) would fail
+sign-off, and a rounded figure would also change the views and the layout.
+
+The core period and the five budgets of a grade (``CORE_PERIOD``,
+``TX_BUDGET``, ``UPSTREAM_BUDGET``, ``RESIDUAL_BUDGET``,
+``PASS_THROUGH_BUDGET`` and ``SCAN_BUDGET``, in ps) are given only in the vars
+of the ``func`` mode of its sign-off configuration, exactly as in the table
+below, and the ``shift`` mode gives the same ``CORE_PERIOD``. Sign-off passes
+them to the constraints of each mode. make reads them from the same file,
+exports them to every stage and writes them into ``build/GRADE/grade``, which
+is an input of every stage stamp and of the SDC views, and it stops when a
+figure is missing or the two modes disagree on the period. The functional
+SDC reads every budget from the environment and stops when one is not set,
+and so does the synthesis script, because synthesis would only warn on the
+failing line. No constraint derives a budget from the period.
 
 =====================  ==========  ===============  =====================  =====================
 ports                  clock       share of period  ``celle_ec`` outside,  ``celle_ec_1500``
                                                     inside                 outside, inside
 =====================  ==========  ===============  =====================  =====================
-``tx_*``               core_clk    40%              296, 422.7 ps          266.7, 378.0 ps
-``us_*``, ``res_*``    core_clk    45%              333, 385.7 ps          300.0, 344.7 ps
-``pt_*``               core_clk    55%              407, 311.7 ps          366.7, 278.0 ps
+``tx_*``               core_clk    40%              296, 422.7 ps          266.68, 378.02 ps
+``us_*``, ``res_*``    core_clk    45%              333, 385.7 ps          300.015, 344.685 ps
+``pt_*``               core_clk    55%              407, 311.7 ps          366.685, 278.015 ps
 ``ts_*`` (input)       smp_clk     50%              2,440, 2,292.8 ps      2,440, 2,292.8 ps
-scan and test, func    core_clk    40%              296.3, 422.4 ps        266.7, 378.0 ps
+scan and test, func    core_clk    40%              296.28, 422.42 ps      266.68, 378.02 ps
 all ports, shift       100 MHz     40%              4,000, about 5,900 ps  the same
 =====================  ==========  ===============  =====================  =====================
 
