@@ -9,6 +9,9 @@ pnr_run = $(call pnr_run_log,$(1),$(BUILD)/logs/$(2).log)
 pnr_run_log = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -log $(2) -exit $(1) > /dev/null
 pnr_cmd = $(call pnr_run,flow/$(1).tcl,$(1))
 
+# the layout tool's own timer commands, which scripts/joint_hold sources
+export TIMER_PROCS := tools/timer.tcl
+
 # the layout tool's warning on an SDC name that matches nothing, as flow/check.tcl looks for it
 export SDC_UNMATCHED := ^\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)
 
