@@ -20,7 +20,7 @@ proc read_libraries {{corners {slow fast}}} {
     }
 
     define_corners {*}$corners
-    foreach {corner tag} {slow SS fast FF} {
+    foreach {corner tag} {slow SS fast FF typical TT} {
         if {$corner ni $corners} continue
         foreach vt $vt_tags {
             set flavor ${vt}VT
