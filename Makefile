@@ -220,6 +220,55 @@ hold-buffers: $(BUILD)/9_final.odb scripts/hold_buffers
 
 .PHONY: hold-buffers
 
+# Hold of the routed netlist in the layout tool's timer, flat at SS, TT and FF in both modes, with the inputs
+# of a gate that carry one signal timed alone and as switching together, each corner and mode in a session
+# of its own. Every corner reads the SPEF view, or JOINT_PARASITICS/SS.spef, TT.spef and FF.spef where a
+# folder is given. The check fails where a hold endpoint has less than JOINT_HOLD_LIMIT ps with joint inputs,
+# and the slack of every endpoint both ways stays in $(BUILD)/joint_hold.
+JOINT_PARASITICS ?=
+JOINT_HOLD_LIMIT ?= 0
+JOINT_CORNERS := SS TT FF
+JOINT_INPUTS := $(VIEWS)/$(DESIGN).v $(if $(JOINT_PARASITICS),,$(VIEWS)/$(DESIGN).spef) $(SDC_FUNC) $(SDC_SHIFT) \
+	$(SETTINGS) $(TIMER_PROCS) scripts/joint_hold
+joint_hold_run = JOINT_MODE=$(1) JOINT_CORNER=$(2) JOINT_PARASITICS=$(JOINT_PARASITICS) JOINT_HOLD_LIMIT=$(JOINT_HOLD_LIMIT) \
+	$(call pnr_run,scripts/joint_hold,$(3))
+
+joint-hold: $(JOINT_INPUTS)
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs; rm -f $(BUILD)/reports/joint_hold.rpt $(BUILD)/joint_hold/*_[STF][STF].tsv; \
+	status=0; logs=""; \
+	for mode in func shift; do for corner in $(JOINT_CORNERS); do \
+	    log=$(BUILD)/logs/joint_hold_$${mode}_$$corner.log; rm -f $$log; logs="$$logs $$log"; \
+	    $(call joint_hold_run,$$mode,$$corner,joint_hold_$${mode}_$$corner) || status=1; \
+	    grep -q "^PASS joint hold $$mode $$corner:" $$log 2>/dev/null || status=1; \
+	done; done; \
+	{ printf '%-19s %9s %9s %9s %7s %9s %9s %9s  %s\n' "joint_hold" hold "worst" "worst" lower "lower," "lower," "largest" \
+	      "endpoint of the worst hold"; \
+	  printf '%-19s %9s %9s %9s %7s %9s %9s %9s  %s\n' "mode corner" endpoints "off, ps" "on, ps" "" "off, ps" "on, ps" "loss, ps" \
+	      "with joint inputs"; \
+	  grep -h '^joint_hold ' $$logs; grep -h -E '^(joint_hold:|PASS|FAIL)' $$logs; \
+	  printf '%-32s %-16s %6s %9s %6s %6s\n' "shared_inputs mode cell" "pin sets" cells switching tie case; \
+	  grep -h '^shared_inputs' $$logs; \
+	  if [ $$status -eq 0 ]; then \
+	      echo "PASS joint hold: every hold endpoint has at least $(JOINT_HOLD_LIMIT) ps with joint inputs, in both modes at $(JOINT_CORNERS)"; \
+	  else echo "FAIL joint hold: a session failed or a hold endpoint has less than $(JOINT_HOLD_LIMIT) ps with joint inputs"; fi; \
+	} > $(BUILD)/reports/joint_hold.rpt 2>&1; cat $(BUILD)/reports/joint_hold.rpt; exit $$status
+
+# the hold-repair cells on the earliest joint path of each endpoint that loses hold slack to joint inputs, at
+# SS and FF in both modes, by the pins that end their chain as make hold-buffers classes them
+joint-hold-buffers: $(JOINT_INPUTS)
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs; rm -f $(BUILD)/reports/joint_hold_buffers.rpt $(BUILD)/joint_hold/*_cells.tsv; \
+	status=0; logs=""; \
+	for mode in func shift; do for corner in SS FF; do \
+	    log=$(BUILD)/logs/joint_hold_cells_$${mode}_$$corner.log; rm -f $$log; logs="$$logs $$log"; \
+	    JOINT_HOLD_CELLS=1 $(call joint_hold_run,$$mode,$$corner,joint_hold_cells_$${mode}_$$corner) || status=1; \
+	    grep -q "^PASS joint hold cells $$mode $$corner" $$log 2>/dev/null || status=1; \
+	done; done; \
+	{ printf '%-68s %6s %6s\n' "joint_hold_cells mode corner, by the pins that end the chain" wholly rest; \
+	  grep -h -E '^(joint_hold_cells|joint_hold:|PASS|FAIL)' $$logs; } > $(BUILD)/reports/joint_hold_buffers.rpt 2>&1; \
+	cat $(BUILD)/reports/joint_hold_buffers.rpt; exit $$status
+
+.PHONY: joint-hold joint-hold-buffers
+
 # CI's gate on the routed layout, where misses listed in signoff/pending pass
 FLOW_CHECK_STAGE ?= 8_route
 flow-check: $(BUILD)/$(FLOW_CHECK_STAGE).odb
@@ -407,7 +456,7 @@ ci-layout:
 # grade. SIGNOFF_ARGS=--record writes the grade's rows of runs/signoff.csv, for the run that the README quotes.
 RTL_CHECKS := gate-check tail-check lms-symbol-check queue-check queue-variants
 LAYOUT_CHECKS := scan-check reset-check port-skew vtmix vtmix-stages leakage util check-floorplan spare-check \
-	equivalence views-readback hold-buffers slack-classes slack-census
+	equivalence views-readback hold-buffers joint-hold joint-hold-buffers slack-classes slack-census
 SIGNOFF_ARGS ?=
 signoff:
 	@status=0; \

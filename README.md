@@ -123,6 +123,7 @@ with NumPy and pytest, and the ASAP7 platform of the OpenROAD flow scripts in
 | `$PYTHON_EXE scripts/eco_diff START.def ECO.def START.gds ECO.gds --lyp LYP` | the nets and the GDS layers that an ECO changed |
 | `make scan-check`, `make reset-check`, `make tail-check`, `make lms-symbol-check`, `make queue-check`, `make equivalence`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan`, `make spare-check` | the project's own checks, with `make views-readback` and `make queue-variants` (the queue check on copies of the queue broken by the patches in `tests/queue/`, each of which must fail) |
 | `make spare-reach`, `make hold-buffers` | the delay that two spare gates and a wire add, behind the reach of the spare grid, and the cells that hold repair put in, by what they protect |
+| `make joint-hold`, `make joint-hold-buffers` | hold of the routed netlist at SS, TT and FF in both modes with the inputs of a gate that share a net timed as switching together, which must reach `JOINT_HOLD_LIMIT` (0 ps), and the hold cells on the paths that lose slack that way (Tools) |
 | `python3 scripts/channel_demand build/celle_ec/8_route.def build/celle_ec/8_route.guide` | the nets that cross each SRAM channel on each layer, from the route guides |
 | `$PYTHON_EXE scripts/gds_extent build/celle_ec/9_final.gds views/celle_ec/celle_ec.lef` | the extent of the GDS's drawn shapes and text labels against the LEF size |
 
