@@ -208,6 +208,14 @@ views-readback: views scripts/read_back_views
 
 .PHONY: views-readback
 
+# Transistor-level delays of cells whose inputs carry one signal, against the kit's single-input tables,
+# for the record of the views' hold difference. It runs outside the sign-off target.
+joint-switching: scripts/joint_switching
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/joint_switching --work $(BUILD)/joint_switching --jobs 4 > $(BUILD)/reports/joint_switching.rpt; \
+	status=$$?; cat $(BUILD)/reports/joint_switching.rpt; exit $$status
+
+.PHONY: joint-switching
 
 # port registers against their mean clock arrival, after the tree
 SKEW_STAGE ?= 9_final
