@@ -26,6 +26,14 @@ committed = "views/celle_ec_1500/celle_ec_ff.lib"
 built = "build/celle_ec_1500/views/celle_ec_ff.lib"
 
 [[rebuilt]]
+committed = "views/celle_ec_1500/celle_ec_shift_ss.lib"
+built = "build/celle_ec_1500/views/celle_ec_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/celle_ec_1500/celle_ec_shift_ff.lib"
+built = "build/celle_ec_1500/views/celle_ec_shift_ff.lib"
+
+[[rebuilt]]
 committed = "views/celle_ec_1500/celle_ec_func.sdc"
 built = "build/celle_ec_1500/views/celle_ec_func.sdc"
 
