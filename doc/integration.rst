@@ -331,6 +331,8 @@ latch belongs to the chip.
 
 In functional mode ``scan_en`` and ``test_mode`` must be 0. Each
 ``scan_out`` pin is gated with ``scan_en`` and stays 0 in functional mode.
+The chip times the shift with the shift views of its grade (section Hand-off
+views).
 
 The chains of release 1.6 differ from those of releases 1.4 and 1.5 in their
 order and lengths, so the chip's patterns must be made again from the 1.6
@@ -431,7 +433,7 @@ in place of the 5% of the cells. Their powers are the specification's
 estimates, 1.5 mW for each 256x128 and 2.5 mW for the 2048x39, 22.0 mW in
 all. The following figures rest on them and are estimates as well:
 
-- the macro arcs in both Liberty views,
+- the macro arcs in every Liberty view,
 - hold into the SRAM pins, which is part of the hold slack of the block,
 - the static IR drop,
 - the power figure of the block.
@@ -457,8 +459,8 @@ GDS             ``celle_ec.gds``        the block layout with the cells' layouts
                                         and the SRAMs as empty boxes, which the kit does
                                         not draw
 LEF             ``celle_ec.lef``        outline, pins, M7 supply pins and obstructions
-Liberty, SS     ``celle_ec_ss.lib``     timing at SS (0.63 V, 100 C), for setup
-Liberty, FF     ``celle_ec_ff.lib``     timing at FF (0.77 V, 0 C), for hold
+Liberty         ``celle_ec_*.lib``      port timing of each mode at SS (0.63 V, 100 C),
+                                        for setup, and at FF (0.77 V, 0 C), for hold
 routed netlist  ``celle_ec.v``          Verilog netlist of the routed block
 SPEF            ``celle_ec.spef``       parasitics of the routed block, extracted as
                                         sign-off extracts them
@@ -469,12 +471,70 @@ Vt-mix report   ``celle_ec_vtmix.rpt``  SLVT, LVT and RVT shares of the routed n
 
 The GDS, the netlist and the SPEF are built only and never committed.
 
+Each grade has four Liberty views, one for each mode and corner. Every view
+describes the cell ``celle_ec`` under a library name of its own, so a chip can
+load the views of both modes side by side.
+
+===============================================  =================  ==========  ======  =====================
+file                                             grade              mode        corner  library
+===============================================  =================  ==========  ======  =====================
+``views/celle_ec/celle_ec_ss.lib``               ``celle_ec``       functional  SS      ``celle_ec_ss``
+``views/celle_ec/celle_ec_ff.lib``               ``celle_ec``       functional  FF      ``celle_ec_ff``
+``views/celle_ec/celle_ec_shift_ss.lib``         ``celle_ec``       scan shift  SS      ``celle_ec_shift_ss``
+``views/celle_ec/celle_ec_shift_ff.lib``         ``celle_ec``       scan shift  FF      ``celle_ec_shift_ff``
+``views/celle_ec_1500/celle_ec_ss.lib``          ``celle_ec_1500``  functional  SS      ``celle_ec_ss``
+``views/celle_ec_1500/celle_ec_ff.lib``          ``celle_ec_1500``  functional  FF      ``celle_ec_ff``
+``views/celle_ec_1500/celle_ec_shift_ss.lib``    ``celle_ec_1500``  scan shift  SS      ``celle_ec_shift_ss``
+``views/celle_ec_1500/celle_ec_shift_ff.lib``    ``celle_ec_1500``  scan shift  FF      ``celle_ec_shift_ff``
+===============================================  =================  ==========  ======  =====================
+
+The chip loads the views of its grade by the mode that it times, and each mode
+takes the SDC view of the same mode for the block.
+
+=================  ====================================================  ======================
+chip mode          Liberty views                                         SDC view
+=================  ====================================================  ======================
+functional timing  ``celle_ec_ss.lib``, ``celle_ec_ff.lib``              ``celle_ec_func.sdc``
+scan shift         ``celle_ec_shift_ss.lib``, ``celle_ec_shift_ff.lib``  ``celle_ec_shift.sdc``
+=================  ====================================================  ======================
+
 Each Liberty view is written with its own corner alone loaded, because with
 both corners loaded the fast view would take the slow clock-to-output and hide
-hold at the chip. The views are written from the functional constraints
-without their driving cells, so that the chip's own driver of each pin, the
-clock pins included, is counted once. They time functional mode only:
-``scan_en``, ``test_mode`` and ``scan_out`` have no arcs.
+hold at the chip. The views are written from the constraints of their mode
+without the driving cells, so that the chip's own driver of each pin, the
+clock pins included, is counted once. In the functional views ``scan_en``,
+``test_mode`` and ``scan_out`` have no arcs.
+
+The shift views time the chains at 100 MHz on both clocks, with the port
+budgets of the shift constraints (section Port timing). Their arcs are the
+same in both grades and at both corners.
+
+=========================================================  =========  ============  ===============  ====
+ports                                                      direction  clock         arcs             pins
+=========================================================  =========  ============  ===============  ====
+``scan_in[14:0]``                                          input      ``core_clk``  setup and hold   15
+``scan_out[14:0]``                                         output     ``core_clk``  clock to output  15
+``scan_in[15]``                                            input      ``smp_clk``   setup and hold   1
+``scan_out[15]``                                           output     ``smp_clk``   clock to output  1
+``tx_valid``, ``tx_type``, ``tx_data``                     input      ``core_clk``  setup and hold   51
+``us_valid``, ``us_first``, ``us_tag``, ``us_data``        input      ``core_clk``  setup and hold   38
+``res_ready``                                              input      ``core_clk``  setup and hold   1
+``pt_in``                                                  input      ``core_clk``  setup and hold   257
+``tx_ready``, ``us_ready``                                 output     ``core_clk``  clock to output  2
+``res_valid``, ``res_first``, ``res_flags``, ``res_data``  output     ``core_clk``  clock to output  36
+``pt_out``                                                 output     ``core_clk``  clock to output  257
+``ts_*``                                                   input      ``smp_clk``   setup and hold   37
+``core_rst_n``                                             input      ``core_clk``  setup            1
+``smp_rst_n``                                              input      ``smp_clk``   setup            1
+``scan_en``, ``test_mode``                                 input                    none             2
+=========================================================  =========  ============  ===============  ====
+
+The reset pins have no hold arc, because the tester holds them inactive while
+the chains shift. ``scan_en`` and ``test_mode`` are held at 1 in shift mode
+and have no arc. The shift views are written by the same timer as the
+functional ones, which passes the clock through a gate whose test enable is
+held at 1, so the arcs of the registers behind the clock gates include those
+gates.
 
 The Liberty views are written on the SPEF view, which is extracted by OpenROAD
 with the kit's via resistances, so that they rest on the same parasitics as
@@ -491,14 +551,41 @@ and 5.4 ps (SS) more at ``us_valid``, than flat timing does, because the layout 
 early delays for the AO cells on those paths. That difference is on the safe
 side, so a chip timed with the views may add hold delay at ``us_data`` that
 flat timing would not need. The run record Views read-back gives the figures,
-and ``make views-readback`` repeats the comparison for a new layout.
+and ``make views-readback`` repeats the comparison for a new layout. The
+read-back covers the functional views only, and the shift views have not yet
+been compared with flat timing.
 
 The SDC views are the sign-off constraints as the timer writes them, with
 every port budget resolved. Each port delay refers to the register clock pin
 nearest the mean clock arrival (``-reference_pin``), so the SDC views apply to
 the routed netlist with its SPEF and not to the Liberty views.
 
-The macro arcs in both Liberty views rest on the typical-only SRAM models with
+In the shift view that pin is never behind a clock gate. Shift mode holds
+the test enable of every clock gate at 1 through ``scan_en``, and OpenROAD
+passes no rising edge through such a gate, so a reference pin behind a gate
+would leave every port of its clock untimed there. Where the pin nearest the
+mean arrival is behind a gate, the shift view refers instead to the ungated
+register clock pin whose arrival is nearest that pin's at both corners.
+
+=================  ============  ================================================  =========================
+grade              clock         shift view reference pin                          as in the functional view
+=================  ============  ================================================  =========================
+``celle_ec``       ``core_clk``  ``u_passthrough.second_q[9]$_DFF_P_/CLK``         no
+``celle_ec``       ``smp_clk``   ``u_align.u_smp.wait_count_q[2]$_DFFE_PP_/CLK``   yes
+``celle_ec_1500``  ``core_clk``  ``u_product.stream_word[12]$_SDFFE_PP0P_/CLK``    yes
+``celle_ec_1500``  ``smp_clk``   ``u_align.u_smp.spare_desc_q[36]$_DFFE_PP_/CLK``  yes
+=================  ============  ================================================  =========================
+
+The functional view of ``celle_ec`` refers to
+``u_lms.queue[279]$_DFFE_PP_/CLK``, behind the gate ``u_lms.u_gate_queue``.
+Its arrival, the mean of early and late on the SPEF view, is 372.1 ps at SS
+and 228.8 ps at FF, and that of the shift view's pin 371.6 ps and 229.4 ps.
+A timer that passes no edge through a held gate still leaves 14 of the 16
+``scan_out`` pins of either grade untimed in shift mode, because the last
+register of those chains is behind a clock gate. The shift Liberty views time
+all 16.
+
+The macro arcs in every Liberty view rest on the typical-only SRAM models with
 a 10% derate, so their figures are estimates. The views are built from the
 best routed database until the block is signed off, and the project README
 states the sign-off status.

@@ -406,3 +406,121 @@ without proof::
 
     PASS views readback slow: 0 optimistic and 37 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
     PASS views readback fast: 0 optimistic and 36 pessimistic misses over 5 ps, the pessimistic ones listed in signoff/pending
+
+Shift-mode views
+----------------
+
+Both grades now have Liberty views of shift mode, ``celle_ec_shift_ss.lib``
+and ``celle_ec_shift_ff.lib``, written by the layout tool as the functional
+ones are, one corner a session, from the shift constraints without their
+driving cells and on the SPEF view. ``make views THREADS=4`` ran with three
+sessions at a time on copies of the release 1.7 layouts (48 s for
+``celle_ec``, 46 s for ``celle_ec_1500``), and no stage before the views ran
+again. In both grades the functional Liberty views, the LEF, the functional
+SDC view and the Vt-mix report came out equal to the committed ones byte for
+byte, and a second build of the shift views of ``celle_ec`` gave the same
+bytes.
+
+Shift mode holds ``scan_en`` at 1, and ``scan_en`` drives the test enable of
+every clock gate. The two timers differ at such a gate. With the shift
+constraints, the kit's libraries, the routed netlist and the SPEF view, the
+rising edge of ``core_clk`` reaches the gate ``u_lms.u_gate_queue.u_icg`` and
+the register ``u_lms.queue[279]$_DFFE_PP_`` behind it as follows (early and
+late arrival, in ps):
+
+================  ======  ============  ============
+pin               corner  layout tool   OpenROAD
+================  ======  ============  ============
+gate ``CLK``      SS      278.2, 315.6  278.2, 315.6
+gate ``GCLK``     SS      306.9, 351.0  none
+register ``CLK``  SS      345.8, 398.4  none
+gate ``CLK``      FF      175.2, 198.4  172.0, 195.0
+gate ``GCLK``     FF      189.4, 215.4  none
+register ``CLK``  FF      213.4, 244.3  none
+================  ======  ============  ============
+
+OpenROAD passes only the falling edge through the gate (5,367.5 to
+5,421.6 ps at the register at SS). The layout tool passes the rising edge, so
+the shift models are written from the shift constraints as they stand, and
+the arcs of the registers behind the gates include those gates.
+
+Every Liberty view of shift mode has 717 pins. The shift SDC view gives 715
+ports a delay, and each of them but ``scan_en`` and ``test_mode``, which are
+held by case analysis, has its arcs against the clock of that delay: setup
+and hold at 400 inputs, setup alone at ``core_rst_n`` and ``smp_rst_n``
+(which have a hold false path), and clock to output at 311 outputs, all 16
+``scan_in`` and ``scan_out`` pins among them. Compared the same way, the
+functional view lacks the 16 ``scan_out`` arcs, as it should.
+
+The shift SDC view of ``celle_ec`` in release 1.7 referred every ``core_clk``
+port delay to ``u_lms.queue[279]$_DFFE_PP_/CLK``, the pin that the layout tool
+takes as nearest the mean arrival. That view does not time in OpenROAD. Read
+on the routed netlist with the SPEF view, it gives no warning, every
+``core_clk`` port has an infinite slack, and a path report through
+``pt_in[0]`` gives only::
+
+    No paths found.
+
+The shift-mode session of ``flow/views.tcl`` now moves a reference pin behind
+a clock gate to the ungated register clock pin whose arrival (the mean of
+early and late) is nearest its own at both corners, and logs the move::
+
+    views: core_clk refers to u_lms.queue[279]$_DFFE_PP_/CLK behind a clock gate (372.1 ps at slow, 228.8 ps at fast), now to u_passthrough.second_q[9]$_DFF_P_/CLK (371.6 ps, 229.4 ps)
+    views: smp_clk refers to u_align.u_smp.wait_count_q[2]$_DFFE_PP_/CLK, which no clock gate drives
+
+The new view differs from that of release 1.7 in that pin name alone, on
+1,350 lines. Both pins of ``celle_ec_1500`` are ungated, so its shift view is
+unchanged. Ports with a setup slack in OpenROAD, of those with a delay other
+than ``scan_en`` and ``test_mode``:
+
+=========================  ==================  =================
+view                       ``core_clk`` ports  ``smp_clk`` ports
+=========================  ==================  =================
+``celle_ec``, release 1.7  0 of 673            40 of 40
+``celle_ec``, new          659 of 673          40 of 40
+``celle_ec_1500``          659 of 673          40 of 40
+=========================  ==================  =================
+
+The 14 ports left untimed are ``scan_out`` pins whose last chain register is
+behind a clock gate: all of chains 0 to 14 but chain 10 in ``celle_ec``, and
+all but chain 1 in ``celle_ec_1500``.
+
+An OpenROAD session that holds the ``SE`` pins of the 16,542 scan flops at 1
+in place of ``scan_en``, and leaves the gates' test enables free, clocks
+every register. Its mean-arrival pins are those of sign-off's shift mode
+(``u_lms.queue[166]$_DFFE_PP_/CLK`` and
+``u_align.u_fifo.words_q[3][13]$_DFFE_PP_/CLK``), and from the last register of
+each chain to its ``scan_out`` pin it gives the setup and hold slack of
+sign-off's shift mode in run r40 within 0.005 ps at SS and FF. Slack in ps of
+``celle_ec``:
+
+================  ==================================================  ========  =======  ========  =======
+pin               last register                                       setup SS  hold SS  setup FF  hold FF
+================  ==================================================  ========  =======  ========  =======
+``scan_out[0]``   ``u_capture.assembly[26]$_DFFE_PP_``                5,751.7   188.2    5,864.2   90.0
+``scan_out[1]``   ``u_lms.word_data[49]$_DFF_P_``                     5,723.0   214.2    5,851.3   99.5
+``scan_out[2]``   ``u_lms.queue[96]$_DFFE_PP_``                       5,706.8   229.0    5,834.6   114.8
+``scan_out[3]``   ``u_lms.s2_carry[49]$_DFF_P_``                      5,694.9   231.5    5,823.9   118.6
+``scan_out[4]``   ``u_history.g_macro[4].u_sram.rdata[115]$_DFF_P_``  5,682.5   248.2    5,817.1   131.5
+``scan_out[5]``   ``u_lanes.g_lane[6].u_lane.hold[59]$_DFF_P_``       5,711.5   220.5    5,831.2   117.6
+``scan_out[6]``   ``u_lanes.g_lane[7].u_lane.hold[54]$_DFF_P_``       5,717.4   214.3    5,834.6   113.2
+``scan_out[7]``   ``u_history.g_macro[5].u_sram.rdata[77]$_DFF_P_``   5,669.3   262.8    5,802.4   140.6
+``scan_out[8]``   ``u_lanes.g_lane[7].u_lane.term_q[0]$_DFF_P_``      5,680.8   240.3    5,810.6   130.0
+``scan_out[9]``   ``u_window.chain[175]$_DFF_P_``                     5,717.8   220.4    5,822.4   124.0
+``scan_out[10]``  ``u_window.load_b[0]$_SDFF_PP0_``                   5,666.3   263.2    5,783.1   160.5
+``scan_out[11]``  ``u_window.window_a[509]$_SDFF_PP0_``               5,709.9   223.3    5,819.7   128.8
+``scan_out[12]``  ``u_product.s6_twiddle[48]$_DFF_P_``                5,670.9   260.7    5,794.7   145.0
+``scan_out[13]``  ``u_product.s7_rot_sum[1]$_DFF_P_``                 5,682.0   243.6    5,811.5   131.5
+``scan_out[14]``  ``u_lms.coef_buffer[34]$_DFFE_PP_``                 5,665.4   267.5    5,770.2   174.0
+``scan_out[15]``  ``u_align.u_fifo.words_q[1][16]$_DFFE_PP_``         5,601.5   205.7    5,725.3   97.6
+================  ==================================================  ========  =======  ========  =======
+
+With ``scan_en`` free, its own path through the ``scan_out`` gates is the worst
+path at every ``scan_out`` pin of that session (324.3 ps of setup at
+``scan_out[14]``, and -7,992.7 ps at ``scan_out[15]``, where the path crosses
+to ``smp_clk`` under the bound of one core period). A read-back of the shift
+views against such a session must therefore time the ``scan_out`` pins from
+the chain registers alone.
+
+The shift views have not been read back against flat timing, so no table of
+theirs stands here. ``make views-readback`` reads the functional views only.

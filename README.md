@@ -113,8 +113,8 @@ with NumPy and pytest, and the ASAP7 platform of the OpenROAD flow scripts in
 |---|---|
 | `make final`, `make final GRADE=celle_ec_1500` | synthesis to the routed netlist and GDS of a grade in `build/GRADE/`, `celle_ec` when no grade is given |
 | `make pictures` | pictures of the placed and the final layout, plain and with the cells coloured by unit |
-| `make views` | GDS, LEF, Liberty at SS and FF, routed netlist, SPEF, the SDC of each mode and the Vt-mix report, with the text views committed in `views/GRADE/` |
-| `make views-readback` | the LEF and Liberty views read back against the routed netlist and its flat timing |
+| `make views` | GDS, LEF, Liberty of each mode at SS and FF, routed netlist, SPEF, the SDC of each mode and the Vt-mix report, with the text views committed in `views/GRADE/` |
+| `make views-readback` | the LEF and the functional Liberty views read back against the routed netlist and its flat timing |
 | `make gate-check` | the lane clock gates against their rule (Design plan, section Lane clock gates), in every run of the bench on the RTL |
 | `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate, sounding-tail, LMS_EN stall and descriptor-queue checks and the queue's variants, then for each grade the flow with its checks, equivalence, scan shift, four-state reset, early sign-off, the floorplan check and the spare check on the final layout |
 | `make signoff` | the checks on the RTL, then for each grade every stage, the views, the whole sign-off run and the project's own checks on the layout, with the leakage, the Vt mix by stage, the slack by path class and the census of the control endpoints |
