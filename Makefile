@@ -203,7 +203,7 @@ $(VIEWS)/$(DESIGN)_vtmix.rpt: $(BUILD)/9_final.odb scripts/vtmix
 # together (tools/README.rst). A miss over the limit passes only where the view is pessimistic and
 # CHECK_PENDING lists views_readback, as util and check-floorplan pass a listed utilization miss.
 READBACK_LIMIT ?= 5
-READBACK_MODES ?= func
+READBACK_MODES ?= func shift
 CHECK_PENDING ?= signoff/pending
 views-readback: views scripts/read_back_views
 	@mkdir -p $(BUILD)/reports; rm -f $(BUILD)/reports/views_readback.rpt $(BUILD)/readback/*.txt; status=0; \
