@@ -538,22 +538,58 @@ gates.
 
 The Liberty views are written on the SPEF view, which is extracted by OpenROAD
 with the kit's via resistances, so that they rest on the same parasitics as
-sign-off. The setup and hold arcs include the block's 5% on-chip variation.
-The clock-to-output and clock-tree arcs carry none, so the chip must apply its
-own cell derates to them as to any cell.
+sign-off. The block's 5% on-chip variation is in some kinds of arc and not in
+others, and the chip applies its derates to the block's instances as follows.
+
+====================================  ================  =====================================
+arc of the views                      holds the 5%      the chip applies
+====================================  ================  =====================================
+setup and hold at the inputs          yes               no derate (``-cell_check`` stays 1)
+clock to output                       no                ``set_timing_derate -cell_delay``,
+                                                        0.95 early and 1.05 late
+clock tree (``min_clock_tree_path``,  no                the same cell derates, to the tree
+``max_clock_tree_path``)                                that it builds to the block
+pulse width and period at the clocks  no                none
+====================================  ================  =====================================
+
+The chip's own nets and cells up to the block's pins take the chip's derates
+as usual. ``make views-readback`` applies exactly this, and with it the views
+of both grades and both modes agree with flat timing of the routed netlist
+within 5 ps at every pin that has an arc, at SS and FF (run r43). Without the
+cell derate the clock-to-output figures come out 26 to 31 ps early at SS.
+
+Flat timing there counts the inputs of a gate that carry one signal as
+switching together, as the timer that writes the views does. The block has
+5,609 such cells in ``celle_ec`` and 5,849 in ``celle_ec_1500``, and where such
+inputs turn on parallel devices the cell is faster than the kit's table for
+either input alone (run r47). A timer that times each input alone, as
+OpenROAD does, reads up to 16 ps less hold at the ``us_data`` pins in flat
+timing than the views ask, and the views are the safer figure (run r42).
 
 Each pin's capacitance includes the wire from the pin to its port buffer as a
 lumped load. Every port buffer but those of ``pt_out`` stands within a few um
 of its pin, and at every ``pt_in`` and ``pt_out`` pin the views agree with
-flat timing of the routed netlist within 0.5 ps at SS and FF (run r24). The
-views ask up to 16.2 ps (SS) and 8.5 ps (FF) more hold at the ``us_data`` pins,
-and 5.4 ps (SS) more at ``us_valid``, than flat timing does, because the layout tool that writes them takes shorter
-early delays for the AO cells on those paths. That difference is on the safe
-side, so a chip timed with the views may add hold delay at ``us_data`` that
-flat timing would not need. The run record Views read-back gives the figures,
-and ``make views-readback`` repeats the comparison for a new layout. The
-read-back covers the functional views only, and the shift views have not yet
-been compared with flat timing.
+flat timing within 0.5 ps.
+
+``scan_en`` and ``test_mode`` are held by case analysis in both modes, so
+neither has an arc in any view. The chip treats them as static pins. After
+either changes, the block needs the times below before the next edge of each
+clock. They come from the routed netlist, with the pin freed and timed
+against each clock (run r43), and are the same in both modes.
+
+=================  =============  ==========  ==========  ==========  ==========
+grade              pin            core_clk,   core_clk,   smp_clk,    smp_clk,
+                                  SS          FF          SS          FF
+=================  =============  ==========  ==========  ==========  ==========
+``celle_ec``       ``scan_en``    1,873 ps    941 ps      1,141 ps    529 ps
+``celle_ec``       ``test_mode``  491 ps      238 ps      933 ps      453 ps
+``celle_ec_1500``  ``scan_en``    2,369 ps    1,113 ps    1,085 ps    503 ps
+``celle_ec_1500``  ``test_mode``  466 ps      244 ps      829 ps      402 ps
+=================  =============  ==========  ==========  ==========  ==========
+
+After the edge, ``scan_en`` must hold its old value for 256 ps (``celle_ec``)
+and 236 ps (``celle_ec_1500``), and ``test_mode`` for 229 ps and 193 ps, the
+largest over both clocks and corners.
 
 The SDC views are the sign-off constraints as the timer writes them, with
 every port budget resolved. Each port delay refers to the register clock pin
