@@ -994,3 +994,86 @@ covering tests and runs.
        grades.
      - ``make vtmix-stages`` (runs r37 and r39)
      - done (r39)
+   * - X1
+     - The functional SDC chose the port budgets by comparing the period
+       with 740.7, so a third grade, or the period written as 740.74 ps,
+       would take the exact shares without notice.
+     - low
+     - Each grade's period and budgets stand in its sign-off configuration,
+       make writes them into the grade file that every stamp holds, and the
+       SDC and synthesis stop when one is missing.
+     - both grades rebuilt to the r39 sums with byte-equal SDC views
+       (run r44)
+     - done (r44)
+   * - X2
+     - The views asked up to 16 ps more hold than flat timing at the
+       ``us_data`` pins since release 1.1, on a cause that named two timers
+       and was never checked against the kit's tables, and the same arcs
+       decide the hold of every such cell inside the block.
+     - medium
+     - The cause was traced arc by arc: the layout tool counts inputs on
+       one net switching together and sign-off's timer does not, and a
+       transistor-level simulation decides for the joint figure.
+     - the record of the cause (run r42), the simulation (run r47) and the
+       read-back of both grades (run r43)
+     - done (r43)
+   * - X3
+     - The views held the functional mode only, so the chip could not time
+       scan shift across the block.
+     - medium
+     - Liberty views of shift mode at SS and FF for each grade.
+     - the shift-mode read-back (runs r45 and r43)
+     - done (r43)
+   * - Y1
+     - ``scan_en`` and ``test_mode`` can have no arcs, and the read-back
+       compared the five functional port groups only, so the scan and reset
+       arcs of the functional views had never been compared.
+     - high
+     - The read-back compares every pin that has an arc and names each one
+       without an arc with its reason, and the integration notes give the
+       static pins' times from the routed netlist.
+     - the read-back naming every pin (run r43)
+     - done (r43)
+   * - Y2
+     - In shift mode every clock gate's test enable is held at 1, where
+       OpenROAD passes no edge, so an OpenROAD reference or writer loses
+       every gated register, and ``celle_ec``'s shift SDC view referred its
+       port delays to a gated register.
+     - high
+     - The views and the reference are timed in the layout tool, which
+       passes the edge, and the shift SDC view refers to an ungated
+       register. A session that holds the scan enables in place of the port
+       matched sign-off's shift slack at every ``scan_out``.
+     - the shift views and the ``scan_out`` comparison with sign-off
+       (run r45)
+     - done (r45)
+   * - Y3
+     - Moving the model step to OpenROAD would ship setup and hold arcs
+       without the block's 5% and could change the LEF.
+     - high
+     - The model step stays in the layout tool, because its figures are the
+       right ones (run r42), and the LEF is unchanged. The read-back shows
+       which arcs carry the 5%.
+     - the LEF byte-equal to release 1.7's, and the trial without the
+       derate (run r43)
+     - done (r43)
+   * - Y4
+     - If sign-off's timer were the optimistic one, the first plan would
+       still rewrite the views to agree with it.
+     - high
+     - The views keep the layout tool's arcs, sign-off's fault stands in
+       ``signoff/pending`` with a ``tool:`` reason, and an own check of hold
+       counted with the joint switching stands in for it.
+     - ``make joint-hold`` at SS, TT and FF in both modes of both grades
+       (run r46)
+     - done (r46)
+   * - Y5
+     - The budgets were not given exactly (266.68, 300.015 and 366.685 ps
+       for the faster grade, 296.28 ps for the scan ports and reset), budgets
+       beside the period would enter no stage stamp, and synthesis only warns
+       on a failing SDC line.
+     - medium
+     - The exact figures stand in the grade's configuration, the grade file
+       is in every stamp, and synthesis stops without them.
+     - the layouts and SDC views unchanged (run r44)
+     - done (r44)

@@ -1021,10 +1021,16 @@ LMS_EN under stalls             the ``CONTROL`` writes of ``lms_symbol`` under  
                                 residual stalls, with H read back in every group
 spare cells                     every planned spare in place, tied and open, and    met
                                 two groups in reach of every control register
+hold with joint inputs          every hold endpoint at 0 ps or more at SS, TT and   met
+                                FF in both modes, with inputs on one net switching
+                                together
+views read-back                 each Liberty view within 5 ps of flat timing at     met
+                                every pin that has an arc, both modes, SS and FF
 ==============================  ==================================================  =======
 
 Every check of the table runs on each grade's layout, those on the RTL
-alone once. The status is that of run r39 (release 1.7). For ``celle_ec``,
+alone once. The status is that of run r48 (release 1.8), whose layouts are
+those of run r39 (release 1.7). For ``celle_ec``,
 whose layout is that of release 1.6, it is SLVT 5.2% and RVT 71.8% of the
 cells with the spares, the 749 ``core_clk`` port registers within 7.2 ps of
 their mean at SS and 5.5 ps at FF and the 37 ``smp_clk`` ones within 4.2 and
@@ -1088,6 +1094,26 @@ check unless each change of ``LMS_EN`` in the middle of a symbol has residual
 stalls within 64 cycles of it. The check fails on release 1.4's cancel unit
 from the subcarriers just past the first mid-symbol write, and passes on the
 sources of release 1.6 in about 12 seconds (runs r32 and r34).
+
+Synthesis leaves thousands of cells with two or more inputs on one net
+(5,609 that switch in ``celle_ec``, 5,849 in ``celle_ec_1500``). The kit's
+Liberty times each input alone with the others held, so no arc describes such
+inputs switching together, which they do on every edge. Where they turn on
+parallel devices the cell is faster than any of its arcs: at SS an AO32x1
+with A2 and A3 on one net falls in 37.1 ps, against 47.3 ps for A2 alone
+(run r47). The timer of the layout tool counts the joint switching, and
+sign-off's timer does not, so sign-off's hold is optimistic wherever such a
+cell lies on an earliest path (run r42). The project takes the joint figure
+as the right one, because it is the one that can occur. The hand-off views
+stay as the layout tool writes them, the read-back compares them with flat
+timing that counts the joint switching, and the check ``make joint-hold``
+counts hold that way at SS, TT and FF in both modes in place of sign-off's
+(run r46). The layout tool takes off more than the simulation gives at the
+AO32x1 cells, so its figures are on the safe side there. Each grade lists the
+fault of sign-off's timer in ``signoff/pending`` with a ``tool:`` reason. The
+same cells are 5 to 7 ps slower than their arcs on the other edge, where the
+inputs drive devices in series, so setup at such a cell reads that much
+optimistic in both timers. The setup paths were not searched for them.
 
 Figures that rest on the typical-only SRAM models are estimates: the macro
 access times and their derated arcs, the SRAM powers and each IR-drop figure
