@@ -1113,7 +1113,10 @@ AO32x1 cells, so its figures are on the safe side there. Each grade lists the
 fault of sign-off's timer in ``signoff/pending`` with a ``tool:`` reason. The
 same cells are 5 to 7 ps slower than their arcs on the other edge, where the
 inputs drive devices in series, so setup at such a cell reads that much
-optimistic in both timers. The setup paths were not searched for them.
+optimistic in both timers. Charged 7 ps for each such cell, the worst setup
+paths under 80 ps that pass one keep +46.5 ps (``celle_ec``) and +36.4 ps
+(``celle_ec_1500``), above each grade's worst (run r47), but no check of the
+project counts setup that way.
 
 Figures that rest on the typical-only SRAM models are estimates: the macro
 access times and their derated arcs, the SRAM powers and each IR-drop figure

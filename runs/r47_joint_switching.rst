@@ -47,8 +47,15 @@ calibration, and OpenROAD takes 46.5 ps.
 
 The slower edge matters for setup, where both timers take the single-input
 table: at such a cell on a setup path their delay is 5 to 7 ps short at SS.
-The setup paths of the release were not searched for such cells, and this
-stays a listed weakness.
+A probe in OpenROAD on the SPEF view took the worst setup path of every
+functional endpoint under 80 ps of slack at SS (591 in ``celle_ec``, 1,650 in
+``celle_ec_1500``) and counted the cells on it whose input on the path shares
+a net. 30 and 101 paths pass one or two such cells. Charged 7 ps for each,
+the worst of them keeps +46.5 ps (``u_lanes.g_lane[5].u_lane.term_q[28]``,
+one AO32x1) and +36.4 ps (``u_lanes.g_lane[7].u_lane.term_q[25]``, one
+OA332x1), above the worst setup of each grade (+40.3 and +27.9 ps). The
+probe looked at each endpoint's worst path only, and it is no check of the
+project.
 
 The AO33x2 pair of run r42 (B1 with A1) was not simulated. The ngspice build
 runs the devices' model at version 111 and ignores four parameters of the
