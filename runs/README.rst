@@ -474,8 +474,75 @@ model and are estimates.
      - 0
      - 13,203
      - `r40_release.rst <r40_release.rst>`_
+   * - r42
+     - 283b234
+     - flat timing of both release 1.7 layouts in the layout tool and OpenROAD, arc by arc on the traced hold paths
+     - flat, both timers
+     - +40.3 (``celle_ec``)
+     - 0
+     - +28.9 at SS, the same in both timers; 5,101 endpoints lower with joint switching
+     - 
+     - 
+     - 
+     - `r42_joint_inputs.rst <r42_joint_inputs.rst>`_
+   * - r43
+     - 9d7fa64
+     - views read-back of both grades and modes at every pin with an arc, before and after the reference change
+     - flat, layout tool
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r43_views_readback.rst <r43_views_readback.rst>`_
+   * - r44
+     - 7f55dd2
+     - both grades rebuilt with the budgets from their configurations, to the r39 sums
+     - flow
+     - +33.2, +19.8 (flow)
+     - 0
+     - +10.4, +9.5 (flow, FF)
+     - 370, 651
+     - 0
+     - 13,106, 13,203
+     - `r44_grade_budgets.rst <r44_grade_budgets.rst>`_
+   * - r45
+     - 7d88e62
+     - shift-mode Liberty views of both grades, and the shift SDC view's reference pin
+     - views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r45_shift_views.rst <r45_shift_views.rst>`_
+   * - r46
+     - 76c2192
+     - hold with joint switching at SS, TT and FF in both modes of both grades
+     - flat, layout tool
+     - 
+     - 
+     - +7.5 (``celle_ec``), +5.9 (grade) at FF
+     - 
+     - 
+     - 
+     - `r46_joint_hold.rst <r46_joint_hold.rst>`_
+   * - r47
+     - b3496ba
+     - transistor-level delays of AO32x1, OA332x1 and AO331x1 with inputs on one net, and a probe of the setup paths that pass such cells
+     - SPICE
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r47_joint_switching.rst <r47_joint_switching.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the
 layouts of r04, r06 and releases 1.1, 1.3, 1.4 and 1.6, and for both grades
-of release 1.7 in run r39.
+of release 1.7 in run r39. The views of release 1.8, with those of shift
+mode, and their read-back at every pin are in runs r43 and r45.

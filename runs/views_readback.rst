@@ -522,5 +522,16 @@ to ``smp_clk`` under the bound of one core period). A read-back of the shift
 views against such a session must therefore time the ``scan_out`` pins from
 the chain registers alone.
 
-The shift views have not been read back against flat timing, so no table of
-theirs stands here. ``make views-readback`` reads the functional views only.
+Release 1.8 (runs r43 and r48)
+------------------------------
+
+``make views-readback`` now reads back the views of both modes and compares
+every pin that has an arc, and its reference is flat timing in the layout
+tool with the inputs of a gate that carry one signal switching together,
+because that is what the views hold and what a transistor-level simulation
+supports (runs r42 and r47). The ``us_data`` misses of every release above
+came from that joint switching. Both grades pass in both modes at SS and FF,
+the largest difference at a pin being 3.1 ps, and the table of each group
+before and after is in run r43. The shift views are read back with
+``scan_en`` held, so the ``scan_out`` pins are timed from the chain registers
+alone.
