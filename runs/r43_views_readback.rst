@@ -165,6 +165,22 @@ latest and earliest with the latest and earliest rising clock at the block's
 registers in flat timing: 0.0 and 0.2 ps apart at ``core_clk``, 1.2 and 3.0
 ps at ``smp_clk`` (``celle_ec``, SS).
 
+Shift-mode reference against sign-off
+-------------------------------------
+
+The reference of the shift mode was held once against sign-off's own
+shift-mode slack at the 16 ``scan_out`` endpoints of ``celle_ec`` (run r40).
+The reference's clock to output of each pin, with the shift budget of
+4,000 ps, the setup or hold uncertainty and sign-off's reference register
+(``u_lms.queue[166]`` for ``core_clk``, ``u_align.u_fifo.words_q[3][13]`` for
+``smp_clk``, whose late and early arrivals the reference session gives as
+398.4 and 345.9 ps at SS), predicts sign-off's slack within 0.8 ps of setup
+and 0.2 ps of hold at SS and within 0.7 and 1.0 ps at FF. At ``scan_out[14]``,
+for example, it gives 5,665.7 ps of setup and 267.6 ps of hold at SS, where
+sign-off reports 5,665.4 and 267.5 ps. Sign-off takes the reference
+register's late arrival for setup and its early arrival for hold at an
+output.
+
 Static pins
 -----------
 
