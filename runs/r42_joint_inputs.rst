@@ -156,6 +156,119 @@ counted (run r43), and an own check of hold at every corner counted the same
 way stands in for sign-off's hold on the cells that it leaves optimistic (run
 r46). The tool and the figures are in ``tools/README.rst``.
 
+Before and after
+----------------
+
+The largest difference at a single pin of each port group, over its figures,
+for each grade, mode and corner, with the read-back's reference timed in
+OpenROAD as in release 1.7 and with the joint switching counted (run r43), in
+ps. A positive figure in setup, hold or the latest clock to output means that
+the view is pessimistic. Release 1.7 had no shift-mode views; the shift
+columns read back the views of run r45.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ``celle_ec`` func SS
+     - ``celle_ec`` func FF
+     - ``celle_ec`` shift SS
+     - ``celle_ec`` shift FF
+     - ``celle_ec_1500`` func SS
+     - ``celle_ec_1500`` func FF
+     - ``celle_ec_1500`` shift SS
+     - ``celle_ec_1500`` shift FF
+   * - ``tx_*``
+     - -1.2 / -1.1
+     - -0.8 / -0.8
+     - -1.2 / -1.1
+     - -0.8 / -0.8
+     - +4.9 / -0.6
+     - +3.5 / -0.4
+     - +4.9 / -0.6
+     - +3.5 / -0.4
+   * - ``us_*``
+     - +15.9 / +0.6
+     - +8.4 / +0.2
+     - +15.9 / +0.6
+     - +8.4 / +0.2
+     - +14.9 / +0.5
+     - +8.2 / -0.2
+     - +14.9 / +0.5
+     - +8.2 / -0.2
+   * - ``res_*``
+     - +0.5 / +0.6
+     - +0.3 / +0.3
+     - +0.5 / +0.6
+     - +0.3 / +0.3
+     - +2.8 / +0.6
+     - +1.6 / +0.3
+     - +0.5 / +0.6
+     - +0.3 / +0.3
+   * - ``pt_*``
+     - -0.4 / +0.4
+     - +0.4 / +0.3
+     - -0.4 / +0.4
+     - +0.4 / +0.3
+     - -0.3 / -0.3
+     - +0.4 / +0.3
+     - -0.3 / -0.3
+     - +0.4 / +0.3
+   * - ``ts_*``
+     - -2.9 / -2.9
+     - -2.3 / -2.3
+     - -2.9 / -2.9
+     - -2.3 / -2.3
+     - -2.9 / -3.0
+     - -2.4 / -2.4
+     - -2.9 / -3.0
+     - -2.4 / -2.4
+   * - ``scan_in*``
+     - -2.8 / -2.8
+     - -2.4 / -2.3
+     - -2.8 / -2.8
+     - -2.4 / -2.3
+     - -3.2 / -3.0
+     - -2.7 / -2.7
+     - -3.2 / -3.0
+     - -2.7 / -2.7
+   * - ``scan_out*``
+     - no arc
+     - no arc
+     - +3.0 / +2.9
+     - +2.5 / +2.5
+     - no arc
+     - no arc
+     - +3.1 / +3.0
+     - +2.6 / +2.5
+   * - ``core_rst_n``
+     - +0.5 / +0.4
+     - +0.3 / +0.4
+     - +0.2 / +0.4
+     - +0.4 / +0.4
+     - -0.2 / -0.3
+     - -0.1 / -0.2
+     - -1.2 / -0.3
+     - -0.1 / -0.2
+   * - ``smp_rst_n``
+     - -2.7 / -2.7
+     - -2.2 / -2.2
+     - -2.6 / -2.7
+     - -2.1 / -2.2
+     - -2.4 / -2.4
+     - -2.0 / -2.0
+     - -2.3 / -2.4
+     - -2.0 / -2.0
+   * - clock pins
+     - +3.0 / +3.0
+     - +2.5 / +2.5
+     - -20.2 / +3.0
+     - +19.7 / +2.5
+     - +3.0 / +3.1
+     - +2.6 / +2.6
+     - -32.7 / +3.1
+     - -15.3 / +2.6
+
 Output ports
 ------------
 

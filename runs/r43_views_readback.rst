@@ -219,6 +219,12 @@ notes tell the chip to.
 Checks seen to fail
 -------------------
 
+The first read-back of the shift views failed on the setup of ``core_rst_n``
+and ``smp_rst_n``, by -341.6 and -100.5 ps at SS, because the shift SDC view
+gives the two reset pins' bounds in one list, which the read-back did not yet
+leave out, so flat timing kept a bound that the views cannot hold. With the
+list form left out as well, both pins agree within 0.4 and 2.7 ps.
+
 With OpenROAD's reference and no pending rows, the read-back failed on 31
 pessimistic misses at SS and FF (``celle_ec``) and on 34 and 36
 (``celle_ec_1500``), and in shift mode also on the 14 untimed ``scan_out``
