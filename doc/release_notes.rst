@@ -2,9 +2,68 @@ Release notes
 =============
 
 ``celle_ec`` is released as a complete flat layout on ASAP7, from release
-1.7 in two speed grades. Each release is
+1.7 in two speed grades, and from release 1.8 with timing views of both
+modes. Each release is
 signed off by a whole sign-off run from a clean checkout of its commit and by
 a run under the release bars, which allow nothing open.
+
+Release 1.8
+-----------
+
+Release 1.8 (commit 3c9d351) is a views release. The layouts, LEF and GDS of
+both grades are those of release 1.7 byte for byte, and what changed is the
+Liberty views, the scripts that write and read them, the constraints' port
+budgets, the Makefile, the sign-off configurations and the documents.
+
+The views asked up to 16.1 ps more hold than flat timing at the ``us_data``
+pins since release 1.1. The cause is the joint switching of inputs on one net
+(run r42). Synthesis leaves about 5,600 switching cells in each grade with two
+or more inputs on one net, mostly OA332x1 and AO32x1. The layout tool, which
+writes the views, counts such inputs switching together, and OpenROAD, which
+sign-off runs, times each alone. A transistor-level simulation of the cells
+(run r47) decides for the joint figure: at SS an AO32x1 with A2 and A3 on one
+net falls in 37.1 ps, against 47.3 ps for A2 alone and 46.5 ps in the kit's
+table, where the layout tool takes 30.1 ps. So the views are kept, the
+read-back's reference counts the joint switching too, and sign-off's hold is
+optimistic at such cells. ``make joint-hold`` counts hold that way at SS, TT
+and FF in both modes in its place and passes in both grades, and the fault of
+sign-off's timer stands in ``signoff/pending`` with a ``tool:`` reason (run
+r46).
+
+Each grade now also has Liberty views of scan-shift mode at SS and FF, with
+setup and hold at all 16 ``scan_in`` pins and a clock to output at all 16
+``scan_out`` pins (run r45). The read-back compares every pin that has an
+arc, in both modes, the scan and reset pins and the clock pins' tree arcs
+included, and names each pin without one with its reason (run r43). The
+integration notes give the derate that the chip applies to each kind of arc
+and the times that ``scan_en`` and ``test_mode`` need as static pins.
+``celle_ec``'s shift SDC view referred its port delays to a register behind a
+clock gate, which OpenROAD does not time in shift mode, and now refers to an
+ungated register, the only change of an SDC view.
+
+Each grade's period and port budgets stand in the vars of its sign-off
+configuration, make writes them into the grade file that every stage stamp
+holds, and the functional SDC and synthesis stop when one is missing, with no
+branch on the period (run r44).
+
+==================================  ======================  ======================
+figure, run r48                     ``celle_ec``            ``celle_ec_1500``
+==================================  ======================  ======================
+read-back, largest difference       3.0 ps SS, 2.5 ps FF    3.1 ps SS, 2.7 ps FF
+(release 1.7)                       (16.1, 8.4 ps)          (15.1, 8.3 ps)
+pins compared, func, shift          699, 715                699, 715
+hold with joint switching,          +28.9, +15.6, +7.5 ps   +26.6, +15.8, +5.9 ps
+SS, TT, FF
+sign-off hold, SS, TT, FF           +28.9, +15.6, +7.4 ps   +26.6, +15.8, +9.2 ps
+setup SS                            +40.3 ps                +27.9 ps
+==================================  ======================  ======================
+
+Every other figure of release 1.7 stands unchanged. Verdicts: SIGNOFF PASS
+for both grades from a clean checkout (run r48), and SIGNOFF PASS for each
+under the release bars (runs r49 and r50). The
+design is not signed off by the specification's definition, because
+utilization misses 64% in both grades, which stand in ``signoff/pending``
+with the ``tool:`` rows of sign-off's hold at joint inputs.
 
 Release 1.7
 -----------

@@ -540,6 +540,39 @@ model and are estimates.
      - 
      - 
      - `r47_joint_switching.rst <r47_joint_switching.rst>`_
+   * - r48
+     - 3c9d351
+     - clean checkout: both grades, whole sign-off runs with ``--record`` and the own checks, run once, SIGNOFF PASS for both (release 1.8)
+     - sign-off
+     - +40.3 (``celle_ec``), +27.9 (grade)
+     - 0
+     - +7.4, +9.2 (+7.5, +5.9 with joint switching)
+     - 370, 651
+     - 0
+     - 13,106, 13,203
+     - `r48_clean_checkout.rst <r48_clean_checkout.rst>`_
+   * - r49
+     - 3c9d351
+     - release run of ``celle_ec`` on the build of r48
+     - sign-off
+     - +40.3
+     - 0
+     - +7.4
+     - 370
+     - 0
+     - 13,106
+     - `r49_release.rst <r49_release.rst>`_
+   * - r50
+     - 3c9d351
+     - release run of ``celle_ec_1500`` on the build of r48
+     - sign-off
+     - +27.9
+     - 0
+     - +9.2
+     - 651
+     - 0
+     - 13,203
+     - `r49_release.rst <r49_release.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the

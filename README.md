@@ -10,16 +10,20 @@ group. The block is hardened flat as `celle_ec` on ASAP7 with 11 projection
 lanes and 14 SRAM macros, in an outline of 333.816 x 166.908 um (55,717 um2),
 in two speed grades from the same sources, floorplan, pins and spare grid:
 `celle_ec` with a 1.35 GHz core clock and `celle_ec_1500` with 1.5 GHz.
-Release 1.7 (commit 30eb583) adds the faster grade and leaves `celle_ec` as
-release 1.6 built it, byte for byte. Both grades give **SIGNOFF PASS** in
-their whole sign-off runs from a clean checkout (run r39) and under the
-release bars (runs r40 and r41), and their LEF views are the same file.
+Release 1.8 (commit 3c9d351) keeps both grades' layouts of release 1.7 byte
+for byte and ships timing models of both modes: Liberty views of functional
+and scan-shift mode at SS and FF for each grade, which agree within 5 ps with
+flat timing of the routed netlist at every pin that has an arc. Both grades
+give **SIGNOFF PASS** in their whole sign-off runs from a clean checkout (run
+r48) and under the release bars (runs r49 and r50). Sign-off's timer times
+each input of a gate alone where inputs on one net switch together, so its
+hold is optimistic at such cells. The own check `make joint-hold` counts hold
+with the joint switching in its place and passes in both grades, and the
+fault stands in `signoff/pending` with a `tool:` reason (Tools).
 **The design is not yet signed off** as the specification defines it,
 because one of the project's own checks, the utilization target of 64%,
 fails in both grades by its listed rows (62.8% and 63.0% routed), since no
 2:1 core of 0.27 um rows that holds the upright kernel table reaches 64%.
-Those misses and a pessimistic miss of the views read-back in each grade
-stand in `signoff/pending`.
 
 ![layout of celle_ec_1500, cells coloured by unit, spare cells in red](runs/r39_1500_units.png)
 
@@ -27,6 +31,7 @@ stand in `signoff/pending`.
 |---|---|---|---|
 | core clock at SS, 5% OCV, 22 ps uncertainty | setup slack >= 0 | +40.3 ps at 740.7 ps | +27.9 ps at 666.7 ps |
 | hold at SS, TT and FF | >= 0 | +28.9, +15.6, +7.4 ps | +26.6, +15.8, +9.2 ps |
+| the same with inputs on one net switching together, own check in both modes | >= 0 | +28.9, +15.6, +7.5 ps | +26.6, +15.8, +5.9 ps |
 | hold-repair cells | | 1,437 | 1,609 |
 | port registers against the mean arrival of their clock, own script at SS | within 30 ps | 7.2 ps (749 `core_clk`), 4.2 ps (37 `smp_clk`) | 8.2 ps (752), 1.2 ps (38) |
 | the same in sign-off's count, at SS | within 5% of the period | 8.2 ps (749), 4.0 ps (37), bar 37.0 ps | 9.7 ps (752), 0.9 ps (38), bar 33.3 ps |
@@ -46,9 +51,10 @@ stand in `signoff/pending`.
 | DRC, LVS, routing | clean | clean | clean |
 | scan shift, four-state reset, equivalence, spare cells, floorplan | pass | pass | pass |
 | lane gates, sounding tail, LMS_EN under stalls, descriptor queue and its variants | pass | pass, on the RTL that both grades share | the same run |
-| views read back against flat timing | within 5 ps | 31 `us_data` pins up to 16.1 ps pessimistic (miss, listed) | 37 pins at SS and 36 at FF (`us_data`, `us_tag`, two `tx_type`), up to 15.1 ps pessimistic (miss, listed) |
+| Liberty views of both modes read back against flat timing, at every pin with an arc (699 functional, 715 shift) | within 5 ps | 3.0 ps at SS, 2.5 ps at FF | 3.1 ps at SS, 2.7 ps at FF |
 
-Every figure is of run r39. The design is flat, so the sign-off timing is
+Every figure is of run r48, whose layouts are those of run r39 byte for byte.
+The design is flat, so the sign-off timing is
 also the flat timing. Figures that involve the SRAMs rest on their
 typical-only timing model and the specification's estimated SRAM powers
 (scaled with the clock for the faster grade), so they are estimates.
@@ -65,18 +71,23 @@ typical-only timing model and the specification's estimated SRAM powers
 | 1.5 | 352342e | `make signoff SIGNOFF_ARGS=--record` (both configurations), then `signoff run signoff/celle_ec_eco2.toml --release` | r30 (clean checkout), r31 (`--release` of `celle_ec_eco2`) | SIGNOFF PASS (`celle_ec`, rerun) and SIGNOFF PASS (`celle_ec_eco2`); SIGNOFF PASS under the release bars |
 | 1.6 | ec8a510 | `make signoff SIGNOFF_ARGS=--record`, then `signoff run signoff/celle_ec.toml --release` | r34 (clean checkout), r35 (`--release`) | SIGNOFF PASS; SIGNOFF PASS under the release bars |
 | 1.7 | 30eb583 | `make signoff SIGNOFF_ARGS=--record` (both grades), then `signoff run signoff/celle_ec.toml --release` and `signoff run signoff/celle_ec_1500.toml --release` | r39 (clean checkout), r40 and r41 (`--release`) | SIGNOFF PASS for both grades; SIGNOFF PASS for both under the release bars |
+| 1.8 | 3c9d351 | `make signoff SIGNOFF_ARGS=--record` (both grades), then `signoff run signoff/celle_ec.toml --release` and `signoff run signoff/celle_ec_1500.toml --release` | r48 (clean checkout), r49 and r50 (`--release`) | SIGNOFF PASS for both grades; SIGNOFF PASS for both under the release bars |
 
 Each release is rebuilt from a checkout of its commit with the command given,
 away from the present lock folder for releases before 1.7 (Release notes).
 
 ## Open points
 
-Release 1.7 passes every sign-off run of both grades, but the design is not
+Release 1.8 passes every sign-off run of both grades, but the design is not
 yet signed off. The points below hold for both grades unless one is named,
 and each point of release 1.6 is given in full in the Release notes.
 
 - Utilization is 62.8% routed in `celle_ec` (62.9% at the freeze area) and 63.0% in `celle_ec_1500`, against the 64% target, misses listed in `signoff/pending`.
-- The views read-back misses its 5 ps bar at 31 of the 32 `us_data` pins in `celle_ec`, up to 16.1 ps (SS) and 8.4 ps (FF) of pessimistic hold, and at 37 pins (SS) and 36 (FF) in `celle_ec_1500`, up to 15.1 and 8.3 ps, listed in `signoff/pending`. The grade's misses reach two more kinds of pin, the four `us_tag` pins and, by 5.1 ps at SS, two `tx_type` pins.
+- Sign-off's timer takes each input of a gate alone, where 5,609 cells of `celle_ec` and 5,849 of the grade have inputs on one net that switch together. Its hold is optimistic wherever such a cell lies on an earliest path: at SS an AO32x1 with A2 and A3 on one net falls 10.2 ps faster than A2 alone in a transistor-level simulation (run r47). `make joint-hold` stands in and passes, and the rows `celle_ec.joint_inputs` and `celle_ec_1500.joint_inputs` in `signoff/pending` say so. Counted that way, the grade's hold at FF is +5.9 ps against sign-off's +9.2 ps.
+- The layout tool takes off about 6 ps more than the simulation at those AO32x1 cells, so its hold repair and the views are on the safe side there, and 3 to 11 hold cells of `celle_ec` and 9 to 40 of the grade stand only for the joint switching (run r46). Nothing was recovered.
+- On the other edge such cells are 5 to 7 ps slower than either input alone, and both timers take the single-input table for setup. A probe charging 7 ps for each such cell left the worst affected setup paths at +46.5 and +36.4 ps, but no check counts setup that way. The AO33x2 pair of the grade's `tx_type[0]` path was not simulated.
+- A timer that passes no edge through a clock gate whose test enable is held at 1, as OpenROAD with the kit's libraries, leaves 14 of the 16 `scan_out` pins untimed in shift mode on the routed netlist. The shift-mode Liberty views time all 16 (Integration notes).
+- For the hold of an output port against a `-reference_pin`, the layout tool and OpenROAD take the reference's late and early arrival, and read 21 to 36 ps apart (run r42). The read-back times every port from the clock port, so this does not enter it.
 - The rows are inset by 24 nm for the strap vias, so the die is 55,717 um2 rather than 55,697 um2, still under the goal.
 - Text labels of the pins on the outer rows lie up to 39 nm outside the die in the GDS, while the drawn shapes stay within it.
 - Two mutants of the lane clock gates survive in sign-off's draw, within the bar. `make gate-check` fails on both, but sign-off does not count it.
@@ -114,11 +125,12 @@ with NumPy and pytest, and the ASAP7 platform of the OpenROAD flow scripts in
 | `make final`, `make final GRADE=celle_ec_1500` | synthesis to the routed netlist and GDS of a grade in `build/GRADE/`, `celle_ec` when no grade is given |
 | `make pictures` | pictures of the placed and the final layout, plain and with the cells coloured by unit |
 | `make views` | GDS, LEF, Liberty of each mode at SS and FF, routed netlist, SPEF, the SDC of each mode and the Vt-mix report, with the text views committed in `views/GRADE/` |
-| `make views-readback` | the LEF and the functional Liberty views read back against the routed netlist and its flat timing |
+| `make views-readback` | the LEF and the Liberty views of both modes read back against the routed netlist and its flat timing at every pin with an arc, with each pin without one named |
+| `make joint-switching` | transistor-level delays of cells whose inputs share a net, against the kit's tables (run r47) |
 | `make gate-check` | the lane clock gates against their rule (Design plan, section Lane clock gates), in every run of the bench on the RTL |
 | `make ci` | the test command of CI: model tests, bench with mutants and coverage, the lane-gate, sounding-tail, LMS_EN stall and descriptor-queue checks and the queue's variants, then for each grade the flow with its checks, equivalence, scan shift, four-state reset, early sign-off, the floorplan check and the spare check on the final layout |
 | `make signoff` | the checks on the RTL, then for each grade every stage, the views, the whole sign-off run and the project's own checks on the layout, with the leakage, the Vt mix by stage, the slack by path class and the census of the control endpoints |
-| `make eco-src`, `make eco`, `make eco-views`, `make eco-checks`, `make eco-bench-start` | a functional ECO on the released layout, once `ECO_PATCHES`, `ECO_RUNS` and `ECO_NAME` name one (Design plan, section Functional ECO). No ECO is defined in release 1.7, and while `ECO_PATCHES` names no patch each target says so and fails |
+| `make eco-src`, `make eco`, `make eco-views`, `make eco-checks`, `make eco-bench-start` | a functional ECO on the released layout, once `ECO_PATCHES`, `ECO_RUNS` and `ECO_NAME` name one (Design plan, section Functional ECO). No ECO is defined in release 1.8, and while `ECO_PATCHES` names no patch each target says so and fails |
 | `make eco-try ECO_EDITS=... ECO_TRY=...` | the metal-only stage alone on a given edits file, to try its stops |
 | `$PYTHON_EXE scripts/eco_diff START.def ECO.def START.gds ECO.gds --lyp LYP` | the nets and the GDS layers that an ECO changed |
 | `make scan-check`, `make reset-check`, `make tail-check`, `make lms-symbol-check`, `make queue-check`, `make equivalence`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan`, `make spare-check` | the project's own checks, with `make views-readback` and `make queue-variants` (the queue check on copies of the queue broken by the patches in `tests/queue/`, each of which must fail) |
