@@ -77,6 +77,6 @@ with ``JOINT_HOLD_LIMIT=100`` at every corner and mode.
 With the inputs timed alone and the functional SDC view, the layout tool
 agrees with OpenROAD within 0.6 ps at every endpoint inside the block. With
 the committed SDC it reads up to 1.7 ps less hold at 493 register pins fed
-from input ports, because sign-off's port helper picks the reference register
+from input ports, because sign-off's port-budget procedure (at_mean_arrival) picks the reference register
 of the port delays in each tool on its own, so the check is pessimistic
 there.
