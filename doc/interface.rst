@@ -251,7 +251,8 @@ and so does any configuration write behind it. Where two slots hold the same tag
 ``tx_ready`` is also low while a configuration write to the kernel table waits
 for the table (the write beat itself is accepted, and the beats after it
 wait) (see Collisions), and during reset and the coefficient clear
-(see Reset).
+(see Reset). It is low as well for the cycle after each header and each
+kernel-table write is accepted, even with the lanes idle.
 
 Configuration registers
 -----------------------
@@ -317,6 +318,12 @@ every event is taken, at most one per cycle.
 Times are compared modulo 2^20: ``U - T`` means ``(U - T) mod 2^20``, a value
 0 to 1,048,575.
 
+An upstream event may be lost, repeated or late. A repeated or late event must
+come before the upstream event of the eighth upstream symbol after its own, and
+its descriptor must reach the core before the core decides on that symbol, so
+that the core discards it (see Upstream and residual streams). The outcome of
+a later event is free.
+
 Descriptors
 ~~~~~~~~~~~
 
@@ -338,8 +345,8 @@ The block keeps the last two downstream events. Each upstream event with tag
    - Otherwise the block waits for the next downstream event and takes it as
      ``b``. If none arrives within 8,192 ``smp_clk`` cycles of the upstream
      event, the descriptor is a pass descriptor. A second upstream event during
-     the wait ends the wait with a pass descriptor for the first, and is then
-     handled by these rules.
+     the wait, other than a duplicate that rule 1 ignores, ends the wait with
+     a pass descriptor for the first, and is then handled by these rules.
 
    If ``b``'s tag is not ``a + 1``, the descriptor is a pass descriptor.
    Otherwise it is normal with ``a`` and ``b``, and carries ``cp_b``.
@@ -350,9 +357,16 @@ kernel phase::
     p = tau >> 6    for tau > 0   (bits 11..6 of tau, 0 to 63)
     p = 0           for tau <= 0
 
-A pass descriptor carries ``u`` only. Descriptors reach the core in the order
-in which they are formed, about ten ``core_clk`` cycles later, through a queue
-of four; a descriptor formed while the queue is full is lost.
+A pass descriptor carries ``u`` only.
+
+A descriptor is written into a queue of four at the second ``smp_clk`` edge
+after the edge that takes the event that completes it (the third for the
+second of two formed at once). It reaches the core, that is the queue holds it
+on the core side, from the second or third ``core_clk`` edge after that write.
+Descriptors reach the core in the order in which they are formed. A descriptor
+written while the queue is full is lost. A place that the core frees by taking
+a descriptor up can be written from the third ``smp_clk`` edge after that, or
+from the fourth where the edges of the two clocks fall close together.
 
 Upstream and residual streams
 -----------------------------
@@ -362,21 +376,26 @@ tag. Its beats are subcarriers ``k = 0, 1, ...`` in order. Each accepted
 upstream beat gives exactly one residual beat, in the same order, with
 ``res_first`` copied from ``us_first``.
 
-When subcarrier 0 of upstream symbol ``u`` is accepted, the core discards every
+After subcarrier 0 of upstream symbol ``u`` is accepted, the core discards every
 descriptor whose tag lies 1 to 8 behind ``u`` (modulo 16), with any estimates
 made from it, and keeps descriptors whose tags lie ahead. The symbol is then
 cancelled when all of these hold:
 
 - ``CANCEL_EN`` is 1;
-- a normal descriptor with tag ``u`` has reached the core before subcarrier 0
-  is accepted;
+- a normal descriptor with tag ``u`` has reached the core when the core
+  decides on the symbol, and no descriptor that the core keeps with a tag
+  ahead of ``u`` was formed before it;
 - that descriptor's symbol ``a``, and ``b`` when ``tau > 0``, were complete in
   the history when the core took up the descriptor (see Projection and slot
   holding);
 - no capture time-out has dropped it.
 
-Otherwise the symbol passes uncancelled. For a cancelled symbol, subcarrier
-``k`` of 0 to 3839 gives::
+Otherwise the symbol passes uncancelled. The core decides after subcarrier 0
+is accepted, once a look-up in progress has ended and a descriptor taken up
+for an earlier symbol has been dropped at the end of its projection group or
+fill (see Projection and slot holding).
+
+For a cancelled symbol, subcarrier ``k`` of 0 to 3839 gives::
 
     r[k] = sat16(rnd(Y[k] 2^10 - est[k], 10))
 
@@ -393,9 +412,11 @@ group whose step is 15.
 ``us_ready`` is 0 while the estimate of the next subcarrier of a cancelled
 symbol is not yet made, while the residual output cannot take another beat,
 while the LMS update is behind (see Collisions), and during reset and the
-coefficient clear. When the estimate is ready and ``res_ready`` is 1, the
-residual of a beat accepted at edge ``n`` is on ``res_data`` with
-``res_valid`` = 1 after edge ``n + 4`` at the latest. ``res_data``,
+coefficient clear. Subcarrier 0 is accepted before the core decides on its
+symbol. Its residual waits for that decision and, for a cancelled symbol, for
+its estimate. The residual of any other beat accepted at edge ``n`` is on
+``res_data`` with ``res_valid`` = 1 after edge ``n + 4`` at the latest when
+``res_ready`` is 1 at every edge from ``n + 1`` to ``n + 4``. ``res_data``,
 ``res_first`` and ``res_flags`` are held while ``res_valid`` is 1 and
 ``res_ready`` is 0.
 
@@ -553,7 +574,10 @@ buffer allows. When it takes up a normal descriptor it looks up ``a`` and, for
 A slot stays held until subcarrier 3839 of its upstream symbol is accepted
 (for slot ``a`` of a sounding symbol, until the last update has read its
 transmit value), the symbol ends early, its descriptor is discarded, or a
-capture time-out drops it.
+capture time-out drops it. A header sees a released slot once the projection
+group or fill in progress has ended, at most 43 cycles after the release (37
+at 11 lanes). A header or a capture time-out in that time may still find the
+slot held, and the order is free.
 
 Capture time-out: when a header has waited 65,536 ``core_clk`` cycles (about
 2.3 symbol times) for a slot, the core drops every descriptor that it has taken up, with their
@@ -633,8 +657,10 @@ edge. ``test_mode`` = 1 connects the pins directly.
 - Descriptors that the core has already taken up, and the core's other state,
   are kept.
 
-Cancellation resumes with the first upstream symbol whose events and
-descriptor come after the reset.
+The flush can outlast the reset. A descriptor whose completing event is taken
+before the tenth ``smp_clk`` edge after the pin rises may be lost, so
+cancellation resumes with the first upstream symbol whose events come after
+the reset and whose descriptor is completed from that edge on.
 
 Pass-through
 ------------
@@ -656,5 +682,9 @@ Throughput and latency
 A cancelled symbol's estimates take ``32 ceil(3840 / LANES)`` cycles plus a
 fixed fill of less than 64 cycles when ``tau > 0``, and half the group cycles
 when ``tau <= 0``. At ``LANES`` = 12 that is 10,240 cycles of the 28,700-cycle
-symbol. The pass-through latency is two cycles, and the residual latency at
-most four, as stated above.
+symbol. A sounding symbol is paced by the LMS update and takes at most 13,100
+cycles (12,200 at 11 lanes) from the edge that accepts its subcarrier 0 to the
+edge that takes the residual of subcarrier 3839. This holds while
+``us_valid`` and ``res_ready`` stay 1 and its symbol ``a`` is not being
+captured when the core takes up its descriptor. The pass-through latency is
+two cycles, and the residual latency at most four, as stated above.
