@@ -191,19 +191,24 @@ Estimates and residuals
 The cancel unit buffers at least two groups of estimates. The lanes start on an
 upstream symbol as soon as its descriptor has been taken up and its
 downstream symbols are in the history, and run ahead of the upstream data as
-far as the estimate buffer allows. An upstream subcarrier whose estimate is
-buffered leaves as a residual within four cycles, and one whose estimate is not
-yet made waits with ``us_ready`` low.
+far as the estimate buffer allows. Subcarrier 0 is accepted before the core
+decides on its symbol, and its residual waits for that decision and, for a
+cancelled symbol, for its estimate. A later subcarrier whose estimate is not
+yet made waits with ``us_ready`` low, and one whose estimate is buffered
+leaves as a residual within four cycles while ``res_ready`` is 1.
 
 Upstream symbols and descriptors are paired by tag and never by order. When a
 symbol has no usable descriptor, it passes uncancelled and is flagged on
 ``res_flags``, so a lost, duplicated or late timestamp cannot stall the
-upstream path or shift the pairing of later symbols. The rules are given in
-Interface, sections Descriptors and Upstream and residual streams.
+upstream path. Nor can it shift the pairing of later symbols, as long as a late
+or repeated upstream event keeps the limit given in Interface, section
+Timestamp events. The rules are given in Interface, sections Descriptors and
+Upstream and residual streams.
 
-The sequencer releases a slot when the last residual of the symbol that holds
-it has left. A header that waits for a slot stalls the transmit stream. The
-capture time-out of 65,536 cycles bounds that wait. When it expires, the
+The sequencer releases a slot when the last subcarrier of the symbol that holds
+it is accepted (Interface, section Projection and slot holding). A header that
+waits for a slot stalls the transmit stream. The capture time-out of 65,536
+cycles bounds that wait. When it expires, the
 sequencer drops every descriptor that it has taken up and releases all slots,
 so a silent upstream source cannot block the transmit stream or the
 configuration indefinitely.
