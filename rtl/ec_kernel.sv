@@ -13,8 +13,13 @@ module ec_kernel (
   output logic        write_grant
 );
 
-  // a configuration write only takes a cycle in which no tap is read
-  assign write_grant = write_request & ~tap_read;
+  logic tap_select;
+
+  // A configuration write takes a cycle in which no tap is read. The first cycle of a core reset
+  // reads no tap either, and a write that still waits then is carried out, because the reset clears
+  // the register that holds it and the table keeps its contents.
+  assign tap_select = tap_read & ~rst;
+  assign write_grant = write_request & ~tap_select;
 
   ec_sram_2048x39 #(
     .KEEP(24)
@@ -22,9 +27,9 @@ module ec_kernel (
     .clk        (clk),
     .rst        (rst),
     .test_enable(test_enable),
-    .ce         (tap_read | write_grant),
+    .ce         (tap_select | write_grant),
     .we         (write_grant),
-    .addr       (tap_read ? tap_addr : write_addr),
+    .addr       (tap_select ? tap_addr : write_addr),
     .wdata      ({15'd0, write_data}),
     .rdata      (tap)
   );
