@@ -415,6 +415,27 @@ lms-symbol-check:
 
 .PHONY: lms-symbol-check
 
+# kernel writes that wait for the table while the lanes read, each met by a core reset, at two lane counts
+# and at the core period of each grade (ns). The symbols after each reset must be cancelled with the tap
+# that was written, and the RTL is taken from RTL, so that a copy of another release can be run.
+KERNEL_RESET := $(BUILD)/checks/kernel_reset
+KERNEL_RESET_LANES ?= 11 6
+KERNEL_RESET_PERIODS ?= 0.7407 0.6667
+kernel-reset-check:
+	@rm -rf $(KERNEL_RESET) && mkdir -p $(KERNEL_RESET)/cases
+	python3 $(MODEL_DIR)/make_cases.py --out $(KERNEL_RESET)/cases kernel_reset > $(KERNEL_RESET)/cases.log 2>&1
+	{ printf '%s\n' $(RTL_ORDERED); grep -v -E '(^|/)rtl/' $(BENCH_FILES); echo tests/kernel_reset/tb_kernel_reset.sv; } \
+	    > $(KERNEL_RESET)/kernel_reset.f
+	@failed=0; for lanes in $(KERNEL_RESET_LANES); do for period in $(KERNEL_RESET_PERIODS); do \
+	log=$(KERNEL_RESET)/lanes_$${lanes}_period_$$period.log; echo "kernel reset, LANES = $$lanes, period $$period ns"; \
+	$(call sim_cmd,$(KERNEL_RESET)/kernel_reset.f,tb_kernel_reset,-G LANES=$$lanes +test=kernel_reset \
+	    +period_ns=$$period +cases=$(KERNEL_RESET)/cases,$$log); \
+	$(call sim_result,$$log,kernel reset) || failed=1; \
+	grep -E '^(BENCH|MISMATCH|core reset [0-9]+: falls|kernel reset:)' $$log; \
+	done; done; [ $$failed -eq 0 ]
+
+.PHONY: kernel-reset-check
+
 # the descriptor queue alone, through resets of either side, at the block's clock ratio and at the reverse
 QUEUE_RTL := rtl/ec_sync.sv rtl/ec_async_fifo.sv
 QUEUE_BENCH := tests/queue/tb_descriptor_queue.sv
@@ -448,10 +469,10 @@ queue-variants:
 .PHONY: queue-check queue-variants
 
 # continuous integration: model tests, the bench on the RTL with mutants and coverage, the lane-gate,
-# sounding-tail, LMS_EN stall and descriptor-queue checks and the queue's variants, once; then for each
-# grade the flow through detailed routing and the final netlist with its checks, equivalence of the routed
-# netlist, scan shift and the four-state reset check, the early sign-off on the placed layout, the floorplan
-# check, and the spare check on the routed layout
+# sounding-tail, LMS_EN stall, kernel-reset and descriptor-queue checks and the queue's variants, once;
+# then for each grade the flow through detailed routing and the final netlist with its checks, equivalence
+# of the routed netlist, scan shift and the four-state reset check, the early sign-off on the placed layout,
+# the floorplan check, and the spare check on the routed layout
 SIGNOFF_OUT := $(BUILD)/signoff
 ci:
 	python3 -m pytest model -q
@@ -459,6 +480,7 @@ ci:
 	$(MAKE) gate-check
 	$(MAKE) tail-check
 	$(MAKE) lms-symbol-check
+	$(MAKE) kernel-reset-check
 	$(MAKE) queue-check
 	$(MAKE) queue-variants
 	for grade in $(GRADES); do $(MAKE) ci-layout GRADE=$$grade BUILD=build/$$grade THREADS=$(THREADS) || exit 1; done
@@ -478,7 +500,7 @@ ci-layout:
 # The whole sign-off and the project's own checks of both grades, one after the other; every one runs,
 # and any failure fails the target. The checks on the RTL alone run once, and those on a layout for each
 # grade. SIGNOFF_ARGS=--record writes the grade's rows of runs/signoff.csv, for the run that the README quotes.
-RTL_CHECKS := gate-check tail-check lms-symbol-check queue-check queue-variants
+RTL_CHECKS := gate-check tail-check lms-symbol-check kernel-reset-check queue-check queue-variants
 LAYOUT_CHECKS := scan-check reset-check port-skew vtmix vtmix-stages leakage util check-floorplan spare-check \
 	equivalence views-readback hold-buffers joint-hold joint-hold-buffers slack-classes slack-census
 SIGNOFF_ARGS ?=

@@ -1384,11 +1384,105 @@ def tail():
     return case
 
 
+class Tags:
+    def __init__(self, downstream, upstream):
+        self.downstream = downstream
+        self.upstream = upstream
+
+    def next_downstream(self):
+        self.downstream = (self.downstream + 1) % 16
+        return self.downstream
+
+    def next_upstream(self):
+        self.upstream = (self.upstream + 1) % 16
+        return self.upstream
+
+
+def train_and_capture(case, tags, previous=None):
+    """H trained by a sounding symbol at tau = 0, then c0 and c1 captured with their events kept."""
+    tag = tags.next_downstream()
+    time = previous.next_time() if previous else 9000
+    up_tag = tags.next_upstream()
+    sounding = sounding_start(case, tag, 256, time, up_tag)
+    case.symbol_and_wait(up_tag, case.echo(sounding, 0, noise=200.0))
+    c0 = case.follow(sounding, tags.next_downstream(), 512)
+    c1 = case.follow(c0, tags.next_downstream(), 192)
+    case.send_tx()
+    case.wait_tx()
+    case.downstream_event(c0)
+    case.downstream_event(c1)
+    return c0, c1
+
+
+def stale_tap_shows(case, stale, start, c0, c1, tau, count):
+    est = m.estimate(case.model.core.h, c0.x, c1.x, tau, c1.cp, case.n0, stale)
+    y = [case.us[start + k][2] for k in range(count)]
+    same = [k for k in range(count) if m.pack_iq16(m.residual(np.array(y[k]), est[k])) == case.res[start + k][2]]
+    if len(same) > count // 10:
+        raise m.ScenarioError(f"{len(same)} of {count} residuals are the same with the stale tap")
+
+
+# tau, which sets the phase, the tap, core cycles between the write and the reset, and the pulse width in ps
+KERNEL_RESETS = ((1500, 5, 2, 1), (2100, 20, 9, 2000), (777, 12, 15, 5000), (3000, 27, 22, 7407))
+CARRIER_BEATS = 1000
+CARRIER_WAIT = 400
+
+
+def kernel_reset():
+    """Kernel writes to the phase in use, waiting for the table when a core reset falls on them."""
+    case = Case("kernel_reset", 1313)
+    case.start()
+    case.mark(1)
+    tags = Tags(0, 0)
+    c0, c1 = train_and_capture(case, tags)
+
+    for index, (tau, tap, delay, width) in enumerate(KERNEL_RESETS):
+        phase = m.phase_of(tau)
+
+        # the lanes read phase p while the symbol on c0 and c1 is projected
+        case.mark(2 * index + 2)
+        tag = tags.next_upstream()
+        case.upstream_event(tag, c0.window(tau))
+        case.settle()
+        carrier = case.upstream(tag, case.echo(c0, tau, c1), count=CARRIER_BEATS)
+        case.send_us()
+        case.wait_us(carrier + CARRIER_WAIT)
+
+        # the kernel write waits with CONTROL behind it, and the reset follows
+        stale = case.kernel.copy()
+        table = case.kernel.copy()
+        table[phase, tap] = case.rng.integers(-2048, 2048, size=2)
+        write = len(case.tx)
+        case.config(32 * phase + tap, m.pack_tap(table[phase, tap]))
+        case.config(m.ADDRESS_CONTROL, m.CONTROL_RESET)
+        case.send_tx()
+        case.wait_tx_at(write + 1)
+        case.kernel = table
+        case.cycles(delay)
+        case.core_reset(width)
+
+        # the bench drops the open streams three edges after the fall, so new beats are offered after that
+        case.cycles(8)
+
+        # cancelled again after the coefficient clear, with the written tap
+        case.mark(2 * index + 3)
+        c0, c1 = train_and_capture(case, tags, c1)
+        tag = tags.next_upstream()
+        case.upstream_event(tag, c0.window(tau))
+        case.settle()
+        start = case.symbol_and_wait(tag, case.echo(c0, tau, c1))
+        case.wait_res()
+        stale_tap_shows(case, stale, start, c0, c1, tau, m.SUBCARRIERS)
+
+    case.finish()
+    return case
+
+
 SCENARIOS = (workload, cancel, lms, edges, timestamps, collisions, core_reset, smp_reset, stalls, hold,
              lms_symbol)
 
 # cases of the project's own checks, written only when named, never into tests/cases
-CHECK_SCENARIOS = (tail, lms_symbol_stalls)
+CHECK_SCENARIOS = (tail, lms_symbol_stalls, kernel_reset)
 
 
 def main():
