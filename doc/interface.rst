@@ -611,8 +611,9 @@ edge. ``test_mode`` = 1 connects the pins directly.
 - ``tx_ready``, ``us_ready`` and ``res_valid`` fall with the synchronized
   reset, so they are 0 after the second rising edge of ``core_clk`` that
   follows the fall of the pin (the third at most). A transfer at an earlier
-  edge is taken and then lost in the reset. No transfer is accepted while the
-  core is in reset.
+  edge is taken and then lost in the reset, but a write to the kernel table
+  that has been accepted is carried out, also one that still waits for the
+  table. No transfer is accepted while the core is in reset.
 - The core's registers take their reset values: the history is empty, every
   descriptor and estimate is dropped, the configuration registers are reset.
   The kernel table keeps its contents.
