@@ -138,8 +138,8 @@ reset alone         effect                                                      
                     descriptor queue is emptied on both sides.                  pass-through
 ==================  ==========================================================  ======================================
 
-Cancellation resumes with the first upstream symbol whose timestamps and
-descriptor come after the reset. Upstream symbols without a descriptor pass
+Cancellation resumes as Interface, section Reset, states for ``smp_rst_n``.
+Upstream symbols without a descriptor pass
 uncancelled and flagged, so a reset of the timestamp side does not stall the
 upstream stream. Reset in test mode is described under Scan.
 

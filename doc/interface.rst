@@ -659,7 +659,7 @@ edge. ``test_mode`` = 1 connects the pins directly.
   are kept.
 
 The flush can outlast the reset. A descriptor whose completing event is taken
-before the tenth ``smp_clk`` edge after the pin rises may be lost, so
+before the 14th ``smp_clk`` edge after the pin rises may be lost, so
 cancellation resumes with the first upstream symbol whose events come after
 the reset and whose descriptor is completed from that edge on.
 
