@@ -189,10 +189,15 @@ module ec_cancel #(
   logic        go_sounding;
   logic [1:0]  go_slot;
   logic        verdict_estimate;
+  logic        verdict_kept;
   logic        prefetched;
 
   // a first beat reads subcarrier 0 of the head slot while it waits, and uses it once that read has settled
   assign a_direct = a_need_verdict | a_need_estimate;
+
+  // A drop in the verdict's own cycle has already taken every estimate, so it turns a cancel verdict
+  // into a pass. Otherwise the first beat waits in cancel mode for an estimate that never comes.
+  assign verdict_kept = verdict_cancel & ~consumer_drop;
   assign verdict_estimate = prefetched & slot_valid[head] & (slot_inst[head] == verdict_inst) & estimate_live[verdict_inst];
 
   always_comb begin
@@ -201,8 +206,8 @@ module ec_cancel #(
     go_sounding = consumer_sounding;
     go_slot = consumer_slot;
     if (a_need_verdict) begin
-      a_go = a_valid & verdict & (~verdict_cancel | verdict_estimate);
-      go_cancel = verdict_cancel;
+      a_go = a_valid & verdict & (~verdict_kept | verdict_estimate);
+      go_cancel = verdict_kept;
       go_sounding = verdict_sounding;
       go_slot = verdict_slot;
     end else if (a_need_estimate) begin
@@ -230,7 +235,7 @@ module ec_cancel #(
         cancel_mode <= 1'b0;
         lane <= '0;
       end else if (a_need_verdict & verdict) begin
-        cancel_mode <= verdict_cancel;
+        cancel_mode <= verdict_kept;
         consumer_inst <= verdict_inst;
         consumer_sounding <= verdict_sounding;
         consumer_slot <= verdict_slot;
@@ -271,7 +276,7 @@ module ec_cancel #(
         a_need_estimate <= 1'b0;
       end else if (a_need_verdict && verdict) begin
         a_need_verdict <= 1'b0;
-        a_need_estimate <= verdict_cancel;
+        a_need_estimate <= verdict_kept;
       end
     end
   end
