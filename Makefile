@@ -399,6 +399,28 @@ tail-check:
 
 .PHONY: tail-check
 
+# A first upstream beat against the capture time-out: every slot held, a header waiting, and u1's first
+# beat walked over the edges around the one whose verdict meets the drop, on the RTL (RTL may name other
+# sources). Each lane count runs at both grades' core periods, and every run must pass.
+TIMEOUT_FIRST := $(CURDIR)/$(BUILD)/checks/timeout_first
+TIMEOUT_FIRST_LANES ?= 11 6
+TIMEOUT_FIRST_PERIODS ?= 0.7407 0.6667
+timeout-first-check:
+	@rm -rf $(TIMEOUT_FIRST) && mkdir -p $(TIMEOUT_FIRST)
+	PYTHONPATH=$(abspath $(MODEL_DIR)) python3 tests/timeout_first/make_case.py --out $(TIMEOUT_FIRST)/case \
+	    > $(TIMEOUT_FIRST)/case.log 2>&1
+	printf '%s\n' $(abspath $(RTL_ORDERED) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.v \
+	    tests/timeout_first/tb_timeout_first.sv) > $(TIMEOUT_FIRST)/timeout_first.f
+	@cd $(TIMEOUT_FIRST) || exit 1; failed=0; for lanes in $(TIMEOUT_FIRST_LANES); do \
+	for period in $(TIMEOUT_FIRST_PERIODS); do echo "time-out at first beat, lanes $$lanes, period $$period ns"; \
+	log=lanes_$${lanes}_$$period.log; \
+	$(call sim_cmd,timeout_first.f,tb_timeout_first_$$lanes,+period_ns=$$period +case=case,$$log); \
+	$(call sim_result,$$log,time-out at first beat) || failed=1; \
+	grep -E '^trial .*n = W \+ 65534,' $$log; \
+	done; done; [ $$failed -eq 0 ]
+
+.PHONY: timeout-first-check
+
 # the CONTROL writes of lms_symbol under residual stalls, with H read back in every group, on the RTL. Each
 # bench seed gives another stall pattern, and a run passes only with the bench's pass line and its own.
 LMS_SYMBOL := $(CURDIR)/$(BUILD)/checks/lms_symbol
@@ -483,6 +505,7 @@ ci:
 	$(MAKE) kernel-reset-check
 	$(MAKE) queue-check
 	$(MAKE) queue-variants
+	$(MAKE) timeout-first-check
 	for grade in $(GRADES); do $(MAKE) ci-layout GRADE=$$grade BUILD=build/$$grade THREADS=$(THREADS) || exit 1; done
 
 ci-layout:
@@ -500,7 +523,7 @@ ci-layout:
 # The whole sign-off and the project's own checks of both grades, one after the other; every one runs,
 # and any failure fails the target. The checks on the RTL alone run once, and those on a layout for each
 # grade. SIGNOFF_ARGS=--record writes the grade's rows of runs/signoff.csv, for the run that the README quotes.
-RTL_CHECKS := gate-check tail-check lms-symbol-check kernel-reset-check queue-check queue-variants
+RTL_CHECKS := gate-check tail-check lms-symbol-check kernel-reset-check timeout-first-check queue-check queue-variants
 LAYOUT_CHECKS := scan-check reset-check port-skew vtmix vtmix-stages leakage util check-floorplan spare-check \
 	equivalence views-readback hold-buffers joint-hold joint-hold-buffers slack-classes slack-census
 SIGNOFF_ARGS ?=
