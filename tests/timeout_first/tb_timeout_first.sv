@@ -89,11 +89,13 @@ module timeout_first_bench #(
   real smp_period = 4.8828;
   int spacing_from = -8;
   int spacing_to = 8;
+  int stall_limit = STALL_LIMIT;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("spacing_from=%d", spacing_from));
     void'($value$plusargs("spacing_to=%d", spacing_to));
+    void'($value$plusargs("stall_limit=%d", stall_limit));
   end
 
   initial begin
@@ -140,6 +142,8 @@ module timeout_first_bench #(
   int unsigned stalled = 0;
   int unsigned header_edge = 0;
   int unsigned first_edge = 0;
+  int unsigned accept_edge [US_DEPTH];
+  bit beat_passed [US_DEPTH];
   bit running = 1'b0;
 
   // outcome of the symbols around the time-out
@@ -206,6 +210,7 @@ module timeout_first_bench #(
       if (cancelled && u0_dropped)
         error($sformatf("residual of %s cancelled after an earlier subcarrier of u0 passed", beat_name(index)));
       u0_dropped |= passed;
+      beat_passed[index] = passed;
       tail_cancelled += int'(cancelled);
       tail_passed += int'(passed);
     end else begin
@@ -213,6 +218,7 @@ module timeout_first_bench #(
         error($sformatf("residual of %s cancelled after %s", beat_name(index),
                         u1_dropped ? "an earlier subcarrier of u1 passed" : "the time-out dropped u0 and u1"));
       u1_dropped |= passed;
+      beat_passed[index] = passed;
       u1_cancelled += int'(cancelled);
       u1_passed += int'(passed);
     end
@@ -241,6 +247,7 @@ module timeout_first_bench #(
     if (us_valid && us_ready === 1'b1) begin
       if (us_ptr == u1_start)
         first_edge = cycle;
+      accept_edge[us_ptr % US_DEPTH] = cycle;
       us_ptr++;
       stalled = 0;
     end else if (us_valid) begin
@@ -287,19 +294,19 @@ module timeout_first_bench #(
     end
   endtask
 
-  // the upstream must keep moving: no beat waits STALL_LIMIT cycles with us_valid up
+  // the upstream must keep moving: no beat waits stall_limit cycles with us_valid up
   task automatic wait_us(int target, output bit ok);
     int draining = 0;
     ok = 1'b1;
     while (us_ptr < target || res_ptr < us_ptr) begin
       @(negedge core_clk);
-      if (stalled >= STALL_LIMIT) begin
+      if (stalled >= stall_limit) begin
         error($sformatf("us_ready low for %0d cycles with %s presented", stalled, beat_name(us_ptr)));
         ok = 1'b0;
         return;
       end
-      if (us_ptr == target && ++draining >= STALL_LIMIT) begin
-        error($sformatf("residual of %s not out within %0d cycles", beat_name(res_ptr), STALL_LIMIT));
+      if (us_ptr == target && ++draining >= stall_limit) begin
+        error($sformatf("residual of %s not out within %0d cycles", beat_name(res_ptr), stall_limit));
         ok = 1'b0;
         return;
       end
@@ -395,6 +402,16 @@ module timeout_first_bench #(
 
     if (header_edge != 0 && header_edge - w > TIMEOUT + HEADER_SLACK)
       error($sformatf("header waited %0d cycles, beyond the capture time-out", header_edge - w));
+
+    // while u0 holds its slots up to edge W + TIMEOUT the header times out there, and nothing after passes
+    if (ok && accept_edge[u1_start - 1] >= w + TIMEOUT) begin
+      for (int index = tail_start; index < u2_start; index++)
+        if (accept_edge[index] > w + TIMEOUT && !beat_passed[index]) begin
+          error($sformatf("%s accepted at edge W + %0d, after the time-out, and cancelled", beat_name(index),
+                          accept_edge[index] - w));
+          break;
+        end
+    end
     if (first_edge != planned && first_edge != 0)
       $display("note: u1 subcarrier 0 accepted at edge W + %0d, planned for W + %0d", first_edge - w, planned - w);
 
