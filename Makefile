@@ -399,6 +399,27 @@ tail-check:
 
 .PHONY: tail-check
 
+# The capture time-out and a header's slot, on the RTL at 11 and 6 lanes and at the core periods of both
+# grades, from the bench's own stimulus. A run is a case with its plusargs, separated by commas. The
+# header_slot runs lead the upstream data by one and by one and a half symbols.
+CAPTURE := $(BUILD)/checks/capture
+CAPTURE_BENCH := tests/capture/tb_capture_slots.sv
+CAPTURE_LANES ?= 11 6
+CAPTURE_PERIODS ?= 0.7407 0.6667
+capture-timeout-check: CAPTURE_RUNS := case=time_out
+header-slot-check: CAPTURE_RUNS := case=header_slot,lead=4608 case=header_slot,lead=6912 case=header_wait
+capture-timeout-check header-slot-check:
+	@rm -rf $(CAPTURE)/$@ && mkdir -p $(CAPTURE)/$@
+	printf '%s\n' $(RTL_ORDERED) tb/models/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) $(CAPTURE_BENCH) > $(CAPTURE)/$@/capture.f
+	@failed=0; for run in $(CAPTURE_RUNS); do for lanes in $(CAPTURE_LANES); do for period in $(CAPTURE_PERIODS); do \
+	log=$(CAPTURE)/$@/$$(echo $$run | tr ',=' '_-')_lanes-$${lanes}_$$period.log; \
+	$(call sim_cmd,$(CAPTURE)/$@/capture.f,tb_capture_slots,-G LANES=$$lanes +period_ns=$$period $$(echo +$$run | sed 's/,/ +/g'),$$log); \
+	$(call sim_result,$$log,capture case) || failed=1; \
+	grep -E '^(write|longest)' $$log; \
+	done; done; done; [ $$failed -eq 0 ]
+
+.PHONY: capture-timeout-check header-slot-check
+
 # the CONTROL writes of lms_symbol under residual stalls, with H read back in every group, on the RTL. Each
 # bench seed gives another stall pattern, and a run passes only with the bench's pass line and its own.
 LMS_SYMBOL := $(CURDIR)/$(BUILD)/checks/lms_symbol
@@ -448,16 +469,18 @@ queue-variants:
 .PHONY: queue-check queue-variants
 
 # continuous integration: model tests, the bench on the RTL with mutants and coverage, the lane-gate,
-# sounding-tail, LMS_EN stall and descriptor-queue checks and the queue's variants, once; then for each
-# grade the flow through detailed routing and the final netlist with its checks, equivalence of the routed
-# netlist, scan shift and the four-state reset check, the early sign-off on the placed layout, the floorplan
-# check, and the spare check on the routed layout
+# sounding-tail, capture time-out, header-slot, LMS_EN stall and descriptor-queue checks and the queue's
+# variants, once; then for each grade the flow through detailed routing and the final netlist with its
+# checks, equivalence of the routed netlist, scan shift and the four-state reset check, the early sign-off
+# on the placed layout, the floorplan check, and the spare check on the routed layout
 SIGNOFF_OUT := $(BUILD)/signoff
 ci:
 	python3 -m pytest model -q
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 	$(MAKE) gate-check
 	$(MAKE) tail-check
+	$(MAKE) capture-timeout-check
+	$(MAKE) header-slot-check
 	$(MAKE) lms-symbol-check
 	$(MAKE) queue-check
 	$(MAKE) queue-variants
@@ -478,7 +501,8 @@ ci-layout:
 # The whole sign-off and the project's own checks of both grades, one after the other; every one runs,
 # and any failure fails the target. The checks on the RTL alone run once, and those on a layout for each
 # grade. SIGNOFF_ARGS=--record writes the grade's rows of runs/signoff.csv, for the run that the README quotes.
-RTL_CHECKS := gate-check tail-check lms-symbol-check queue-check queue-variants
+RTL_CHECKS := gate-check tail-check capture-timeout-check header-slot-check lms-symbol-check queue-check \
+	queue-variants
 LAYOUT_CHECKS := scan-check reset-check port-skew vtmix vtmix-stages leakage util check-floorplan spare-check \
 	equivalence views-readback hold-buffers joint-hold joint-hold-buffers slack-classes slack-census
 SIGNOFF_ARGS ?=
