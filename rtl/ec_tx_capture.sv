@@ -75,7 +75,9 @@ module ec_tx_capture (
     end
   end
 
-  assign header_waiting = (in_valid & (in_type == TYPE_HEADER) & ~slot_ok) | (tx_valid & (tx_type == TYPE_HEADER) & ready_q & all_held);
+  // a beat of any type that waits at the port for a slot starts the capture time-out, since ready
+  // does not depend on the beat
+  assign header_waiting = (in_valid & (in_type == TYPE_HEADER) & ~slot_ok) | (tx_valid & ready_q & all_held);
 
   // headers and kernel writes may wait, so the beat after them is never taken in the same cycle
   always_ff @(posedge clk) begin
