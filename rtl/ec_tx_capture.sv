@@ -115,7 +115,7 @@ module ec_tx_capture (
     end
   end
 
-  // slot choice for a header: an empty slot first, else the oldest that is not held
+  // slot choice for a header: an empty slot first, else the oldest
   logic       header;
   logic       capture_active;
   logic [1:0] capture_slot;
@@ -126,10 +126,12 @@ module ec_tx_capture (
   assign header = in_valid & (in_type == TYPE_HEADER);
   assign header_take = header & slot_ok;
 
+  // A header waits while the oldest slot is held rather than take a newer complete symbol, which the
+  // next descriptor may still need.
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      candidate[s] = ~slot_held[s];
       empty_candidate[s] = ~slot_held[s] & ((slot_state[s] == EMPTY) | (capture_active & (capture_slot == 2'(s))));
+      candidate[s] = empty_candidate[s] | (~slot_held[s] & (slot_rank[s] == 2'd0));
     end
     slot_ok = |candidate;
     chosen = 2'd0;
@@ -140,8 +142,8 @@ module ec_tx_capture (
         end
       end
     end else begin
-      for (int s = 2; s >= 0; s--) begin
-        if (candidate[s] & (slot_rank[s] <= slot_rank[chosen] | ~candidate[chosen])) begin
+      for (int s = 0; s < 3; s++) begin
+        if (slot_rank[s] == 2'd0) begin
           chosen = 2'(s);
         end
       end
