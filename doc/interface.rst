@@ -242,9 +242,9 @@ dropped. A header that arrives before the previous symbol is complete ends that
 symbol: the incomplete symbol is dropped from the history and never used.
 
 The history holds three symbols, each in its own slot with its tag and
-sounding flag. A header takes a slot that is not held (see Projection and
-slot holding), choosing an empty slot first and otherwise the slot of the
-oldest symbol. While every slot is held, ``tx_ready`` is low for every beat
+sounding flag. A header takes an empty slot first and otherwise the slot of
+the oldest symbol, and waits while that slot is held (see Projection and slot
+holding). While every slot is held, ``tx_ready`` is low for every beat
 type, because ready does not depend on the beat, so a header waits for a slot
 and so does any configuration write behind it. Where two slots hold the same tag, the newer symbol is the one found.
 
@@ -555,8 +555,8 @@ A slot stays held until subcarrier 3839 of its upstream symbol is accepted
 transmit value), the symbol ends early, its descriptor is discarded, or a
 capture time-out drops it.
 
-Capture time-out: when a header has waited 65,536 ``core_clk`` cycles (about
-2.3 symbol times) for a slot, the core drops every descriptor that it has taken up, with their
+Capture time-out: when the transmit stream has waited 65,536 ``core_clk``
+cycles (about 2.3 symbol times) for a slot, the core drops every descriptor that it has taken up, with their
 estimates, and releases every slot. The remaining subcarriers of an upstream
 symbol that was being received pass uncancelled.
 
