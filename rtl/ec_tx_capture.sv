@@ -75,7 +75,9 @@ module ec_tx_capture (
     end
   end
 
-  assign header_waiting = (in_valid & (in_type == TYPE_HEADER) & ~slot_ok) | (tx_valid & (tx_type == TYPE_HEADER) & ready_q & all_held);
+  // a beat of any type that waits at the port for a slot starts the capture time-out, since ready
+  // does not depend on the beat
+  assign header_waiting = (in_valid & (in_type == TYPE_HEADER) & ~slot_ok) | (tx_valid & ready_q & all_held);
 
   // headers and kernel writes may wait, so the beat after them is never taken in the same cycle
   always_ff @(posedge clk) begin
@@ -113,7 +115,7 @@ module ec_tx_capture (
     end
   end
 
-  // slot choice for a header: an empty slot first, else the oldest that is not held
+  // slot choice for a header: an empty slot first, else the oldest
   logic       header;
   logic       capture_active;
   logic [1:0] capture_slot;
@@ -124,10 +126,12 @@ module ec_tx_capture (
   assign header = in_valid & (in_type == TYPE_HEADER);
   assign header_take = header & slot_ok;
 
+  // A header waits while the oldest slot is held rather than take a newer complete symbol, which the
+  // next descriptor may still need.
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      candidate[s] = ~slot_held[s];
       empty_candidate[s] = ~slot_held[s] & ((slot_state[s] == EMPTY) | (capture_active & (capture_slot == 2'(s))));
+      candidate[s] = empty_candidate[s] | (~slot_held[s] & (slot_rank[s] == 2'd0));
     end
     slot_ok = |candidate;
     chosen = 2'd0;
@@ -138,8 +142,8 @@ module ec_tx_capture (
         end
       end
     end else begin
-      for (int s = 2; s >= 0; s--) begin
-        if (candidate[s] & (slot_rank[s] <= slot_rank[chosen] | ~candidate[chosen])) begin
+      for (int s = 0; s < 3; s++) begin
+        if (slot_rank[s] == 2'd0) begin
           chosen = 2'(s);
         end
       end
