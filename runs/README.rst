@@ -573,6 +573,16 @@ model and are estimates.
      - 0
      - 13,203
      - `r49_release.rst <r49_release.rst>`_
+   * - r51
+     - d161b4a
+     - flows of both grades on the mended sources (celle_ec, celle_ec_1500)
+     - flow
+     - +22.5 / +8.8
+     - 0
+     - +8.7 / +3.0
+     - not read
+     - 0
+     - not read
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the

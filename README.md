@@ -25,6 +25,15 @@ because one of the project's own checks, the utilization target of 64%,
 fails in both grades by its listed rows (62.8% and 63.0% routed), since no
 2:1 core of 0.27 um rows that holds the upright kernel table reaches 64%.
 
+The sources on this branch mend four faults of release 1.8: a configuration
+write held by held slots now starts the capture time-out, a header takes only
+an empty slot, the one being captured or the oldest, an accepted kernel-table
+write is carried out through a core reset, and a capture time-out in the cycle
+of a cancel verdict no longer stalls the upstream path (run r51). Both grades'
+flows close on them (flow setup +22.5 and +8.8 ps, hold +8.7 and +3.0 ps), but
+their views, sign-off and release runs have not yet been run, so the table
+below and the release 1.8 verdicts describe the release 1.8 layouts only.
+
 ![layout of celle_ec_1500, cells coloured by unit, spare cells in red](runs/r39_1500_units.png)
 
 | target | specification | `celle_ec` (1.35 GHz) | `celle_ec_1500` (1.5 GHz) |
@@ -133,7 +142,7 @@ with NumPy and pytest, and the ASAP7 platform of the OpenROAD flow scripts in
 | `make eco-src`, `make eco`, `make eco-views`, `make eco-checks`, `make eco-bench-start` | a functional ECO on the released layout, once `ECO_PATCHES`, `ECO_RUNS` and `ECO_NAME` name one (Design plan, section Functional ECO). No ECO is defined in release 1.8, and while `ECO_PATCHES` names no patch each target says so and fails |
 | `make eco-try ECO_EDITS=... ECO_TRY=...` | the metal-only stage alone on a given edits file, to try its stops |
 | `$PYTHON_EXE scripts/eco_diff START.def ECO.def START.gds ECO.gds --lyp LYP` | the nets and the GDS layers that an ECO changed |
-| `make scan-check`, `make reset-check`, `make tail-check`, `make lms-symbol-check`, `make queue-check`, `make equivalence`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan`, `make spare-check` | the project's own checks, with `make views-readback` and `make queue-variants` (the queue check on copies of the queue broken by the patches in `tests/queue/`, each of which must fail) |
+| `make scan-check`, `make reset-check`, `make tail-check`, `make lms-symbol-check`, `make capture-timeout-check`, `make header-slot-check`, `make kernel-reset-check`, `make timeout-first-check`, `make queue-check`, `make equivalence`, `make port-skew`, `make vtmix`, `make util`, `make check-floorplan`, `make spare-check` | the project's own checks, with `make views-readback` and `make queue-variants` (the queue check on copies of the queue broken by the patches in `tests/queue/`, each of which must fail) |
 | `make spare-reach`, `make hold-buffers` | the delay that two spare gates and a wire add, behind the reach of the spare grid, and the cells that hold repair put in, by what they protect |
 | `make joint-hold`, `make joint-hold-buffers` | hold of the routed netlist at SS, TT and FF in both modes with the inputs of a gate that share a net timed as switching together, which must reach `JOINT_HOLD_LIMIT` (0 ps), and the hold cells on the paths that lose slack that way (Tools) |
 | `python3 scripts/channel_demand build/celle_ec/8_route.def build/celle_ec/8_route.guide` | the nets that cross each SRAM channel on each layer, from the route guides |
