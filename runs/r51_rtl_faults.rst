@@ -35,9 +35,10 @@ passes on the mended ones, at 11 and 6 lanes and at 0.7407 and 0.6667 ns.
      - PASS, 51 of 51 trials
 
 The locked testbench's twelve runs, the lane-gate, sounding-tail, LMS_EN stall
-and descriptor-queue checks passed on each mended unit alone. The merged
-sources were not yet run through them, nor through sign-off's bench, mutants
-and coverage.
+and descriptor-queue checks passed on each mended unit alone. On the merged
+sources the four new checks pass (4, 12, 4 and 4 runs). The merged sources
+were not yet run through the locked testbench's runs and the older own
+checks, nor through sign-off's bench, mutants and coverage.
 
 Both grades' flows then ran on the merged sources (commit d161b4a, 8 threads):
 
