@@ -1100,6 +1100,37 @@ stalls within 64 cycles of it. The check fails on release 1.4's cancel unit
 from the subcarriers just past the first mid-symbol write, and passes on the
 sources of release 1.6 in about 12 seconds (runs r32 and r34).
 
+Four checks guard the transmit capture, the kernel table and the cancel unit
+against collisions that no locked bench run makes. Each runs on the RTL at 11
+and at 6 lanes and at the core periods of both grades, and each failed on the
+sources of release 1.8 (run r51).
+
+- The capture time-out check (``make capture-timeout-check``) holds every
+  slot with two upstream symbols, one of them short of its last subcarriers,
+  and then presents a configuration write with a header behind it. It fails
+  unless the time-out fires 65,536 cycles after the write began to wait and
+  the write and the header are then taken.
+- The header slot check (``make header-slot-check``) plays a node in real
+  time: headers and pairs one and one and a half symbols ahead of their air
+  time, upstream windows offset by 3,365 samples, and five windows. It fails
+  unless every window whose two downstream symbols were captured is cancelled.
+  A third run (``header_wait``) takes up a window on the two oldest symbols
+  whose upstream symbol never comes, and fails unless a header waits with the
+  write behind it until the time-out rather than take the newest symbol's
+  slot.
+- The kernel reset check (``make kernel-reset-check``) runs the block's
+  testbench on a case of its own, in which four core resets, from 1 ps to
+  7.4 ns wide, each fall while a kernel-table write waits for the lanes to
+  stop reading. The testbench judges every residual after each reset against
+  the model with the written tap, and the check fails if a reset met no
+  waiting write.
+- The time-out at first beat check (``make timeout-first-check``) walks the
+  first subcarrier of an upstream symbol over the edges around the capture
+  time-out, 51 trials a run with 1 to 3 subcarriers of the symbol before it
+  missing. It fails if ``us_ready`` stays low for 4,096 cycles with a beat
+  presented, if a subcarrier accepted after the time-out's edge leaves
+  cancelled, or if the trials do not cross the time-out.
+
 Synthesis leaves thousands of cells with two or more inputs on one net
 (5,609 that switch in ``celle_ec``, 5,849 in ``celle_ec_1500``). The kit's
 Liberty times each input alone with the others held, so no arc describes such
