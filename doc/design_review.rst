@@ -20,8 +20,9 @@ Q7 from a review of the metal-only ECO of release 1.5 before it was made, and
 Q8 and Q9 are hazards of the release 1.5 change itself. T1 to T5 come from a
 review of release 1.5, and U1 to U5 from a review of the release 1.6 change
 before it was made. W1 and W2 come from a reading of release 1.6, and V1 to
-V5 from a review of the 1.5 GHz grade of release 1.7 before it was made. A later change to the architecture is reviewed in the
-same way before it is made.
+V5 from a review of the 1.5 GHz grade of release 1.7 before it was made. Z1
+to Z4 come from a reading of the RTL of release 1.8. A later change to the
+architecture is reviewed in the same way before it is made.
 
 Bench runs are named by their ``test=`` setting. The status is that of the
 covering tests and runs.
@@ -241,8 +242,9 @@ covering tests and runs.
      - high
      - A capture time-out of 65,536 cycles drops the descriptors that the core
        has taken up and releases the slots.
-     - ``test=collisions`` (capture stall and time-out), ``test=stalls``
-     - passes (bench)
+     - ``test=collisions`` (capture stall and time-out), ``test=stalls``,
+       ``make capture-timeout-check`` (a configuration write, Z1)
+     - passes (bench, capture time-out check)
    * - S5
      - The reset synchronizer had one plain flop after the asynchronous catch.
        A pin that falls close to an edge leaves that flop metastable, and it
@@ -260,8 +262,9 @@ covering tests and runs.
        descriptors in normal traffic.
      - medium
      - The time-out is 65,536 cycles.
-     - ``test=collisions``
-     - passes (bench)
+     - ``test=collisions``, ``make header-slot-check`` (leads of one and one
+       and a half symbols, Z3)
+     - passes (bench, header slot check)
    * - S7
      - Against a time-domain OFDM echo, a window that spans two downstream
        symbols is cancelled by only 15 to 17 dB, because the leakage of a
@@ -1077,3 +1080,47 @@ covering tests and runs.
        is in every stamp, and synthesis stops without them.
      - the layouts and SDC views unchanged (run r44)
      - done (r44)
+   * - Z1
+     - S4's time-out counted only a waiting header. A configuration write,
+       a pair or a reserved beat that waits while every slot is held never
+       started it, so the transmit stream stayed stopped until upstream
+       beats came again.
+     - high
+     - Any beat that waits at the port while every slot is held starts the
+       count.
+     - ``make capture-timeout-check`` at 11 and 6 lanes and both grades'
+       periods, failing on release 1.8 (run r51)
+     - passes (run r51)
+   * - Z2
+     - A kernel-table write that waits while the lanes read is held in the
+       capture's input register, which a core reset clears, so the accepted
+       write was lost and later symbols on that phase used the stale tap.
+     - high
+     - The waiting write is granted in the first cycle of the reset, in
+       which no tap is read.
+     - ``make kernel-reset-check`` at 11 and 6 lanes and both grades'
+       periods, failing on release 1.8 (run r51)
+     - passes (run r51)
+   * - Z3
+     - A header could take any slot that was not held, so with the two
+       oldest slots held it evicted the newest complete symbol, which the
+       next upstream window needed; 2 of 5 windows passed uncancelled at a
+       lead of one symbol.
+     - high
+     - A header takes an empty slot, the slot being captured or the oldest
+       slot, and waits while that slot is held.
+     - ``make header-slot-check`` at 11 and 6 lanes and both grades'
+       periods, failing on release 1.8 (run r51)
+     - passes (run r51)
+   * - Z4
+     - A cancel verdict in the cycle of the time-out's drop took priority
+       over the drop in the cancel unit, which then waited in cancel mode
+       for an estimate that the drop had removed, with ``us_ready`` low for
+       good.
+     - high
+     - The drop masks the verdict wherever stage a reads it. The other
+       registers that a one-cycle drop must reach were read for the same
+       collision, and none was found.
+     - ``make timeout-first-check`` at 11 and 6 lanes and both grades'
+       periods, failing on release 1.8 (run r51)
+     - passes (run r51)
