@@ -1,2 +1,2 @@
-b3668c9732220c5329f8e01ee91fd6c6982e3e11c6612fc1ca7a322b9c4c310a  9_final.def
-d602c54ffd19183e26750810ddf32114a6da49d2c250872c7418cfba55fa394e  9_final.v
+99d984e6a8ee99cbd552157b5e4ca99ae6648ae44cc8144be9db094b89360563  9_final.def
+70536d38453c7069f9e8b20b3c33df0445aead6a8f5be5a30244573fc2fdd8ac  9_final.v
