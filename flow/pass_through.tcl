@@ -174,6 +174,42 @@ proc place_pass_buffers {} {
     puts "pass-through: $placed port buffers beside their registers"
 }
 
+# The port buffers of the inputs that match pattern, each on the free site nearest its pin and FIRM like
+# the pass-through cells, and dont_touch, so that neither the placer nor repair pulls it toward a far load
+# and leaves the pin a long wire, which the Liberty views model less well than flat timing sees it.
+proc place_pin_buffers {pattern} {
+    global pass_reach pass_row_list pass_taken
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {int($pass_reach * $dbu)}]
+    set buffers {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set loads [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
+        if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[lindex $loads 0] getMaster] getName]]} {
+            error "port buffers: [$bterm getName] has no single port buffer"
+        }
+        set box [$bterm getBBox]
+        lappend buffers [list [lindex $loads 0] [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {![llength $buffers]} {
+        error "port buffers: no input matches $pattern"
+    }
+    set ys [lmap entry $buffers { lindex $entry 2 }]
+    lassign [pass_rows [expr {[tcl::mathfunc::min {*}$ys] - 4 * $dbu}] [expr {[tcl::mathfunc::max {*}$ys] + 4 * $dbu}]] \
+        pass_row_list pass_taken
+    set farthest 0
+    foreach entry $buffers {
+        lassign $entry inst x y
+        lassign [pass_place $inst $x $y 1 $reach] left bottom
+        set farthest [expr {max($farthest, abs($left - $x) + abs($bottom - $y))}]
+        set_dont_touch [get_cells [pass_plain $inst]]
+    }
+    puts "port buffers: [llength $buffers] buffers of $pattern beside their pins, the farthest\
+          [format %.1f [expr {$farthest / double($dbu)}]] um"
+}
+
 # detailed placement may move them, for legality only
 proc release_pass_cells {} {
     foreach inst [[ord::get_db_block] getInsts] {

@@ -51,6 +51,7 @@ foreach bterm [$block getBTerms] {
 }
 
 place_pass_buffers
+place_pin_buffers scan_in*
 
 global_placement -density $place_density -timing_driven -routability_driven -incremental
 estimate_parasitics -placement
