@@ -1,2 +1,2 @@
-99d984e6a8ee99cbd552157b5e4ca99ae6648ae44cc8144be9db094b89360563  9_final.def
-70536d38453c7069f9e8b20b3c33df0445aead6a8f5be5a30244573fc2fdd8ac  9_final.v
+2e37b18b50a10d89792eaf012dc751d9e015c3d9583e9f46e2bdd038f58b1c52  9_final.def
+00259390fd862e59758d9d2458cc4966a971ea56c9c5c9af95a22df392935c69  9_final.v
