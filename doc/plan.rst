@@ -1064,7 +1064,11 @@ sign-off testbench, which must also run on netlists and may not reach inside
 the design, and it passes in all eleven runs of release 1.3 (run r14). The two mutants
 that survive sign-off's draw hold the enable of one lane's accumulate gate and
 of another lane's operand gate at 1. Each fails the check when it is put into
-the RTL.
+the RTL. From release 1.9 a third mutant survives the draw: it
+holds the reset term of the kernel table's tap select at 1, which is release
+1.8's rule, and no locked bench run resets the core while a kernel write
+waits. The kernel reset check fails on it in all four runs when it is put
+into the RTL (run r52).
 
 Beats after subcarrier 3839 pass uncancelled, and no locked bench run sends
 them on a sounding symbol. The sounding-tail check (``make tail-check``)
