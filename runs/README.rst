@@ -580,9 +580,21 @@ model and are estimates.
      - +22.5 / +8.8
      - 0
      - +8.7 / +3.0
-     - not read
+     - 622 / 410
      - 0
      - not read
+     - `r51_rtl_faults.rst <r51_rtl_faults.rst>`_
+   * - r52
+     - 990769f
+     - whole sign-off of ``celle_ec`` (SIGNOFF PASS) and of ``celle_ec_1500`` (SIGNOFF PASS, stopped after it); the views read-back of ``celle_ec`` failed at ``scan_in[2]``
+     - sign-off
+     - +31.2 / +25.5
+     - 0
+     - +8.2 / +9.9
+     - 622 / 410
+     - 0
+     - 13,124 / not read
+     - `r52_first_signoff.rst <r52_first_signoff.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the
