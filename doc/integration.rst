@@ -16,9 +16,10 @@ chip's own routing is the chip's. The thirteen 256x128 SRAMs stand in one tier
 along the south edge from x = 20.52 um, and the 2048x39 kernel table stands at
 the east end, at x = 312.12 to 332.45 um and y = 0.14 to 166.74 um. Positions
 in these notes are in um from the die's south-west corner, and the figures of
-the layout are those of release 1.6 (run r34) unless another run is named.
-Release 1.6 builds every layer again with the outline, macros, pins and LEF
-of release 1.4 (section Release 1.6). Releases up to 1.2 had an
+the layouts are those of release 1.9 (run r53) unless another run is named.
+Release 1.9 builds every layer of both
+grades again with the outline, macros, pins and LEF of release 1.4 (section
+Release 1.9). Releases up to 1.2 had an
 outline of 338.04 x 169.02 um with the core inset by 1.08 um, and every
 position here moved with the new outline.
 
@@ -95,23 +96,28 @@ between them is assumed. All crossings between them are inside the block. In
 shift mode both clocks are driven from the tester at 100 MHz.
 
 The mean clock arrival at the registers behind the ports is the block's
-insertion delay. The table gives it for run r34 with the extracted
-parasitics, together with the earliest and the latest of those registers
-against the mean, as ``make port-skew`` prints them. The ``core_clk`` rows
-cover the 749 registers behind the ``tx_*``, ``us_*``, ``res_*`` and ``pt_*``
-ports and ``scan_in[0]`` to ``scan_in[14]``, and the ``smp_clk`` rows the 37
-registers behind ``ts_*`` and ``scan_in[15]``, the ports with a delay in
-functional mode. Up to release 1.5 the rows left out the scan inputs, and
-gave 348.1 ps and 214.5 ps for ``core_clk`` (run r24).
+insertion delay. The table gives it for both grades in run r53 with the
+extracted parasitics, together with the earliest and the latest of those
+registers against the mean, as ``make port-skew`` prints them. The
+``core_clk`` rows cover the registers behind the ``tx_*``, ``us_*``, ``res_*``
+and ``pt_*`` ports and ``scan_in[0]`` to ``scan_in[14]`` (752 in ``celle_ec``
+and 749 in ``celle_ec_1500``), and the ``smp_clk`` rows the 38 registers
+behind ``ts_*`` and ``scan_in[15]``, the ports with a delay in functional mode.
+Up to release 1.5 the rows left out the scan inputs, and gave 348.1 ps and
+214.5 ps for ``core_clk`` (run r24).
 
-============  ======  ============  ===================
-clock         corner  mean arrival  earliest, latest
-============  ======  ============  ===================
-``core_clk``  SS      368.5 ps      -7.2 ps, +6.4 ps
-``core_clk``  FF      227.0 ps      -5.5 ps, +4.1 ps
-``smp_clk``   SS      126.9 ps      -4.2 ps, +1.7 ps
-``smp_clk``   FF      72.1 ps       -3.0 ps, +1.6 ps
-============  ======  ============  ===================
+=================  ============  ======  ============  ===================
+grade              clock         corner  mean arrival  earliest, latest
+=================  ============  ======  ============  ===================
+``celle_ec``       ``core_clk``  SS      350.3 ps      -6.3 ps, +8.5 ps
+``celle_ec``       ``core_clk``  FF      213.7 ps      -5.7 ps, +4.7 ps
+``celle_ec``       ``smp_clk``   SS      127.0 ps      -0.4 ps, +0.3 ps
+``celle_ec``       ``smp_clk``   FF      72.1 ps       -0.5 ps, +0.4 ps
+``celle_ec_1500``  ``core_clk``  SS      389.2 ps      -3.1 ps, +4.6 ps
+``celle_ec_1500``  ``core_clk``  FF      239.5 ps      -3.6 ps, +4.7 ps
+``celle_ec_1500``  ``smp_clk``   SS      131.0 ps      -0.5 ps, +0.8 ps
+``celle_ec_1500``  ``smp_clk``   FF      74.7 ps       -0.6 ps, +0.9 ps
+=================  ============  ======  ============  ===================
 
 The limit on the port registers is 30 ps either side of the mean.
 
@@ -132,7 +138,8 @@ reset alone         effect                                                      
                     estimate is dropped. After release the coefficients are
                     cleared in 256 cycles, and the readies stay low until the
                     clear ends. The descriptor queue is emptied on both
-                    sides.
+                    sides. A kernel-table write that has been accepted is
+                    carried out, also one that still waits for the table.
 ``smp_rst_n``       Timestamp events are ignored, and the kept downstream       transmit, upstream and residual
                     events and a waiting upstream event are dropped. The        streams, descriptors already taken up,
                     descriptor queue is emptied on both sides.                  pass-through
@@ -170,23 +177,31 @@ register stages have no reset and no enable, and the bus runs through either
 reset. The stage registers are scan flops in the chains, and while
 ``scan_en`` is 1 ``pt_out`` carries chain data instead of the bus.
 
-The stages stand at these places in run r34, given as the range of the
-placement origins of their 257 registers each.
+The stages stand at these places in run r53, given as the span in x of their
+257 registers each, from the west edge of the westmost register to the east
+edge of the eastmost, as ``make check-floorplan`` prints it for the final
+layout.
 
-======================================  ==================  ==================
-stage                                   x (um)              y (um)
-======================================  ==================  ==================
-first (``u_passthrough.first_q``)       0.4 to 3.0          129.1 to 165.8
-second (``u_passthrough.second_q``)     300.5 to 303.0      128.8 to 166.1
-======================================  ==================  ==================
+=====================================  ======================  ===========================
+stage                                  ``celle_ec``, x (um)    ``celle_ec_1500``, x (um)
+=====================================  ======================  ===========================
+first (``u_passthrough.first_q``)      0.4 to 4.5              0.6 to 4.5
+second (``u_passthrough.second_q``)    300.5 to 304.4          279.9 to 304.7
+=====================================  ======================  ===========================
 
-The first stage lies in the west band beside the ``pt_in`` pins, each
-register on the row of its pin, and every ``pt_in`` buffer within 1.7 um of
-its pin. The second stage lies west of the kernel table at the heights of the
-``pt_out`` pins, so each ``pt_out`` bit runs 23 to 31 um from its buffer
-across the table to its pin, 80% of it on M6 (run r17), and drops to M4 in
-the 1.4 um strip east of the table. The middle hop carries the bus across the
-die in one cycle, on M4 and M6, with about four buffers and inverters a bit.
+The placement stage puts each register and its port buffer on a free site of
+the row nearest its pin. The heights of the registers in the final layouts
+were not measured for release 1.9. The first stage lies in the west band
+beside the ``pt_in`` pins, and every ``pt_in`` buffer stands within 4.8 um of
+its pin in ``celle_ec`` and 1.0 um in ``celle_ec_1500``. The second stage
+lies west of the kernel table, within 11.6 um of it in ``celle_ec`` and
+32.2 um in ``celle_ec_1500``, so each ``pt_out`` bit runs from its buffer
+across the table to its pin and drops to M4 in the 1.4 um strip east of the
+table. Those runs were 23 to 31 um long in run r17, 80% of them on M6, and
+were not measured on the release 1.9 layouts. The middle hop carries the bus
+across the die in one cycle with 89% (``celle_ec``) and 91%
+(``celle_ec_1500``) of its wire on M4 and M6, and with 3.9 and 3.3 buffers
+and inverters a bit.
 
 Port timing
 -----------
@@ -220,12 +235,14 @@ on-chip variation and hold at SS and FF (0.77 V, 0 C). Setup uncertainty is
 22 ps on ``core_clk`` and 150 ps on ``smp_clk``, and hold uncertainty is 8 ps
 on both.
 
-The worst hold slack inside the block at FF in run r39 is +7.4 ps for
-``celle_ec`` (+9.7 ps in release 1.4) and +9.2 ps for ``celle_ec_1500``. The views
+The worst hold slack inside the block at FF in run r53 is +10.3 ps for
+``celle_ec`` and +9.9 ps for ``celle_ec_1500``, in sign-off and with the joint
+switching of section Hand-off views alike. The views
 count the clock latency inside the block, and the hold checks at its ports
 include its clock tree. At every port the views agree with flat timing of the
 routed netlist within 5 ps, except for hold at the ``us_data`` pins and
-``us_valid``, where they ask more (section Views). No flat timing of a chip with this block has
+``us_valid`` in a timer that times each input of a gate alone, where they ask
+more (section Hand-off views). No flat timing of a chip with this block has
 been run, so these notes derive no further hold margin for the block's ports.
 
 Power grid
@@ -273,22 +290,22 @@ grade's period, with the specification's SRAM estimates scaled with the
 clock for the faster grade (1.667 mW for each 256x128 and 2.778 mW for the
 2048x39). Leakage is sign-off's at TT, weighed by the workload, and the
 project's own (``make leakage``) at SS, where each cell is weighed at an
-input duty of 0.5 and the SRAMs have their typical figure. All figures are
-of run r39 and are estimates.
+input duty of 0.5 and the SRAMs have their typical figure. The figures are
+of run r53 and are estimates.
 
 =====================  ==============  =================
 figure                 ``celle_ec``    ``celle_ec_1500``
 =====================  ==============  =================
-power of the workload  122.5 mW        137.0 mW
-drop on ``VDD``        1.44%           1.43%
-drop on ``VSS``        1.40%           1.53%
-leakage at TT          1.884 mW        1.954 mW
-leakage at SS          2.388 mW        2.795 mW
+power of the workload  122.8 mW        138.4 mW
+drop on ``VDD``        1.22%           1.50%
+drop on ``VSS``        1.35%           1.59%
+leakage at TT          1.899 mW        1.924 mW
+leakage at SS          2.470 mW        2.633 mW
 =====================  ==============  =================
 
 The SRAMs leak 1.805 mW of each figure. The faster grade's SLVT cells leak
-0.594 mW at SS against 0.245 mW in ``celle_ec``, which is the price of its
-speed for the always-on node's budget.
+0.412 mW at SS against 0.319 mW in ``celle_ec`` (run r53), which is the price
+of its speed for the always-on node's budget.
 
 Layers
 ------
@@ -312,14 +329,15 @@ Scan
 
 The block has 16 scan chains, chain ``i`` from ``scan_in[i]`` to
 ``scan_out[i]``. They hold every register except the four asynchronously
-cleared catch registers of the reset synchronizers.
+cleared catch registers of the reset synchronizers. The lengths are those
+that ``make scan-check`` traces in the routed netlists of run r53.
 
-=========  ============  ===========================
-chains     clock         registers in each chain
-=========  ============  ===========================
-0 to 14    ``core_clk``  1,059 to 1,077
-15         ``smp_clk``   416
-=========  ============  ===========================
+=========  ============  =========================  ============================
+chains     clock         registers, ``celle_ec``    registers, ``celle_ec_1500``
+=========  ============  =========================  ============================
+0 to 14    ``core_clk``  1,063 to 1,077             1,059 to 1,077
+15         ``smp_clk``   416                        416
+=========  ============  =========================  ============================
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` = 1 and
 ``test_mode`` = 1. The tester holds both reset pins inactive while the chains
@@ -334,11 +352,10 @@ In functional mode ``scan_en`` and ``test_mode`` must be 0. Each
 The chip times the shift with the shift views of its grade (section Hand-off
 views).
 
-The chains of release 1.6 differ from those of releases 1.4 and 1.5 in their
-order and lengths, so the chip's patterns must be made again from the 1.6
-netlist. The register that holds ``LMS_EN`` for a symbol, a spare outside the
-chains in release 1.5, is an ordinary scan register in a chain from release
-1.6.
+The chains of release 1.9 are those of new netlists in both grades, so the
+chip's patterns must be made again from the 1.9 netlist of its grade. The
+register that holds ``LMS_EN`` for a symbol, a spare outside the chains in
+release 1.5, is an ordinary scan register in a chain from release 1.6.
 
 The spare cells (next section) are in no chain. Their inputs are tied and
 their outputs open, so no pattern can reach them and none is needed. A spare
@@ -366,8 +383,38 @@ netlist and the GDS.
 Release 1.5 used 8 of the spares, in two groups, for a metal-only change of
 function (Interface, section Reading LMS_EN). Release 1.6 builds that change
 from the sources, so all 1,170 spares are free again, on the same grid and
-with the same names, and every control register has 32 free two-input gates
-and 2 free registers within 50 um (run r34).
+with the same names. In both grades every control register has 32 free
+two-input gates and 2 free registers within 50 um (run r53).
+
+Release 1.9
+-----------
+
+Release 1.9 is a new revision of every layer of both grades, base layers
+included, built from the sources with four faults of release 1.8 mended. The
+outline, the macros' places and orientations, and the pins' places and layers
+are those of release 1.4, and the LEF equals that of release 1.7 byte for
+byte, so the chip's floorplan and top-level routing stand. No port changes in
+timing budget. The Liberty and SDC views, the routed netlist, the SPEF and the
+GDS of each grade are new and replace those of release 1.8, and every mask is
+made again. The placement stage now keeps each ``scan_in`` port buffer on the
+free site nearest its pin, within 1.4 um in both grades (run r53).
+
+The function changes where release 1.8 departed from the interface:
+
+- A header takes an empty slot first and otherwise the slot of the oldest
+  symbol, and waits while that slot is held. Release 1.8 could take the slot
+  of the newest complete symbol (Interface, section Transmit stream).
+- The capture time-out counts while any beat of the transmit stream waits for
+  a slot. In release 1.8 a configuration write that waited behind held slots
+  never started it (Interface, section Projection and slot holding).
+- A capture time-out that drops a descriptor in the cycle of its symbol's
+  cancel verdict lets the rest of the symbol pass uncancelled. In release 1.8
+  it stalled the upstream stream (Interface, section Projection and slot
+  holding).
+- A kernel-table write that has been accepted is carried out through a core
+  reset, also one that still waits for the table. In release 1.8 a waiting
+  write was lost, and the symbols after the reset were cancelled with the old
+  tap (Interface, section Reset).
 
 Release 1.7
 -----------
@@ -555,40 +602,44 @@ pulse width and period at the clocks  no                none
 The chip's own nets and cells up to the block's pins take the chip's derates
 as usual. ``make views-readback`` applies exactly this, and with it the views
 of both grades and both modes agree with flat timing of the routed netlist
-within 5 ps at every pin that has an arc, at SS and FF (run r43). Without the
-cell derate the clock-to-output figures come out 26 to 31 ps early at SS.
+within 5 ps at every pin that has an arc, at SS and FF, and within 3.4 ps in
+run r53. Without the cell derate the clock-to-output figures came out 26 to
+31 ps early at SS in run r43.
 
 Flat timing there counts the inputs of a gate that carry one signal as
 switching together, as the timer that writes the views does. The block has
-5,609 such cells in ``celle_ec`` and 5,849 in ``celle_ec_1500``, and where such
-inputs turn on parallel devices the cell is faster than the kit's table for
-either input alone (run r47). A timer that times each input alone, as
+6,016 such cells that switch in functional mode in ``celle_ec`` and 6,630 in
+``celle_ec_1500`` (run r53, ``make joint-hold``). Where such inputs turn on
+parallel devices the cell is faster than the kit's table for either input
+alone (run r47). A timer that times each input alone, as
 OpenROAD does, reads up to 16 ps less hold at the ``us_data`` pins in flat
 timing than the views ask, and the views are the safer figure (run r42).
 
 Each pin's capacitance includes the wire from the pin to its port buffer as a
-lumped load. Every port buffer but those of ``pt_out`` stands within a few um
-of its pin, and at every ``pt_in`` and ``pt_out`` pin the views agree with
-flat timing within 0.5 ps.
+lumped load. The port buffers of ``pt_out`` stand beside the second
+pass-through stage, and the ``pt_in`` and ``scan_in`` buffers within 4.8 um of
+their pins (run r53). The other port buffers were not measured for release
+1.9. At every ``pt_in`` and ``pt_out`` pin the views agree with flat timing
+within 0.5 ps (run r53).
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so
 neither has an arc in any view. The chip treats them as static pins. After
 either changes, the block needs the times below before the next edge of each
 clock. They come from the routed netlist, with the pin freed and timed
-against each clock (run r43), and are the same in both modes.
+against each clock (run r53), and are the same in both modes.
 
 =================  =============  ==========  ==========  ==========  ==========
 grade              pin            core_clk,   core_clk,   smp_clk,    smp_clk,
                                   SS          FF          SS          FF
 =================  =============  ==========  ==========  ==========  ==========
-``celle_ec``       ``scan_en``    1,873 ps    941 ps      1,141 ps    529 ps
-``celle_ec``       ``test_mode``  491 ps      238 ps      933 ps      453 ps
-``celle_ec_1500``  ``scan_en``    2,369 ps    1,113 ps    1,085 ps    503 ps
-``celle_ec_1500``  ``test_mode``  466 ps      244 ps      829 ps      402 ps
+``celle_ec``       ``scan_en``    1,948 ps    993 ps      1,108 ps    550 ps
+``celle_ec``       ``test_mode``  428 ps      210 ps      924 ps      440 ps
+``celle_ec_1500``  ``scan_en``    2,669 ps    1,251 ps    1,227 ps    581 ps
+``celle_ec_1500``  ``test_mode``  388 ps      194 ps      829 ps      390 ps
 =================  =============  ==========  ==========  ==========  ==========
 
-After the edge, ``scan_en`` must hold its old value for 256 ps (``celle_ec``)
-and 236 ps (``celle_ec_1500``), and ``test_mode`` for 229 ps and 193 ps, the
+After the edge, ``scan_en`` must hold its old value for 254 ps (``celle_ec``)
+and 164 ps (``celle_ec_1500``), and ``test_mode`` for 177 ps and 219 ps, the
 largest over both clocks and corners.
 
 The SDC views are the sign-off constraints as the timer writes them, with
@@ -603,23 +654,27 @@ would leave every port of its clock untimed there. Where the pin nearest the
 mean arrival is behind a gate, the shift view refers instead to the ungated
 register clock pin whose arrival is nearest that pin's at both corners.
 
-=================  ============  ================================================  =========================
-grade              clock         shift view reference pin                          as in the functional view
-=================  ============  ================================================  =========================
-``celle_ec``       ``core_clk``  ``u_passthrough.second_q[9]$_DFF_P_/CLK``         no
-``celle_ec``       ``smp_clk``   ``u_align.u_smp.wait_count_q[2]$_DFFE_PP_/CLK``   yes
-``celle_ec_1500``  ``core_clk``  ``u_product.stream_word[12]$_SDFFE_PP0P_/CLK``    yes
-``celle_ec_1500``  ``smp_clk``   ``u_align.u_smp.spare_desc_q[36]$_DFFE_PP_/CLK``  yes
-=================  ============  ================================================  =========================
+=================  ============  ===================================================  =========================
+grade              clock         shift view reference pin                             as in the functional view
+=================  ============  ===================================================  =========================
+``celle_ec``       ``core_clk``  ``u_lanes.g_lane[8].u_lane.load[3]$_SDFF_PP0_/CLK``  no
+``celle_ec``       ``smp_clk``   ``u_align.u_fifo.words_q[1][37]$_DFFE_PP_/CLK``      yes
+``celle_ec_1500``  ``core_clk``  ``spare_3_00_dffhqn_0/CLK``                          no
+``celle_ec_1500``  ``smp_clk``   ``u_align.u_fifo.words_q[2][35]$_DFFE_PP_/CLK``      yes
+=================  ============  ===================================================  =========================
 
-The functional view of ``celle_ec`` refers to
-``u_lms.queue[279]$_DFFE_PP_/CLK``, behind the gate ``u_lms.u_gate_queue``.
-Its arrival, the mean of early and late on the SPEF view, is 372.1 ps at SS
-and 228.8 ps at FF, and that of the shift view's pin 371.6 ps and 229.4 ps.
-A timer that passes no edge through a held gate still leaves 14 of the 16
+The functional views refer to pins behind a clock gate for ``core_clk``:
+``u_lanes.g_lane[7].u_lane.product_carry_q[40]$_DFF_P_/CLK`` in ``celle_ec``
+and ``u_lms.s1_x[57]$_DFF_P_/CLK`` in ``celle_ec_1500``. Their arrivals, the
+mean of early and late on the SPEF view, are 356.7 ps at SS and 216.0 ps at
+FF in ``celle_ec`` and 399.9 ps and 246.6 ps in ``celle_ec_1500``. Those of
+the shift views' pins are 356.7 ps and 216.0 ps, and 399.6 ps and 247.0 ps
+(run r53). The shift view of ``celle_ec_1500`` refers to the clock pin of a
+spare register (section Spare cells), which the tree clocks like any other.
+In run r43 a timer that passes no edge through a held gate left 14 of the 16
 ``scan_out`` pins of either grade untimed in shift mode, because the last
-register of those chains is behind a clock gate. The shift Liberty views time
-all 16.
+register of those chains was behind a clock gate, and the release 1.9
+netlists were not counted again. The shift Liberty views time all 16.
 
 The macro arcs in every Liberty view rest on the typical-only SRAM models with
 a 10% derate, so their figures are estimates. The views are built from the
