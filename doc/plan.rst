@@ -924,19 +924,20 @@ grade.
 ========================  =========  =========  ==========  ==========
 grade                     placement  tree       routed      RVT final
 ========================  =========  =========  ==========  ==========
-``celle_ec``              4.6%       4.4%       5.2%        71.8%
-``celle_ec_1500``         8.5%       8.0%       10.7%       56.4%
+``celle_ec``              4.0%       4.9%       5.8%        70.3%
+``celle_ec_1500``         5.2%       5.2%       7.0%        60.4%
 ========================  =========  =========  ==========  ==========
 
 The table gives the SLVT share after each repair and the RVT share of the
-final layout (run r39). Both grades are repaired with the same margins.
+final layout (run r53). Both grades are repaired with the same margins.
 Setup repair aims at 10 ps at SS. Hold is repaired to 10 ps at FF on the
 global routes, because the flow reads hold a few ps more kindly than
 sign-off: in release 1.6 the flow's final hold at FF was +10.4 ps and
 sign-off's +7.4 ps at the same ``ts_cp[0]`` input (run r34), 3.0 ps apart,
-so a 10 ps margin leaves about 7 ps. At 1.5 GHz the flow read +9.5 ps and
-sign-off +9.2 ps (run r39). No path of either grade needed a change of the
-RTL, and the slack of each path class at 1.5 GHz is given in run r39.
+so a 10 ps margin leaves about 7 ps. On the layouts of release 1.9 the flow
+read +10.4 ps and +10.0 ps and sign-off +10.3 ps and +9.9 ps (run r53). No
+path of either grade needed a change of the RTL, and the slack of each path
+class at 1.5 GHz is given in run r39.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1024,6 +1025,15 @@ sounding tail                   no coefficient update from a beat after         
                                 subcarrier 3839 of a sounding symbol
 LMS_EN under stalls             the ``CONTROL`` writes of ``lms_symbol`` under      met
                                 residual stalls, with H read back in every group
+capture time-out                a waiting configuration write taken once the        met
+                                time-out releases the held slots
+header slot                     every window cancelled with headers one and one     met
+                                and a half symbols ahead, and a header waiting
+                                for the oldest slot
+kernel reset                    the written tap used after a core reset that        met
+                                meets a waiting kernel-table write
+time-out at first beat          no stall and no cancelled subcarrier after the      met
+                                time-out, with the first beat at any edge near it
 spare cells                     every planned spare in place, tied and open, and    met
                                 two groups in reach of every control register
 hold with joint inputs          every hold endpoint at 0 ps or more at SS, TT and   met
@@ -1034,25 +1044,25 @@ views read-back                 each Liberty view within 5 ps of flat timing at 
 ==============================  ==================================================  =======
 
 Every check of the table runs on each grade's layout, those on the RTL
-alone once. The status is that of run r48 (release 1.8), whose layouts are
-those of run r39 (release 1.7). For ``celle_ec``,
-whose layout is that of release 1.6, it is SLVT 5.2% and RVT 71.8% of the
-cells with the spares, the 749 ``core_clk`` port registers within 7.2 ps of
-their mean at SS and 5.5 ps at FF and the 37 ``smp_clk`` ones within 4.2 and
-3.0 ps. For ``celle_ec_1500`` it is SLVT 10.7% and RVT 56.4%, the 752
-``core_clk`` port registers within 8.2 ps at SS and 5.7 ps at FF and the 38
-``smp_clk`` ones within 1.2 and 0.8 ps, and a utilization of 63.0% routed.
+alone once. The status is that of run r53 (release 1.9). For ``celle_ec``
+it is SLVT 5.8% and RVT 70.3% of the cells with the spares, the 752
+``core_clk`` port registers within 8.5 ps of their mean at SS and 5.7 ps at
+FF and the 38 ``smp_clk`` ones within 0.4 and 0.5 ps. For ``celle_ec_1500``
+it is SLVT 7.0% and RVT 60.4%, the 749 ``core_clk`` port registers within
+4.6 ps at SS and 4.7 ps at FF and the 38 ``smp_clk`` ones within 0.8 and
+0.9 ps, and a utilization of 63.6% routed.
 In both, 16 chains shifted, no unknown control output with no register forced,
 the lane gates as specified, no coefficient update from the sounding tail, the
-descriptor queue through its resets, and all 1,170 spares in place with 32
-two-input gates and 2 registers in reach of every control register. The
-utilization is 62.9% at the freeze area and 62.8% in the routed layout, a
-miss of 64% that the row count of the kernel table causes. Sign-off's own
-port-skew item counts the same 749 and 37 registers and reads 8.2 ps at SS
-against its bar of 37 ps (13.1 ps in release 1.3, 27.8 ps in release 1.4,
-whose set took the first flops of the chains in while the script's and the
-tree's did not, review finding N1), and for the faster grade the same 752
-and 38 registers at 9.7 ps against 33.3 ps.
+descriptor queue through its resets, the four checks of release 1.9, and all
+1,170 spares in place with 32 two-input gates and 2 registers in reach of
+every control register. The utilization of ``celle_ec`` is 62.9% at the
+freeze area and 63.0% in the routed layout, a miss of 64% that the row count
+of the kernel table causes. Sign-off's own port-skew item counts the same 752
+and 38 registers and reads 9.0 ps at SS against its bar of 37 ps (13.1 ps in
+release 1.3, 27.8 ps in release 1.4, whose set took the first flops of the
+chains in while the script's and the tree's did not, review finding N1), and
+for the faster grade the same 749 and 38 registers at 6.4 ps against
+33.3 ps.
 
 No port shows a lane gate that opens more often than its rule, so neither the
 testbench nor sign-off's mutant runs can see such a fault. The lane-gate check
@@ -1282,32 +1292,32 @@ keeps the spare grid of ``celle_ec``, so its reach is taken again from its
 own sign-off timing. ``make slack-census`` reads the SS table of a grade's
 whole sign-off run and counts each of the 4,292 control endpoints once (the
 count of release 1.3 took an endpoint twice where two path groups reach it).
-In run r39:
+In run r53:
 
 ==============  ======================  ======================
 slack at least  ``celle_ec``            ``celle_ec_1500``
 ==============  ======================  ======================
-50 ps           4,292 (100.0%)          4,246 (98.9%)
-75 ps           4,274 (99.6%)           4,074 (94.9%)
-100 ps          4,126 (96.1%)           3,787 (88.2%)
-150 ps          3,399 (79.2%)           3,105 (72.3%)
+50 ps           4,273 (99.6%)           4,197 (97.8%)
+75 ps           4,210 (98.1%)           4,084 (95.2%)
+100 ps          4,114 (95.9%)           3,852 (89.7%)
+150 ps          3,472 (80.9%)           3,219 (75.0%)
 ==============  ======================  ======================
 
 For ``celle_ec`` the 100 ps level and the 50 um reach stand. For
-``celle_ec_1500`` the level is 75 ps, which 94.9% of the endpoints keep.
+``celle_ec_1500`` the level is 75 ps, which 95.2% of the endpoints keep.
 Two LVT gates and 30 um of wire cost 62.3 ps (table above, r19), which leaves
 12.7 ps for a slower gate, as 50 um does at 1.35 GHz. Metal-only fixes of
 the faster grade are therefore planned at a reach of 30 um. On the grade's
-layout 92.8% of the control registers have a whole group (16 two-input gates
+layout 93.0% of the control registers have a whole group (16 two-input gates
 and a register) within 30 um and all of them within 40 um (``make spare-check
-SPARE_REPORT_REACH='30 40'``, run r39), where two LVT gates and the group's
+SPARE_REPORT_REACH='30 40'`` on the layout of run r53), where two LVT gates and the group's
 buffer cost 69.4 ps. A fix of that grade at a register without a group in
 30 um takes the buffer, and only at an endpoint of 75 ps or more. The
 metal-only stage judges each spare path against the slack through the moved
 pin on the grade's own sign-off parasitics, so a fix beyond this stops there.
-The slowest control endpoint of the grade is ``u_cancel.b_biased[67]`` at
-+36.0 ps, and 505 endpoints lie below 100 ps, led by ``u_lms.coef_buffer``
-(120) and ``u_lms.s2_sum`` (53).
+The slowest control endpoint of the grade is ``u_cancel.a_y[28]`` at
++16.9 ps from ``us_data[28]``, and 440 endpoints lie below 100 ps, led by
+``u_lms.coef_buffer`` (118) and ``u_lms.s2_sum`` (45).
 
 Grid
 ~~~~

@@ -595,6 +595,17 @@ model and are estimates.
      - 0
      - 13,124 / not read
      - `r52_first_signoff.rst <r52_first_signoff.rst>`_
+   * - r53
+     - d800dc8
+     - clean checkout: both grades, whole sign-off runs with ``--record`` and the own checks, run once, SIGNOFF PASS for both (release 1.9)
+     - sign-off
+     - +34.2 (``celle_ec``), +13.7 (grade)
+     - 0
+     - +10.3, +9.9 (the same with joint switching)
+     - 418, 376
+     - 0
+     - 13,223, 13,538
+     - `r53_clean_checkout.rst <r53_clean_checkout.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the
