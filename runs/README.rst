@@ -606,9 +606,32 @@ model and are estimates.
      - 0
      - 13,223, 13,538
      - `r53_clean_checkout.rst <r53_clean_checkout.rst>`_
+   * - r54
+     - 6eb68e5
+     - release run of ``celle_ec`` on the build of r53
+     - sign-off
+     - +34.2
+     - 0
+     - +10.3
+     - 418
+     - 0
+     - 13,223
+     - `r54_release.rst <r54_release.rst>`_
+   * - r55
+     - 6eb68e5
+     - release run of ``celle_ec_1500`` on the build of r53
+     - sign-off
+     - +13.7
+     - 0
+     - +9.9
+     - 376
+     - 0
+     - 13,538
+     - `r54_release.rst <r54_release.rst>`_
 
 The hand-off views and their read-back against flat timing of the routed
 netlist are recorded in `views_readback.rst <views_readback.rst>`_, for the
 layouts of r04, r06 and releases 1.1, 1.3, 1.4 and 1.6, and for both grades
 of release 1.7 in run r39. The views of release 1.8, with those of shift
-mode, and their read-back at every pin are in runs r43 and r45.
+mode, and their read-back at every pin are in runs r43 and r45, and those of
+release 1.9 in runs r52 and r53.
