@@ -1090,7 +1090,7 @@ covering tests and runs.
        count.
      - ``make capture-timeout-check`` at 11 and 6 lanes and both grades'
        periods, failing on release 1.8 (run r51)
-     - passes (run r51)
+     - done (r53)
    * - Z2
      - A kernel-table write that waits while the lanes read is held in the
        capture's input register, which a core reset clears, so the accepted
@@ -1100,7 +1100,7 @@ covering tests and runs.
        which no tap is read.
      - ``make kernel-reset-check`` at 11 and 6 lanes and both grades'
        periods, failing on release 1.8 (run r51)
-     - passes (run r51)
+     - done (r53)
    * - Z3
      - A header could take any slot that was not held, so with the two
        oldest slots held it evicted the newest complete symbol, which the
@@ -1111,7 +1111,7 @@ covering tests and runs.
        slot, and waits while that slot is held.
      - ``make header-slot-check`` at 11 and 6 lanes and both grades'
        periods, failing on release 1.8 (run r51)
-     - passes (run r51)
+     - done (r53)
    * - Z4
      - A cancel verdict in the cycle of the time-out's drop took priority
        over the drop in the cancel unit, which then waited in cancel mode
@@ -1123,4 +1123,4 @@ covering tests and runs.
        collision, and none was found.
      - ``make timeout-first-check`` at 11 and 6 lanes and both grades'
        periods, failing on release 1.8 (run r51)
-     - passes (run r51)
+     - done (r53)

@@ -3,9 +3,83 @@ Release notes
 
 ``celle_ec`` is released as a complete flat layout on ASAP7, from release
 1.7 in two speed grades, and from release 1.8 with timing views of both
-modes. Each release is
+modes. Release 1.9 lays out both grades again on mended RTL. Each release is
 signed off by a whole sign-off run from a clean checkout of its commit and by
 a run under the release bars, which allow nothing open.
+
+Release 1.9
+-----------
+
+Release 1.9 (commit 6eb68e5) mends four faults of release 1.8 in the RTL that
+both grades share, and lays out both grades again from the same outline,
+floorplan, pins, LEF and spare grid. Each fault has an own check that fails
+on the sources of release 1.8 and passes on those of release 1.9 at 11 and 6
+lanes and at both grades' core periods (run r51, Design review, rows Z1 to
+Z4):
+
+- A configuration write, or any other beat, that waits while every slot is
+  held now starts the capture time-out (``make capture-timeout-check``).
+- A header takes an empty slot, the slot being captured or the oldest slot,
+  and waits while that slot is held, so it no longer evicts the newest
+  complete symbol that the next window needs (``make header-slot-check``).
+- A kernel-table write that waits while the lanes read is granted in the
+  first cycle of a core reset, so an accepted write is no longer lost
+  (``make kernel-reset-check``).
+- A capture time-out in the cycle of a cancel verdict masks the verdict, so
+  the rest of the symbol passes uncancelled and the upstream path keeps
+  moving (``make timeout-first-check``).
+
+The interface states the new rules in sections Transmit stream, Projection
+and slot holding, and Reset. The first whole sign-off of the mended sources
+passed, but the views read-back of ``celle_ec`` missed at ``scan_in[2]`` by
+6.6 ps, where setup repair had left 68 um of wire between the pin and its
+buffer (run r52). The placement stage now keeps each ``scan_in`` port buffer
+on the free site nearest its pin, and both grades were built again with it.
+Sign-off's mutant draw on the new RTL leaves a third survivor, the reset term
+of the kernel table's tap select held at 1. It is release 1.8's rule, and the
+kernel reset check fails on it.
+
+``eco/start.sha256`` holds the sums of ``celle_ec``'s new final DEF and
+netlist. No ECO is defined, and the ECO scripts last ran with patches at
+release 1.5 (commit 352342e, metal-only) and release 1.2 (commit 91c1e77, with
+new cells).
+
+==================================  ======================  ======================
+figure, run r53 (release 1.8)       ``celle_ec``            ``celle_ec_1500``
+==================================  ======================  ======================
+setup SS                            +34.2 ps (+40.3)        +13.7 ps (+27.9)
+hold SS, TT, FF                     +26.0, +15.8, +10.3 ps  +23.4, +15.1, +9.9 ps
+hold with joint switching, FF       +10.3 ps (+7.5)         +9.9 ps (+5.9)
+hold-repair cells                   2,406 (1,437)           2,302 (1,609)
+port skew, own script at SS         8.5 ps (752), 0.4 (38)  4.6 ps (749), 0.8 (38)
+port skew, sign-off at SS           9.0 ps, bar 37.0        6.4 ps, bar 33.3
+SLVT, RVT                           5.8%, 70.3%             7.0%, 60.4%
+leakage TT, SS                      1.899, 2.470 mW         1.924, 2.633 mW
+power, IR VDD, IR VSS               122.8 mW, 1.22, 1.35%   138.4 mW, 1.50, 1.59%
+overflow, router violations         418, 0                  376, 0
+cells synthesized, placed           68,057, 79,687          71,868, 83,033
+wire length                         844,962 um              812,827 um
+utilization, routed                 63.0%                   63.6%
+read-back, largest difference       3.2 ps SS, 2.6 ps FF    3.4 ps SS, 2.7 ps FF
+==================================  ======================  ======================
+
+The hold-repair cells nearly double in ``celle_ec``, 720 of them at the D
+pins of the window unit's shift chain, whose gated clock branch reached its
+registers about 30 ps after that of the window registers in the one hold path
+read at FF. The cause in the tree builder was not traced, and no check or
+target is missed by it.
+
+The release is rebuilt by ``make signoff SIGNOFF_ARGS=--record`` (both
+grades), then ``signoff run signoff/celle_ec.toml --release`` and ``signoff
+run signoff/celle_ec_1500.toml --release``. Its whole sign-off runs from a
+clean checkout of commit d800dc8, whose sources, scripts and settings the
+release commit keeps (it adds records, sign-off's figures and the text of the
+pending rows), give SIGNOFF PASS for both grades, with every own check
+passing and utilization passing only by its listed rows (run r53). The runs
+under the release bars give SIGNOFF PASS for each grade (runs r54 and r55).
+The design is not signed off by the specification's definition, because
+utilization misses 64% in both grades, which stand in ``signoff/pending``
+with the ``tool:`` rows of sign-off's hold at joint inputs.
 
 Release 1.8
 -----------
