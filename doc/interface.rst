@@ -376,10 +376,14 @@ tag. Its beats are subcarriers ``k = 0, 1, ...`` in order. Each accepted
 upstream beat gives exactly one residual beat, in the same order, with
 ``res_first`` copied from ``us_first``.
 
-After subcarrier 0 of upstream symbol ``u`` is accepted, the core discards every
-descriptor whose tag lies 1 to 8 behind ``u`` (modulo 16), with any estimates
-made from it, and keeps descriptors whose tags lie ahead. The symbol is then
-cancelled when all of these hold:
+After subcarrier 0 of upstream symbol ``u`` is accepted, the core takes the
+descriptors in queue order, beginning with one that it has already taken up.
+It discards each one whose tag lies 1 to 8 behind ``u`` (modulo 16), with any
+estimates made from it, until it reaches one with tag ``u`` or one whose tag
+lies ahead, which it keeps. A descriptor queued after that one keeps its place
+in the queue and is taken up in turn, even when its tag lies behind ``u``. It
+is discarded at subcarrier 0 of a later symbol, or dropped by a capture
+time-out. The symbol is then cancelled when all of these hold:
 
 - ``CANCEL_EN`` is 1;
 - a normal descriptor with tag ``u`` has reached the core when the core
